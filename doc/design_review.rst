@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan of Bawku-TG was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument, and model runs by their file under ``model/murphi``.
+
+Severity is high where the block would lose or corrupt traffic or miss a stated rate, medium where a stated bound or a budget is missed, and low where the fix is a clarification.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - 18 QPs of one bank with delay 1 picked in lock step overflowed a 16-entry reload buffer, and two QPs were never granted again. NB = 3 fell below one grant per cycle.
+     - high
+     - Timers hold expiry visit numbers. The scan only reads, and the grant pipeline writes each reload into its lane through the write mask, so no reload buffer exists.
+     - ``paced`` (bank 0 alone, delays 1 and 2, spacing and ``grants_per_kcycle``). The NB = 3 case needs another parameter value, which the bench may not set, so it is not run.
+   * - R2
+     - One zero-delay QP per port with 80-byte packets was re-armed only after about 7 cycles, giving about 286 grants per 1,000 cycles.
+     - high
+     - Per-QP ``cl`` and ``zd`` flops. The pick uses the state after one more grant, and the state pipeline forwards one grant's charged word to the next grant of the same QP.
+     - ``zero_delay`` (1,000 grants per 1,000 cycles, a QP with credit 1 granted once); ``pick_pipeline.m``
+   * - R3
+     - A BECN that arrived while its QP's grant was between G2 and G4 left the old delay loaded, and two BECNs into one memory half took 7 cycles.
+     - high
+     - Pending BECN table per bank, merged into every state read and CCT address. A grant past its CCT read has its timer reloaded from the raised index within 6 cycles of the BECN at the pins.
+     - ``becn`` (BECN from 6 cycles before to 6 after a grant; BECN pairs into one half)
+   * - R4
+     - With only the even QPs of bank 0 enabled, the even memory half was read every cycle, credit records were dropped, and the QPs deadlocked. Template ring writes waited for ever.
+     - high
+     - Pending credit table merged by forwarding. Each memory half withholds its candidates in one cycle out of eleven, and while its pending table passes its threshold or an operation has waited four cycles. Ring accesses to templates and CCTs get slots the same way. The accepted record rate is stated in the interface manual.
+     - ``even_qp`` (one credit record per packet, fastest CCTI timer, no drop, credit balanced, ring response time)
+   * - R5
+     - With east stalled for 200 cycles about 55 descriptors waited in the skid buffer, already counted as sent, so the partner over-granted. A core reset alone cleared the totals while the partner kept its count.
+     - high
+     - Committed total for the credit test and sent total, counted at the east port, exported west. Classes stay masked after a core reset until a link-credit record initializes them.
+     - ``stall``; ``resets``; ``link_credit.m``
+   * - R6
+     - A toggle crossing replayed or lost ring commands when one domain was reset, and a ring reset alone made the core run an all-zero command.
+     - high
+     - Four-phase request and acknowledge. Each reset is synchronized into both domains, and both sides of the crossing are held while either is asserted. Commands are answered ``not ready`` while the core is in reset or clearing. The core reset length is counted in ring cycles.
+     - ``resets`` (each reset alone at its minimum length in several cycles of a transfer, both together, first access after each)
+   * - R7
+     - A bank's macro row was taken as about 300 um wide instead of 41.8 um, and NB = 10 did not fit six banks on one 307 um edge.
+     - medium
+     - One macro tier per bank, back-to-back pairs sharing a channel, and ⌈NB/2⌉ banks on the north edge.
+     - Macro placement and global route of the full-size design (runs/)
+   * - R8
+     - With ``cand`` near the centre, P1 carried 260 um of wire and missed its budget by about 85 ps even at the offset limit.
+     - high
+     - ``cand`` is registered at each bank's inner edge, and the offset is set from placed timing.
+     - Placed timing through ``cand`` with the offsets applied (runs/)
+   * - R9
+     - One offset value could not hold at SS and FF, since buffer delay at FF is 0.51 to 0.58 of SS.
+     - medium
+     - The skew table plans each offset per corner. Hold targets use the FF figures.
+     - Skew table after the clock tree (not built yet)
+   * - R10
+     - The stage budget used SLVT flop figures and no clock-path OCV.
+     - low
+     - Budgets restated with LVT flops and OCV on the unshared clock path. SLVT kept for P1, L1 and L3, with its share reported on every run.
+     - SLVT share in every placement record (runs/)
+   * - R11
+     - If ``tz`` and ``cl`` were updated one stage after the grant, a lone QP with delay 1 was granted in cycle 1 and again in cycle 4.
+     - medium
+     - ``tz`` and ``cl`` are updated from the grant register itself. Enabling a QP writes its expiry as the current visit.
+     - ``paced`` (delay 1 spacing); ``ring`` (an enabled QP is granted); ``pick_pipeline.m``
+   * - R12
+     - A first candidate whose class had just run out gave no grant although the second was ready.
+     - medium
+     - The central pick falls back to the second candidate on a class or port mask too.
+     - ``credit`` (class exhaustion mid-traffic with ``grants_per_kcycle``)
+   * - R13
+     - Reserving 66 blocks per grant with three grants in flight needed about 264 blocks of FCCL, so a VL advertising 200 could not carry short packets at line rate.
+     - medium
+     - ``max_blocks`` is a port register set to the longest packet in use. The interface manual states the headroom.
+     - ``credit`` (small FCCL, short packets, line rate)
+   * - R14
+     - A ring write of credit 0 while a grant was in flight wrapped the charge to 65,535, and credit records could wrap upwards.
+     - medium
+     - Credit saturates at 0 and at its maximum. Class, length and ``max_blocks`` change only while disabled.
+     - ``credit`` (credit write during traffic, records at the maximum)
+   * - S1
+     - The blocks-sent totals advance at the east port while packets still wait in the packet builder, so a partner that takes them as FCTBS advertises credit that it lacks.
+     - high
+     - The totals are specified as blocks accepted by the packet builder, and the receive MAC subtracts each VL's untransmitted blocks when it forms FCTBS. The link-credit model holds the builder's queue after the east port.
+     - ``stall`` (partner forms FCTBS as specified); ``link_credit.m``
+   * - S2
+     - With eight busy banks, withholding one cycle in eight can fall on the same bank turn every time and starve one memory half of a bank.
+     - high
+     - Withholding is one cycle in eleven, which shares no factor with any bank count from 3 to 10.
+     - ``saturate`` (every QP of every bank ready, each served within the bound)
+   * - S3
+     - A zero-delay QP that got a BECN kept ``tz`` set, so its new delay was written to the timer but never obeyed.
+     - high
+     - Writing a nonzero delay to a timer lane clears ``tz``, and ``zd`` reads as 0 while the QP has a pending BECN.
+     - ``becn`` (zero-delay QP with a BECN waits its new delay)
+   * - S4
+     - After a core reset, a link-credit record formed before the partner saw the cleared totals opened a class with credit that did not exist.
+     - high
+     - Link-credit records are ignored for a hold-off time after a core reset (PORT_HOLDOFF), and the first record after it initializes the class.
+     - ``resets`` (stale record during the hold-off)
+   * - S5
+     - A QP whose zero delay was not written kept an old expiry, which after a long wait read as a future time and silenced the QP for over 1 ms.
+     - medium
+     - Whenever a grant has cleared ``tz``, the timer lane is written, with the current visit for a zero delay.
+     - ``becn`` (QP_TIMER after a zero-delay grant holds the current visit). The 1 ms wait itself is too long for a bench run and is not simulated.

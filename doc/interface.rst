@@ -1,0 +1,228 @@
+Bawku-TG interface
+==================
+
+Bawku-TG is seen from outside through four groups of ports: the east descriptor ports to the packet builder, the west event and blocks-sent ports to the receive MAC, the register ring on the south edge, and the clock, reset and test pins. This manual gives every port, record, frame, register and table, and the rule that decides the outcome wherever two requests meet on one queue pair (QP), class, memory or port. It is written so that a testbench can be built from it alone.
+
+Terms
+-----
+
+A QP is numbered by 12 bits. Bits 11 to 8 give its bank and bits 7 to 0 its place in the bank, so a block of ``NUM_BANKS`` banks holds QPs 0 to 256 × ``NUM_BANKS`` − 1. A class is a pair of port (0 or 1) and data VL (0 to 7). A block is 64 bytes, and a packet of ``L`` bytes takes ``ceil(L / 64)`` blocks. A visit is 64 core cycles (51.2 ns). Cycle numbers count core_clk rising edges. An input that is "at the pins in cycle t" is sampled by the rising edge that ends cycle t.
+
+Ports
+-----
+
+======================= ===== ===== ============ ===========================================================
+Port                    Dir   Width Clock        Function
+======================= ===== ===== ============ ===========================================================
+``core_clk``            in    1                  Core clock, 1.25 GHz
+``ring_clk``            in    1                  Register ring clock, 125 MHz, asynchronous to core_clk
+``scan_clk``            in    1                  Scan shift clock, 100 MHz, used only when ``test_mode`` is 1
+``core_rst_n``          in    1   async          Core reset, active low
+``ring_rst_n``          in    1   async          Ring reset, active low
+``test_mode``           in    1   static         1 selects scan_clk for both clock domains
+``scan_en``             in    1   scan_clk       1 shifts the scan chains
+``scan_in``             in    16  scan_clk       Scan chain inputs
+``scan_out``            out   16  scan_clk       Scan chain outputs
+``east0_desc``          out   128 core_clk       Descriptor for port 0
+``east0_valid``         out   1   core_clk       ``east0_desc`` holds a descriptor this cycle
+``east0_stall``         in    1   core_clk       Packet builder asks port 0 to stop
+``east1_*``                                      The same for port 1
+``west0_event``         in    64  core_clk       Event record from the receive MAC of port 0
+``west0_event_valid``   in    1   core_clk       ``west0_event`` holds a record this cycle
+``west0_blocks_sent``   out   96  core_clk       Blocks-sent totals of port 0, eight VLs
+``west1_*``                                      The same for port 1
+``ring_in_data``        in    8   ring_clk       Ring bytes in
+``ring_in_strobe``      in    1   ring_clk       ``ring_in_data`` holds a frame byte
+``ring_out_data``       out   8   ring_clk       Ring bytes out
+``ring_out_strobe``     out   1   ring_clk       ``ring_out_data`` holds a frame byte
+======================= ===== ===== ============ ===========================================================
+
+Every output is driven from a register. In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+East descriptor ports
+---------------------
+
+A descriptor is transferred in every cycle in which ``east{p}_valid`` is 1. There is no ready signal. ``east{p}_desc`` is undefined while ``east{p}_valid`` is 0.
+
+================ ======= ==================================================================
+Bits             Field   Content
+================ ======= ==================================================================
+63:0             header  The QP's header template
+87:64            psn     The packet sequence number of this packet
+100:88           length  Packet length in bytes
+112:101          qp      QP number
+115:113          vl      Data VL of the QP's class
+123:116          blocks  ``ceil(length / 64)``
+127:124                  0
+================ ======= ==================================================================
+
+The descriptors of one QP leave in the order of their grants, on the port of the QP's class, with ``psn`` rising by one each time (modulo 2\ :sup:`24`). The order between QPs is free within the bounds given under Scheduling.
+
+Latency
+   A grant's descriptor appears exactly 8 cycles after the grant cycle (the cycle in which the grant register holds it), when the port's skid buffer is empty and ``east{p}_stall`` has been 0. Otherwise it waits in the skid buffer, which holds 64 descriptors per port.
+
+Stall
+   If ``east{p}_stall`` is at the pins in cycle t and was 0 in cycle t − 1, at most 4 descriptors appear in cycles t + 1 onwards before the port stops. The port then presents nothing while ``east{p}_stall`` stays 1, and resumes at most 4 cycles after the first cycle in which it is 0 again. No descriptor is lost or repeated. While a port's skid buffer lacks room for the grants in flight, the port's classes are not granted.
+
+West event ports
+----------------
+
+A record is taken in every cycle in which ``west{p}_event_valid`` is 1, at most one per port per cycle. Bits 63 to 60 give its type.
+
+===== ==================== ============================================================================
+Type  Record               Fields
+===== ==================== ============================================================================
+1     Link credit          bits 58:56 VL, bits 11:0 FCCL. The port is the one whose west pins carry it
+2     End-to-end credit    bits 43:32 QP, bits 15:0 increment
+3     BECN                 bits 43:32 QP
+other                      Ignored, and sets ``unknown_record[p]`` in ERRORS
+===== ==================== ============================================================================
+
+Unused bits are ignored. A record for a QP of a bank that the block does not have is ignored. A record of either port may name any QP.
+
+Link credit
+   The record sets the class's FCCL. After a core reset every class is masked. Link-credit records of port p are ignored until ``holdoff`` cycles of PORT_HOLDOFF p have passed since ``core_rst_n`` rose, and the first record after that initializes the class.
+
+End-to-end credit
+   The increment is added to the QP's credit, which saturates at 65,535.
+
+BECN
+   The QP's table index rises by the port's ``ccti_increase``, up to ``ccti_limit``. A BECN at the pins in cycle t applies to every grant of the QP whose grant cycle is t − 4 or later: the delay that follows each such grant is read from the raised index. Through the pending tables a BECN needs no memory slot to take effect.
+
+Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
+
+Blocks-sent totals
+   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 3 at the latest. A core reset sets the totals to 0.
+
+   The totals count descriptors accepted by the packet builder, not blocks on the wire. The receive MAC forms FCTBS for each VL by subtracting the blocks that the packet builder still holds for that VL.
+
+Link credit
+-----------
+
+For each class the block keeps FCCL, the committed total (blocks granted, modulo 4096), the sent total (the blocks-sent total) and the blocks reserved by grants in flight. A grant reserves its port's ``max_blocks`` on its class in the cycle after the grant, and releases it two cycles later, when the committed total advances by the packet's real blocks. A class is granted only while
+
+    (FCCL − committed − reserved − max_blocks) mod 4096 < 2048
+
+so no packet is granted into credit that FCCL does not hold. At one grant per cycle on one class, up to three reservations are in flight, so a class needs FCCL headroom of 4 × ``max_blocks`` blocks beyond the committed total to keep the full rate. ``max_blocks`` is a register of each port, to be set to the longest packet in use on it. A QP whose packet needs more blocks than its port's ``max_blocks`` is never granted and sets ``length_over_max`` in ERRORS.
+
+Scheduling
+----------
+
+A QP is ready when it and its port are enabled, its timer has expired, its end-to-end credit is above 0, its class holds link credit, and its port's skid buffer has room. The block grants at most one QP per cycle, and grants one in every cycle in which any QP is ready, except as noted below. Each grant consumes one credit of the QP and advances its PSN.
+
+Delay
+   After a grant, the QP's timer is loaded from the port's congestion control table (CCT) at the QP's table index. A delay D of 0 lets the QP be granted again in the next cycle. With D above 0, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after the grant, and, if the QP is otherwise ready and no other QP is, at most (D + 1) × 64 + 16 cycles after it.
+
+Bounds
+   A round robin among banks and a round robin within each bank choose the QP. A QP that stays ready is granted within 512 × ``NUM_BANKS`` cycles. One bank alone can be granted in every cycle. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. These are the only cycles in which a ready QP can go ungranted.
+
+Enable
+   Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
+
+Register ring
+-------------
+
+The ring carries frames of 13 bytes, one byte per ring_clk cycle with the strobe high, most significant byte first within each field. Frames are separated by at least one cycle with the strobe low.
+
+====== ========= ====================================================================
+Byte   Field     Content
+====== ========= ====================================================================
+0      hop       Hops still to go before the addressed node
+1      op        Bit 7 response, bits 5:4 status, bits 1:0 command (1 write, 2 read)
+2-4    address   24-bit word address
+5-12   data      64-bit data: write data, or read data in a response
+====== ========= ====================================================================
+
+A node forwards a frame whose response bit is set unchanged. It forwards a command whose hop is not 0 with hop lowered by one. A command with hop 0 is for the node: it is executed, and the node sends in its place a response with hop 0, the response bit set, the status, the command and address of the command, and the read data (reads) or the written data (writes). The first byte of a forwarded frame or a response leaves within 24 ring_clk cycles of the last byte of the frame that caused it.
+
+========= ============ ===========================================================
+Status    Name         Meaning
+========= ============ ===========================================================
+0         done         The command was carried out
+1         not ready    The core is in reset or clearing its memories; nothing was done
+2         refused      Unknown address, read-only register, or a change refused by the rules below; nothing was done
+========= ============ ===========================================================
+
+The ring master keeps one frame on the ring at a time: it sends the next frame only after the response or the forwarded frame has come back. A frame that starts while the node is still handling an earlier one is dropped, and the node's ``ring_overrun`` status bit is set.
+
+Address map
+~~~~~~~~~~~
+
+Every address holds one 64-bit word.
+
+=============================== ============== ===== =====================================================
+Address                         Name           Acc   Content
+=============================== ============== ===== =====================================================
+0x000000                        ID             R     Bits 7:0 ``NUM_BANKS``, bits 15:8 version 1
+0x000001                        STATUS         R     Bit 0 ready, bit 1 ``ring_overrun`` (sticky, cleared by a read)
+0x000002                        ERRORS         R/W1C Sticky error bits (below); writing 1 clears a bit
+0x000010 + p                    PORT_CONFIG p  R/W   Bit 0 enable, bits 15:8 ``max_blocks``
+0x000018 + p                    PORT_HOLDOFF p R/W   Bits 15:0 ``holdoff`` in cycles, reset value 2048
+0x000020 + p                    CC_CONFIG p    R/W   Bits 15:0 ``ccti_timer`` in visits (0 stops it), bits 23:16 ``ccti_increase``, bits 40:32 ``ccti_limit``, bits 56:48 ``ccti_min``
+0x000030 + 8p + v               CREDIT p v     R     Bits 11:0 FCCL, 27:16 committed, 43:32 sent, 59:48 reserved; bit 63 class initialized
+0x100000 + 16 × qp              QP_CONTROL     R/W   Bit 0 enable, bit 1 port, bits 4:2 VL; read only: bit 8 timer expired, bits 10:9 credit level, bit 11 zero delay
+0x100001 + 16 × qp              QP_STATE       R/W   Bits 23:0 PSN, 39:24 credit, 48:40 table index, 61:49 length
+0x100002 + 16 × qp              QP_TEMPLATE    R/W   Header template
+0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit
+0x200000 + 4096 × p + w         CCT p          R/W   Word w (0 to 127): entry 4w + k in bits 16k + 15 to 16k, delay in bits 14:0 in visits
+=============================== ============== ===== =====================================================
+
+Any other address, a QP of a bank that the block does not have, and a write to a read-only word answer ``refused``. Register fields that the table does not name read as 0 and ignore writes.
+
+================ ============================================================
+ERRORS bit       Set by
+================ ============================================================
+0, 1             ``record_dropped[p]``: a record of west port p found its pending table full
+2, 3             ``unknown_record[p]``: a record of unknown type on west port p
+4                ``length_over_max``: a ready QP's packet needs more than its port's ``max_blocks``
+================ ============================================================
+
+Reset values
+   Every QP disabled, every state, template, timer and CCT word 0, every port disabled with ``max_blocks`` 66, ``holdoff`` 2048, ``ccti_timer`` 0, ``ccti_increase`` 1, ``ccti_limit`` 511, ``ccti_min`` 0, every class masked, ERRORS 0.
+
+Rules where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ =========================================================================
+Requests                                     Outcome
+============================================ =========================================================================
+QP_CONTROL write to an enabled QP            Only the enable bit takes effect. A change of port or VL is refused
+QP_STATE write to a disabled QP              Every field is written
+QP_STATE write to an enabled QP              Credit and table index are written, PSN and length are kept. Grants whose charge came before the write are counted in the old credit, later ones in the written credit, which saturates at 0. The descriptors keep PSN order
+QP_STATE write and a credit record           Ordered by arrival at the memory slot. A record that reaches the pins after the ring response has been sent is added to the written credit
+QP_STATE write and a BECN                    Ordered in the same way
+QP_TEMPLATE write during traffic             Descriptors of grants after the write's slot carry the new template, earlier ones the old
+PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A change of ``max_blocks`` is refused
+CCT write during traffic                     Delays read after the write's slot use the new word. The zero-delay state of the port's QPs follows within one visit
+Two records for one QP in one cycle          Both take effect, port 0 first
+Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
+BECN and a grant of the same QP              As under BECN above
+CCTI timer tick and a BECN                   Both take effect. The index stays within ``ccti_min`` and ``ccti_limit``
+Two banks ready in one cycle                 Round robin among banks
+Two QPs of one bank ready in one cycle       Round robin within the bank
+Stall and the skid buffer                    The buffer holds every granted descriptor; the port is masked before it can overflow
+============================================ =========================================================================
+
+Resets
+------
+
+=================== ================================ ======================================================
+Reset               Minimum length                   Effect
+=================== ================================ ======================================================
+``core_rst_n`` low  4 ring_clk cycles (32 ns), with  Core logic and the core side of the ring crossing are
+                    both clocks running              reset. East ports present nothing, west records are
+                                                     ignored, ring commands answer ``not ready``
+``ring_rst_n`` low  4 ring_clk cycles, with both     Ring node and both sides of the ring crossing are
+                    clocks running                   reset. Traffic on east and west goes on unchanged
+=================== ================================ ======================================================
+
+After ``core_rst_n`` rises the core clears every timer, state, template and CCT word, which takes 256 cycles, and STATUS.ready rises within 300 core cycles. Ring commands are answered ``not ready`` until then, and west records are ignored. Link-credit records are further held off as given under West event ports.
+
+After ``ring_rst_n`` rises the node accepts a frame that starts 4 ring_clk cycles later or after. A frame being received or sent when the ring reset is asserted is lost, and no response is sent for it. A command that had been passed to the core before the reset is carried out there exactly once. A command whose frame had not been completely received is not carried out.
+
+While either reset is asserted, both sides of the ring crossing are held in reset. So a command in the crossing when ``core_rst_n`` falls is either answered ``not ready`` or not answered at all, and a ring reset never makes the core carry out a command that the ring did not send.
+
+Scan
+----
+
+In shift mode (``test_mode`` and ``scan_en`` 1) both clock domains run on scan_clk and the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the core registers and chain 15 the ring registers. SDFH scan flops invert, so a chain may present its data inverted, which the tester's patterns account for. In functional mode ``scan_out`` is 0.
