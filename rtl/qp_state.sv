@@ -1,0 +1,507 @@
+module qp_state (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             init_active,
+  input  logic [6:0]       init_row,
+
+  // G1 accesses, one per half
+  input  logic [1:0]       access_valid,
+  input  logic [1:0][6:0]  access_row,
+  input  logic [1:0][2:0]  access_kind,
+  input  logic [61:0]      access_data,
+
+  // grant_q, for the later grants of a QP still in flight
+  input  logic             grant_hit,
+  input  logic [7:0]       grant_qp,
+
+  // at G2: the port of a grant, the enable of a ring access, the sweep ports
+  input  logic             grant_port,
+  input  logic             ring_enabled,
+  input  logic [1:0][1:0]  sweep_active,
+
+  input  logic [1:0][7:0]  max_blocks,
+  input  logic [1:0][7:0]  ccti_increase,
+  input  logic [1:0][8:0]  ccti_limit,
+  input  logic [1:0][8:0]  ccti_min,
+  input  logic [1:0][9:0]  first_nonzero,
+
+  // records of the two west ports for this bank
+  input  logic [1:0]       record_valid,
+  input  logic [1:0]       record_becn,
+  input  logic [1:0][7:0]  record_qp,
+  input  logic [1:0][15:0] record_credit,
+  output logic [1:0]       record_dropped,
+
+  // drain requests and table pressure
+  output logic [1:0]       drain_valid,
+  output logic [1:0][6:0]  drain_row,
+  output logic             table_high,
+
+  input  logic [1:0]       zero_delay_clear,
+
+  // G3 results per half, from registers
+  output logic [1:0]       result_valid,
+  output logic [1:0][6:0]  result_row,
+  output logic [1:0][1:0]  result_level,
+  output logic [1:0]       result_zero_delay,
+  output logic [1:0][2:0]  result_extra,
+
+  // G3 result of the grant or reload, from registers
+  output logic             grant_result_oversize,
+  output logic [23:0]      grant_result_psn,
+  output logic [12:0]      grant_result_length,
+  output logic [7:0]       grant_result_blocks,
+  output logic [8:0]       grant_result_cct_index,
+
+  // G3 word of a ring access
+  output logic             ring_result_valid,
+  output logic [63:0]      ring_result_word
+);
+
+  localparam logic [2:0] KIND_GRANT  = 3'd0;
+  localparam logic [2:0] KIND_RELOAD = 3'd1;
+  localparam logic [2:0] KIND_SWEEP  = 3'd3;
+  localparam logic [2:0] KIND_READ   = 3'd4;
+  localparam logic [2:0] KIND_WRITE  = 3'd5;
+  localparam logic [2:0] KIND_PORT   = 3'd6;
+
+  localparam int TABLE_HIGH = 5;
+
+  logic [1:0]       g2_valid;
+  logic [1:0][6:0]  g2_row;
+  logic [1:0][2:0]  g2_kind;
+  logic [61:0]      g2_data;
+  logic [1:0][63:0] read_data;
+
+  logic [1:0]       last_valid;
+  logic [1:0][6:0]  last_row;
+  logic [1:0][63:0] last_word;
+
+  logic [1:0][63:0] word_out;
+
+  // pending tables
+  logic [7:0]       credit_used;
+  logic [7:0][7:0]  credit_qp;
+  logic [7:0][15:0] credit_sum;
+  logic [7:0]       becn_used;
+  logic [7:0][7:0]  becn_qp;
+  logic [7:0][8:0]  becn_raise;
+
+  // G1 to G2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g2_valid <= '0;
+    end else begin
+      g2_valid <= access_valid;
+    end
+    g2_row  <= access_row;
+    g2_kind <= access_kind;
+    g2_data <= access_data;
+  end
+
+  // state memories, even and odd QPs
+  logic [1:0]       write_enable;
+  logic [1:0][6:0]  write_row;
+  logic [1:0][63:0] write_word;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      write_enable[h] = init_active || g2_valid[h];
+      write_row[h]    = init_active ? init_row : g2_row[h];
+      write_word[h]   = init_active ? 64'd0 : word_out[h];
+    end
+  end
+
+  sram_2clk_128x64 u_ram_even (
+    .read_clock    (clk),
+    .read_enable   (access_valid[0]),
+    .read_address  (access_row[0]),
+    .read_data     (read_data[0]),
+    .write_clock   (clk),
+    .write_enable  (write_enable[0]),
+    .write_address (write_row[0]),
+    .write_data    (write_word[0]),
+    .write_mask    ({64{1'b1}})
+  );
+
+  sram_2clk_128x64 u_ram_odd (
+    .read_clock    (clk),
+    .read_enable   (access_valid[1]),
+    .read_address  (access_row[1]),
+    .read_data     (read_data[1]),
+    .write_clock   (clk),
+    .write_enable  (write_enable[1]),
+    .write_address (write_row[1]),
+    .write_data    (write_word[1]),
+    .write_mask    ({64{1'b1}})
+  );
+
+  // G2 values per half, registered into G3
+  logic [1:0][3:0]  g2_credit_small;
+  logic [1:0]       g2_late_becn;
+  logic [1:0]       g2_zero_delay;
+  logic [1:0]       g2_oversize;
+  logic [1:0][23:0] g2_psn;
+  logic [1:0][12:0] g2_length;
+  logic [1:0][7:0]  g2_blocks;
+  logic [1:0][8:0]  g2_cct_index;
+
+  // read, merge, charge and write back
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [7:0]  qp;
+      logic [62:0] word;
+      logic [15:0] pending_credit;
+      logic [8:0]  pending_raise;
+      logic        port;
+      logic [16:0] credit_wide;
+      logic [15:0] credit;
+      logic [15:0] credit_base;
+      logic [8:0]  index;
+      logic [23:0] psn;
+      logic [12:0] length;
+      logic [7:0]  blocks;
+      logic [9:0]  raised;
+      logic        oversize;
+      logic        charged;
+
+      qp   = {g2_row[h], h[0]};
+      word = (last_valid[h] && last_row[h] == g2_row[h]) ? last_word[h][62:0] : read_data[h][62:0];
+
+      // the state word keeps a copy of the QP's port in bit 62 for the other accesses
+      port = (g2_kind[h] <= KIND_RELOAD) ? grant_port : word[62];
+
+      pending_credit = '0;
+      pending_raise  = '0;
+      for (int e = 0; e < 8; e++) begin
+        if (credit_used[e] && credit_qp[e] == qp) begin
+          pending_credit = credit_sum[e];
+        end
+        if (becn_used[e] && becn_qp[e] == qp) begin
+          pending_raise = becn_raise[e];
+        end
+      end
+
+      psn    = word[23:0];
+      length = word[61:49];
+
+      credit_wide = {1'b0, word[39:24]} + {1'b0, pending_credit};
+      credit      = credit_wide[16] ? 16'hffff : credit_wide[15:0];
+
+      // pending BECNs carry the increase of the port they arrived on
+      raised = {1'b0, word[48:40]} + {1'b0, pending_raise};
+      if (pending_raise == 9'd0) begin
+        index = word[48:40];
+      end else if (raised > {1'b0, ccti_limit[port]}) begin
+        index = ccti_limit[port];
+      end else begin
+        index = raised[8:0];
+      end
+
+      blocks   = {1'b0, length[12:6]} + {7'd0, length[5:0] != 6'd0};
+      oversize = blocks > max_blocks[port];
+      charged  = g2_kind[h] == KIND_GRANT && !oversize;
+
+      word_out[h] = {1'b0, word[62], length, index, credit, psn};
+      case (g2_kind[h])
+        KIND_GRANT: begin
+          if (!oversize) begin
+            word_out[h][23:0]  = psn + 24'd1;
+            word_out[h][39:24] = (credit == 16'd0) ? 16'd0 : credit - 16'd1;
+          end
+        end
+        KIND_SWEEP: begin
+          if (sweep_active[h][port] && index > ccti_min[port]) begin
+            word_out[h][48:40] = index - 9'd1;
+          end
+        end
+        KIND_WRITE: begin
+          if (ring_enabled) begin
+            word_out[h][48:24] = g2_data[48:24];
+          end else begin
+            word_out[h][61:0] = g2_data;
+          end
+        end
+        KIND_PORT: begin
+          word_out[h][62] = g2_data[1];
+        end
+        default: begin
+        end
+      endcase
+
+      // charged credit saturated to four bits, so G3 needs no wide subtract
+      credit_base = (g2_kind[h] == KIND_WRITE) ? word_out[h][39:24] : credit;
+      if (credit_base[15:4] != 12'd0) begin
+        g2_credit_small[h] = 4'd15;
+      end else if (charged && credit_base[3:0] != 4'd0) begin
+        g2_credit_small[h] = credit_base[3:0] - 4'd1;
+      end else begin
+        g2_credit_small[h] = credit_base[3:0];
+      end
+
+      // a BECN arriving now stays pending and hides the zero-delay path; its
+      // table read is left to a reload
+      g2_late_becn[h] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (record_valid[p] && record_becn[p] && record_qp[p] == qp) begin
+          g2_late_becn[h] = 1'b1;
+        end
+      end
+      g2_cct_index[h] = word_out[h][48:40];
+
+      g2_zero_delay[h] = {1'b0, word_out[h][48:40]} < first_nonzero[port] && !zero_delay_clear[port];
+      g2_oversize[h]   = g2_kind[h] == KIND_GRANT && oversize;
+      g2_psn[h]        = psn;
+      g2_length[h]     = length;
+      g2_blocks[h]     = oversize ? 8'd0 : blocks;
+    end
+  end
+
+  // G3 registers
+  logic [1:0]       g3_valid;
+  logic [1:0][6:0]  g3_row;
+  logic [1:0][3:0]  g3_credit_small;
+  logic [1:0]       g3_zero_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g3_valid           <= '0;
+      ring_result_valid  <= 1'b0;
+    end else begin
+      g3_valid           <= g2_valid;
+      ring_result_valid  <= (g2_valid[0] && g2_kind[0] >= KIND_READ) || (g2_valid[1] && g2_kind[1] >= KIND_READ);
+    end
+    g3_row             <= g2_row;
+    g3_credit_small    <= g2_credit_small;
+    for (int h = 0; h < 2; h++) begin
+      g3_zero_delay[h] <= g2_zero_delay[h] && !g2_late_becn[h];
+    end
+    if (g2_valid[1] && g2_kind[1] <= KIND_RELOAD) begin
+      grant_result_oversize  <= g2_oversize[1];
+      grant_result_psn       <= g2_psn[1];
+      grant_result_length    <= g2_length[1];
+      grant_result_blocks    <= g2_blocks[1];
+      grant_result_cct_index <= g2_cct_index[1];
+    end else begin
+      grant_result_oversize  <= g2_oversize[0];
+      grant_result_psn       <= g2_psn[0];
+      grant_result_length    <= g2_length[0];
+      grant_result_blocks    <= g2_blocks[0];
+      grant_result_cct_index <= g2_cct_index[0];
+    end
+    ring_result_word <= {2'b00, (g2_valid[1] && g2_kind[1] >= KIND_READ) ? word_out[1][61:0] : word_out[0][61:0]};
+  end
+
+  // G3 credit level net of the later grants that already counted down
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] in_flight;
+      logic [3:0] net;
+
+      in_flight = 3'd0;
+      if (g2_valid[h] && g2_kind[h] == KIND_GRANT && g2_row[h] == g3_row[h]) begin
+        in_flight = in_flight + 3'd1;
+      end
+      if (access_valid[h] && access_kind[h] == KIND_GRANT && access_row[h] == g3_row[h]) begin
+        in_flight = in_flight + 3'd1;
+      end
+      if (grant_hit && grant_qp == {g3_row[h], h[0]}) begin
+        in_flight = in_flight + 3'd1;
+      end
+      net   = (g3_credit_small[h] > {1'b0, in_flight}) ? g3_credit_small[h] - {1'b0, in_flight} : 4'd0;
+
+      result_valid[h]      = g3_valid[h];
+      result_row[h]        = g3_row[h];
+      result_level[h]      = (net > 4'd3) ? 2'd3 : net[1:0];
+      result_extra[h]      = (net > 4'd10) ? 3'd7 : ((net > 4'd3) ? 3'(net - 4'd3) : 3'd0);
+      result_zero_delay[h] = g3_zero_delay[h];
+    end
+  end
+
+  // forwarding of the last write of each half
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= '0;
+    end else begin
+      last_valid <= g2_valid;
+    end
+    last_row  <= g2_row;
+    last_word <= word_out;
+  end
+
+  // pending tables: merge, allocate and consume, all entries in parallel
+  function automatic logic [15:0] free_two(input logic [7:0] free);
+    logic [7:0] before_one;
+    logic [7:0] before_two;
+    logic [7:0] first;
+    logic [7:0] second;
+    for (int e = 0; e < 8; e++) begin
+      before_one[e] = 1'b0;
+      before_two[e] = 1'b0;
+      for (int j = 0; j < e; j++) begin
+        before_two[e] = before_two[e] | (before_one[j] & free[j]);
+        before_one[e] = before_one[e] | free[j];
+      end
+      first[e]  = free[e] && !before_one[e];
+      second[e] = free[e] && before_one[e] && !before_two[e];
+    end
+    return {second, first};
+  endfunction
+
+  logic [7:0]      credit_consumed;
+  logic [7:0]      becn_consumed;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      credit_consumed[e] = 1'b0;
+      becn_consumed[e]   = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        if (g2_valid[h] && credit_qp[e] == {g2_row[h], h[0]}) begin
+          credit_consumed[e] = 1'b1;
+        end
+        if (g2_valid[h] && becn_qp[e] == {g2_row[h], h[0]}) begin
+          becn_consumed[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // where each record goes: its own entry, the entry of the other port's
+  // record for the same QP, or a free entry
+  logic [1:0]       credit_record;
+  logic [1:0]       becn_record;
+  logic             same_qp;
+  logic [1:0][7:0]  credit_target;
+  logic [1:0][7:0]  becn_target;
+  logic [1:0]       credit_lost;
+  logic [1:0]       becn_lost;
+
+  always_comb begin
+    logic [1:0][7:0] credit_match;
+    logic [1:0][7:0] becn_match;
+    logic [15:0]     credit_free;
+    logic [15:0]     becn_free;
+
+    same_qp = record_qp[0] == record_qp[1];
+    for (int p = 0; p < 2; p++) begin
+      credit_record[p] = record_valid[p] && !record_becn[p];
+      becn_record[p]   = record_valid[p] && record_becn[p];
+      for (int e = 0; e < 8; e++) begin
+        credit_match[p][e] = credit_used[e] && credit_qp[e] == record_qp[p];
+        becn_match[p][e]   = becn_used[e] && becn_qp[e] == record_qp[p];
+      end
+    end
+    credit_free = free_two(~credit_used);
+    becn_free   = free_two(~becn_used);
+
+    credit_target[0] = !credit_record[0] ? 8'd0 : (credit_match[0] != 8'd0 ? credit_match[0] : credit_free[7:0]);
+    becn_target[0]   = !becn_record[0] ? 8'd0 : (becn_match[0] != 8'd0 ? becn_match[0] : becn_free[7:0]);
+
+    if (!credit_record[1]) begin
+      credit_target[1] = 8'd0;
+    end else if (credit_match[1] != 8'd0) begin
+      credit_target[1] = credit_match[1];
+    end else if (credit_record[0] && same_qp) begin
+      credit_target[1] = credit_target[0];
+    end else if (credit_record[0] && credit_match[0] == 8'd0) begin
+      credit_target[1] = credit_free[15:8];
+    end else begin
+      credit_target[1] = credit_free[7:0];
+    end
+
+    if (!becn_record[1]) begin
+      becn_target[1] = 8'd0;
+    end else if (becn_match[1] != 8'd0) begin
+      becn_target[1] = becn_match[1];
+    end else if (becn_record[0] && same_qp) begin
+      becn_target[1] = becn_target[0];
+    end else if (becn_record[0] && becn_match[0] == 8'd0) begin
+      becn_target[1] = becn_free[15:8];
+    end else begin
+      becn_target[1] = becn_free[7:0];
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      credit_lost[p] = credit_record[p] && credit_target[p] == 8'd0;
+      becn_lost[p]   = becn_record[p] && becn_target[p] == 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      credit_used    <= '0;
+      becn_used      <= '0;
+      record_dropped <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        logic [17:0] credit_next;
+        logic [10:0] becn_next;
+        logic        credit_keep;
+        logic        becn_keep;
+
+        credit_keep = credit_used[e] && !credit_consumed[e];
+        becn_keep   = becn_used[e] && !becn_consumed[e];
+        credit_next = (credit_keep ? {2'd0, credit_sum[e]} : 18'd0)
+                    + (credit_target[0][e] ? {2'd0, record_credit[0]} : 18'd0)
+                    + (credit_target[1][e] ? {2'd0, record_credit[1]} : 18'd0);
+        becn_next   = (becn_keep ? {2'd0, becn_raise[e]} : 11'd0)
+                    + (becn_target[0][e] ? {3'd0, ccti_increase[0]} : 11'd0)
+                    + (becn_target[1][e] ? {3'd0, ccti_increase[1]} : 11'd0);
+
+        // an entry consumed by a read in the cycle a record merges into it keeps only the record
+        credit_used[e] <= credit_keep || credit_target[0][e] || credit_target[1][e];
+        becn_used[e]   <= becn_keep || becn_target[0][e] || becn_target[1][e];
+        if (credit_target[0][e] || credit_target[1][e] || credit_consumed[e]) begin
+          credit_sum[e] <= (credit_next[17:16] != 2'd0) ? 16'hffff : credit_next[15:0];
+        end
+        if (becn_target[0][e] || becn_target[1][e] || becn_consumed[e]) begin
+          becn_raise[e] <= (becn_next[10:9] != 2'd0) ? 9'h1ff : becn_next[8:0];
+        end
+        if (!credit_keep && credit_target[0][e]) begin
+          credit_qp[e] <= record_qp[0];
+        end else if (!credit_keep && credit_target[1][e]) begin
+          credit_qp[e] <= record_qp[1];
+        end
+        if (!becn_keep && becn_target[0][e]) begin
+          becn_qp[e] <= record_qp[0];
+        end else if (!becn_keep && becn_target[1][e]) begin
+          becn_qp[e] <= record_qp[1];
+        end
+      end
+      record_dropped <= credit_lost | becn_lost;
+    end
+  end
+
+  // drain requests: any pending entry of each half
+  always_comb begin
+    int used_count;
+    int becn_count_used;
+
+    drain_valid = '0;
+    drain_row   = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 7; e >= 0; e--) begin
+        if (becn_used[e] && becn_qp[e][0] == h[0]) begin
+          drain_valid[h] = 1'b1;
+          drain_row[h]   = becn_qp[e][7:1];
+        end
+      end
+      for (int e = 7; e >= 0; e--) begin
+        if (credit_used[e] && credit_qp[e][0] == h[0]) begin
+          drain_valid[h] = 1'b1;
+          drain_row[h]   = credit_qp[e][7:1];
+        end
+      end
+    end
+
+    used_count      = 0;
+    becn_count_used = 0;
+    for (int e = 0; e < 8; e++) begin
+      used_count      = used_count + int'(credit_used[e]);
+      becn_count_used = becn_count_used + int'(becn_used[e]);
+    end
+    table_high = used_count >= TABLE_HIGH || becn_count_used >= TABLE_HIGH;
+  end
+
+endmodule
