@@ -1,0 +1,36 @@
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavours {L SL R}
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# design
+set top bawku_tg
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.6
+set channel_least 12.0
+set channel_most 18.0
+# share of the vertical tracks on M3, M5 and M7 that a channel's pins may use
+set channel_track_share 0.5
+set macro_halo 1.0
+set mouth_depth 6.0
+set skid_gap 2.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_span 120.0
+
+# placement
+set place_density 0.70
+set scan_chains_core 15
+set scan_chains_ring 1
+set scan_buffer BUFx2_ASAP7_75t_L

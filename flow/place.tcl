@@ -1,0 +1,25 @@
+# first placement, only to order the chains
+global_placement -density $place_density
+write_db $build_dir/3_1_global.odb
+write_def $build_dir/3_1_global.def
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+write_db $build_dir/3_2_stitched.odb
+write_def $build_dir/3_2_stitched.def
+
+# timing-driven placement from there
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+buffer_ports
+# buffer_ports leaves the clock inputs out, and each port that switches
+# needs a buffer
+foreach port {core_clk ring_clk scan_clk} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+# scan_en sits under case analysis, so its tree needs asking for
+repair_design -case_ports
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] config.tcl]
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+
+# libraries: standard cells at SS, LVT first for the units, macros last
+foreach flavour {LVT SLVT RVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# the platform's congestion bars, cells without a scan twin, and the scan
+# flops and clock gates, which only the scan scripts and the RTL place
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# design
+if {[info exists ::env(START_DB)]} {
+    read_db $::env(START_DB)
+} else {
+    read_lef $tech_lef
+    foreach flavour $vt_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $top
+}
+
+read_sdc $sdc_file
+
+# wires: the platform's layer values, clock trees on M5
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# routing layers need the tracks of a floorplan
+if {[info exists ::env(START_DB)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+}
