@@ -1,6 +1,6 @@
 FLOW_DESIGN ?= bawku_tg
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
-NUM_BANKS ?= 3
+NUM_BANKS ?= 2
 ifndef FLOW_RTL
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif

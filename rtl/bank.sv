@@ -5,12 +5,13 @@ module bank #(
   input  logic             rst,
   input  logic             scan_en,
 
-  input  logic             init_active,
-  input  logic [7:0]       init_address,
+  input  logic             init_sweep,
+  input  logic [7:0]       init_sweep_address,
 
-  input  logic             grant_q_valid,
+  input  logic             grant_q_hit,
+  input  logic [15:0]      grant_q_high,
+  input  logic [15:0]      grant_q_low,
   input  logic             grant_q_reload,
-  input  logic [3:0]       grant_q_bank,
   input  logic [7:0]       grant_q_qp,
   input  logic [3:0]       grant_q_class,
 
@@ -63,6 +64,7 @@ module bank #(
   output logic [12:0]      g3_length,
   output logic             g3_commit,
   output logic [7:0]       g3_blocks,
+  output logic [7:0]       g3_release,
 
   output logic             length_error,
   output logic [1:0]       record_dropped
@@ -87,6 +89,19 @@ module bank #(
   localparam int RELOAD_DEPTH = 4;
   localparam int WAIT_LIMIT   = 4;
 
+  // the reset sweep, a cycle behind the central counter in every bank
+  logic       init_active;
+  logic [7:0] init_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_active <= 1'b1;
+    end else begin
+      init_active <= init_sweep;
+    end
+    init_address <= init_sweep_address;
+  end
+
   // grant pipeline of this bank, G0 to G7
   logic       g0_valid;
   logic       g0_grant;
@@ -95,7 +110,7 @@ module bank #(
   logic [7:1][7:0] stage_qp;
   logic [7:1][3:0] stage_class;
 
-  assign g0_valid = grant_q_valid && grant_q_bank == 4'(BANK);
+  assign g0_valid = grant_q_hit;
   assign g0_grant = g0_valid && !grant_q_reload;
 
   always_ff @(posedge clk) begin
@@ -144,24 +159,14 @@ module bank #(
   logic        ring_template_issued;
   logic        ring_port_update;
   logic        ring_enabled;
-
-  // the bank's own copy of the class flags, so P1 starts from a local
-  // register; P2 checks the current flags
-  logic [15:0] class_ok_local;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      class_ok_local <= '0;
-    end else begin
-      class_ok_local <= class_ok;
-    end
-  end
+  logic [7:0]  ring_read_qp;
+  logic [11:0] control_seen;
+  logic        ring_settled;
 
   // pick unit wiring
   logic             grant_hold;
   logic [1:0][6:0]  rich_row;
   logic [1:0][2:0]  rich_count;
-  logic [1:0]       rich_valid;
   logic [1:0][2:0]  refresh_extra;
   logic             withhold_even;
   logic             withhold_odd;
@@ -169,10 +174,8 @@ module bank #(
   logic [5:0]       expire_word;
   logic [3:0]       expire_lanes;
   logic             wait_valid;
-  logic             freeze_valid;
-  logic [7:0]       freeze_qp;
-  logic             tz_clear_valid;
-  logic [7:0]       tz_clear_qp;
+  logic [15:0]      clear_high;
+  logic [15:0]      clear_low;
   logic [1:0]       refresh_valid;
   logic [1:0][6:0]  refresh_row;
   logic [1:0][1:0]  refresh_level;
@@ -186,18 +189,19 @@ module bank #(
   bank_pick u_pick (
     .clk                (clk),
     .rst                (rst),
-    .class_ok           (class_ok_local),
+    .class_ok           (class_ok),
     .grant_hit          (g0_grant),
     .grant_qp           (grant_q_qp),
-    .rich_valid         (rich_valid),
-    .rich_row           (rich_row),
+    .grant_high         (grant_q_high),
+    .grant_low          (grant_q_low),
+    .grant_hold         (grant_hold),
     .withhold_even      (withhold_even),
     .withhold_odd       (withhold_odd),
     .expire_valid       (expire_valid),
     .expire_word        (expire_word),
     .expire_lanes       (expire_lanes),
-    .wait_valid         (tz_clear_valid),
-    .wait_qp            (tz_clear_qp),
+    .clear_high         (clear_high),
+    .clear_low          (clear_low),
     .refresh_valid      (refresh_valid),
     .refresh_row        (refresh_row),
     .refresh_level      (refresh_level),
@@ -209,7 +213,7 @@ module bank #(
     .control_qp         (control_qp),
     .control_enable     (control_enable),
     .control_class      (control_class),
-    .read_qp            (ring_qp_held),
+    .read_qp            (ring_read_qp),
     .read_control       (read_control),
     .cand_first_valid   (cand_first_valid),
     .cand_first_qp      (cand_first_qp),
@@ -248,8 +252,10 @@ module bank #(
   logic [1:0][6:0]  drain_row;
   logic             table_high;
 
+  // state accesses wait for the control word of the held QP, which the
+  // enable of a ring write needs at G2
   logic ring_state_wanted;
-  assign ring_state_wanted = ring_busy && (ring_register_held == REGISTER_STATE || ring_port_update) && !ring_state_issued;
+  assign ring_state_wanted = ring_settled && (ring_register_held == REGISTER_STATE || ring_port_update) && !ring_state_issued;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -320,6 +326,7 @@ module bank #(
   logic [23:0]      grant_result_psn;
   logic [12:0]      grant_result_length;
   logic [7:0]       grant_result_blocks;
+  logic [7:0]       grant_result_release;
   logic [8:0]       grant_result_cct_index;
   logic             ring_result_valid;
   logic [63:0]      ring_result_word;
@@ -327,6 +334,7 @@ module bank #(
   qp_state u_state (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .init_active            (init_active),
     .init_row               (init_address[6:0]),
     .access_valid           (access_valid),
@@ -361,6 +369,7 @@ module bank #(
     .grant_result_psn       (grant_result_psn),
     .grant_result_length    (grant_result_length),
     .grant_result_blocks    (grant_result_blocks),
+    .grant_result_release   (grant_result_release),
     .grant_result_cct_index (grant_result_cct_index),
     .ring_result_valid      (ring_result_valid),
     .ring_result_word       (ring_result_word)
@@ -398,24 +407,26 @@ module bank #(
   logic                 enable_done;
   logic                 capture_done;
   logic [31:0]          capture_data;
-  logic [10:0]          exclude_valid;
-  logic [10:0][7:0]     exclude_qp;
+  logic [9:0]           exclude_valid;
+  logic [9:0][7:0]      exclude_qp;
 
+  // grants in G0 to G5 and reloads waiting; the lane written last is the
+  // timer's own exclusion
   always_comb begin
     exclude_valid[0] = g0_valid;
     exclude_qp[0]    = grant_q_qp;
-    for (int s = 1; s <= 6; s++) begin
+    for (int s = 1; s <= 5; s++) begin
       exclude_valid[s] = stage_valid[s];
       exclude_qp[s]    = stage_qp[s];
     end
     for (int q = 0; q < RELOAD_DEPTH; q++) begin
-      exclude_valid[7 + q] = queue_valid[q];
-      exclude_qp[7 + q]    = queue_qp[q];
+      exclude_valid[6 + q] = queue_valid[q];
+      exclude_qp[6 + q]    = queue_qp[q];
     end
   end
 
   timer_bank #(
-    .EXCLUDE (11)
+    .EXCLUDE (10)
   ) u_timer (
     .clk           (clk),
     .rst           (rst),
@@ -443,12 +454,6 @@ module bank #(
 
   assign grant_hold = g0_grant && rich_row[grant_q_qp[0]] == grant_q_qp[7:1] && rich_count[grant_q_qp[0]] != 3'd0;
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      rich_valid[h] = rich_count[h] != 3'd0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rich_count <= '0;
@@ -465,19 +470,21 @@ module bank #(
   end
 
   // G4 delay registered at G5, then written with expiry = visit + delay
+  // the nonzero test is registered with the delay, since the clear of tz
+  // it gives is decoded for every QP of the pick
   always_ff @(posedge clk) begin
     if (rst) begin
       timer_write <= 1'b0;
+      wait_valid  <= 1'b0;
     end else begin
       timer_write <= stage_valid[4];
+      wait_valid  <= stage_valid[4] && delay[stage_class[4][3]] != 15'd0;
     end
     timer_delay <= delay[stage_class[4][3]];
   end
 
-  assign wait_valid = timer_write && timer_delay != 15'd0;
-
   always_ff @(posedge clk) begin
-    ring_enabled <= read_control[0];
+    ring_enabled <= control_seen[0];
   end
 
   // G3 to the centre
@@ -507,6 +514,7 @@ module bank #(
     g3_psn        = grant_result_psn;
     g3_length     = grant_result_length;
     g3_blocks     = grant_result_blocks;
+    g3_release    = grant_result_release;
     length_error  = stage_valid[3] && !stage_reload[3] && grant_result_oversize;
   end
 
@@ -540,15 +548,10 @@ module bank #(
     end
   end
 
-  // registered, so P1 starts from flops
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      withhold_even <= 1'b0;
-      withhold_odd  <= 1'b0;
-    end else begin
-      withhold_even <= withhold_phase == 4'd10 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[0]);
-      withhold_odd  <= withhold_phase == 4'd4 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[1]);
-    end
+  // registered in the pick unit, so P1 starts from flops
+  always_comb begin
+    withhold_even = withhold_phase == 4'd10 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[0]);
+    withhold_odd  = withhold_phase == 4'd4 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[1]);
   end
 
   // BECNs that find the QP's last grant past its table read
@@ -583,82 +586,96 @@ module bank #(
   end
 
   // reload queue
-  logic queue_pop;
+  logic                         queue_pop;
+  logic [RELOAD_DEPTH-1:0]      queue_valid_next;
+  logic [RELOAD_DEPTH-1:0]      queue_frozen_next;
+  logic [RELOAD_DEPTH-1:0][7:0] queue_qp_next;
+  logic [RELOAD_DEPTH-1:0][3:0] queue_class_next;
+
   assign queue_pop = g0_valid && grant_q_reload;
 
-  always_ff @(posedge clk) begin
-    if (rst || init_active) begin
-      queue_valid  <= '0;
-      queue_frozen <= '0;
-    end else begin
-      logic [RELOAD_DEPTH-1:0]      valid_next;
-      logic [RELOAD_DEPTH-1:0]      frozen_next;
-      logic [RELOAD_DEPTH-1:0][7:0] qp_next;
-      logic [RELOAD_DEPTH-1:0][3:0] class_next;
-      logic                         froze;
+  always_comb begin
+    logic froze;
 
-      valid_next  = queue_valid;
-      frozen_next = queue_frozen;
-      qp_next     = queue_qp;
-      class_next  = queue_class;
+    queue_valid_next  = queue_valid;
+    queue_frozen_next = queue_frozen;
+    queue_qp_next     = queue_qp;
+    queue_class_next  = queue_class;
 
-      froze = 1'b0;
-      for (int q = 0; q < RELOAD_DEPTH; q++) begin
-        if (valid_next[q] && !frozen_next[q] && !froze && !wait_valid) begin
-          froze          = 1'b1;
-          frozen_next[q] = 1'b1;
-        end
+    froze = 1'b0;
+    for (int q = 0; q < RELOAD_DEPTH; q++) begin
+      if (queue_valid_next[q] && !queue_frozen_next[q] && !froze && !wait_valid) begin
+        froze                = 1'b1;
+        queue_frozen_next[q] = 1'b1;
       end
+    end
 
-      if (queue_pop) begin
-        for (int q = 0; q < RELOAD_DEPTH - 1; q++) begin
-          valid_next[q]  = valid_next[q + 1];
-          frozen_next[q] = frozen_next[q + 1];
-          qp_next[q]     = qp_next[q + 1];
-          class_next[q]  = class_next[q + 1];
-        end
-        valid_next[RELOAD_DEPTH-1] = 1'b0;
+    if (queue_pop) begin
+      for (int q = 0; q < RELOAD_DEPTH - 1; q++) begin
+        queue_valid_next[q]  = queue_valid_next[q + 1];
+        queue_frozen_next[q] = queue_frozen_next[q + 1];
+        queue_qp_next[q]     = queue_qp_next[q + 1];
+        queue_class_next[q]  = queue_class_next[q + 1];
       end
+      queue_valid_next[RELOAD_DEPTH-1] = 1'b0;
+    end
 
-      for (int p = 0; p < 2; p++) begin
-        logic placed;
-        placed = 1'b0;
-        if (becn_late[p] && !(p == 1 && becn_late[0] && local_qp[0] == local_qp[1])) begin
-          for (int q = 0; q < RELOAD_DEPTH; q++) begin
-            if (!valid_next[q] && !placed) begin
-              placed         = 1'b1;
-              valid_next[q]  = 1'b1;
-              frozen_next[q] = 1'b0;
-              qp_next[q]     = local_qp[p];
-              class_next[q]  = becn_late_class[p];
-            end
+    for (int p = 0; p < 2; p++) begin
+      logic placed;
+      placed = 1'b0;
+      if (becn_late[p] && !(p == 1 && becn_late[0] && local_qp[0] == local_qp[1])) begin
+        for (int q = 0; q < RELOAD_DEPTH; q++) begin
+          if (!queue_valid_next[q] && !placed) begin
+            placed               = 1'b1;
+            queue_valid_next[q]  = 1'b1;
+            queue_frozen_next[q] = 1'b0;
+            queue_qp_next[q]     = local_qp[p];
+            queue_class_next[q]  = becn_late_class[p];
           end
         end
       end
+    end
 
-      queue_valid  <= valid_next;
-      queue_frozen <= frozen_next;
-      queue_qp     <= qp_next;
-      queue_class  <= class_next;
+    if (rst || init_active) begin
+      queue_valid_next  = '0;
+      queue_frozen_next = '0;
     end
   end
 
-  // tz clears share one port: the G5 write first, then the reload queue
-  assign tz_clear_valid = wait_valid || freeze_valid;
-  assign tz_clear_qp    = wait_valid ? stage_qp[5] : freeze_qp;
+  always_ff @(posedge clk) begin
+    queue_valid  <= queue_valid_next;
+    queue_frozen <= queue_frozen_next;
+    queue_qp     <= queue_qp_next;
+    queue_class  <= queue_class_next;
+  end
 
-  always_comb begin
-    logic found;
-    found        = 1'b0;
-    freeze_valid = 1'b0;
-    freeze_qp    = queue_qp[0];
+  // tz clears share one port: the G5 write first, then the oldest reload
+  // not yet frozen. The QP of the next cycle's clear is predecoded into
+  // registers here, so the pick masks it without a decoder on its path.
+  always_ff @(posedge clk) begin
+    logic       found;
+    logic       clear_valid;
+    logic [7:0] clear_qp;
+    logic       wait_next;
+
+    wait_next   = stage_valid[4] && delay[stage_class[4][3]] != 15'd0;
+    found       = 1'b0;
+    clear_valid = wait_next;
+    clear_qp    = stage_qp[4];
     for (int q = 0; q < RELOAD_DEPTH; q++) begin
-      if (queue_valid[q] && !queue_frozen[q] && !found) begin
-        found        = 1'b1;
-        freeze_valid = 1'b1;
-        freeze_qp    = queue_qp[q];
+      if (queue_valid_next[q] && !queue_frozen_next[q] && !found && !wait_next) begin
+        found       = 1'b1;
+        clear_valid = 1'b1;
+        clear_qp    = queue_qp_next[q];
       end
     end
+    for (int k = 0; k < 16; k++) begin
+      clear_high[k] <= (clear_valid && clear_qp[7:4] == 4'(k)) || rst;
+      clear_low[k]  <= clear_qp[3:0] == 4'(k) || rst;
+    end
+  end
+
+  always_comb begin
     reload_valid = queue_valid[0];
     reload_qp    = queue_qp[0];
     reload_class = queue_class[0];
@@ -672,11 +689,8 @@ module bank #(
   logic ring_applied;
 
   // decisions on a control write use the control word read in the cycle before
-  logic [4:0] control_seen;
-  logic       ring_settled;
-
   always_ff @(posedge clk) begin
-    control_seen <= read_control[4:0];
+    control_seen <= read_control;
     ring_settled <= ring_busy && !ring_valid;
   end
 
@@ -708,11 +722,7 @@ module bank #(
     end else begin
       ring_done <= 1'b0;
       if (ring_valid) begin
-        ring_busy          <= 1'b1;
-        ring_write_held    <= ring_write;
-        ring_register_held <= ring_register;
-        ring_qp_held       <= ring_qp;
-        ring_data_held     <= ring_data;
+        ring_busy <= 1'b1;
       end
 
       if (ring_busy && !ring_finish) begin
@@ -722,8 +732,8 @@ module bank #(
             ring_finish_status <= STATUS_DONE;
             ring_finish_data   <= ring_data_held;
             if (!ring_write_held) begin
-              ring_finish      <= 1'b1;
-              ring_finish_data <= {52'd0, read_control};
+              ring_finish      <= ring_settled;
+              ring_finish_data <= {52'd0, control_seen};
             end else if (ring_control_write) begin
               ring_applied <= 1'b1;
               if (ring_control_refused) begin
@@ -788,10 +798,39 @@ module bank #(
         ring_template_issued <= 1'b0;
         ring_applied         <= 1'b0;
         ring_done            <= 1'b1;
-        ring_status          <= ring_finish_status;
-        ring_read_data       <= ring_finish_data;
       end
     end
+  end
+
+  // the command as received and the answer, each clocked when loaded
+  logic command_clock;
+  logic answer_clock;
+
+  clock_gate u_command_gate (
+    .clock       (clk),
+    .enable      (rst || (ring_valid && !init_active)),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  clock_gate u_answer_gate (
+    .clock       (clk),
+    .enable      (rst || ring_finish),
+    .test_enable (scan_en),
+    .gated_clock (answer_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    ring_write_held    <= ring_write;
+    ring_register_held <= ring_register;
+    ring_qp_held       <= ring_qp;
+    ring_read_qp       <= ring_qp;
+    ring_data_held     <= ring_data;
+  end
+
+  always_ff @(posedge answer_clock) begin
+    ring_status    <= ring_finish_status;
+    ring_read_data <= ring_finish_data;
   end
 
 endmodule

@@ -5,8 +5,9 @@ module bank_pick (
   input  logic [15:0]      class_ok,
   input  logic             grant_hit,
   input  logic [7:0]       grant_qp,
-  input  logic [1:0]       rich_valid,
-  input  logic [1:0][6:0]  rich_row,
+  input  logic [15:0]      grant_high,
+  input  logic [15:0]      grant_low,
+  input  logic             grant_hold,
 
   input  logic             withhold_even,
   input  logic             withhold_odd,
@@ -15,8 +16,8 @@ module bank_pick (
   input  logic [5:0]       expire_word,
   input  logic [3:0]       expire_lanes,
 
-  input  logic             wait_valid,
-  input  logic [7:0]       wait_qp,
+  input  logic [15:0]      clear_high,
+  input  logic [15:0]      clear_low,
 
   input  logic [1:0]       refresh_valid,
   input  logic [1:0][6:0]  refresh_row,
@@ -51,40 +52,41 @@ module bank_pick (
   logic [255:0]      zero_delay;
   logic [255:0][3:0] qp_class;
 
-  // one-hot decode from two predecoded halves
-  function automatic logic [255:0] decode(input logic valid, input logic [7:0] qp);
+  // one-hot decode from two predecoded halves; all ones while forced
+  function automatic logic [255:0] decode(input logic valid, input logic [7:0] qp, input logic force_all);
     logic [15:0] high;
     logic [15:0] low;
     for (int k = 0; k < 16; k++) begin
-      high[k] = valid && qp[7:4] == 4'(k);
-      low[k]  = qp[3:0] == 4'(k);
+      high[k] = (valid && qp[7:4] == 4'(k)) || force_all;
+      low[k]  = qp[3:0] == 4'(k) || force_all;
     end
     for (int i = 0; i < 256; i++) begin
       decode[i] = high[i / 16] && low[i % 16];
     end
   endfunction
 
-  logic [255:0] rich;
+  // reset goes through the decoders, so the per-QP flops need no reset term;
+  // grant and tz clear come predecoded from registers
   logic [255:0] granted;
   logic [255:0] expired;
   logic [255:0] waited;
   logic [255:0] refreshed;
   logic [255:0] becn_hit;
   logic [255:0] control_hit;
+  logic [1:0][1:0] level_in;
+  logic [1:0]      zero_delay_in;
 
   always_comb begin
     logic [63:0]  word_hit;
-    logic [127:0] even_hit;
-    logic [127:0] odd_hit;
-    logic [255:0] becn_first;
-    logic [255:0] becn_second;
+    logic [255:0] even_hit;
+    logic [255:0] odd_hit;
 
-    granted     = decode(grant_hit, grant_qp);
-    waited      = decode(wait_valid, wait_qp);
-    control_hit = decode(control_write, control_qp);
-    becn_first  = decode(becn_valid[0], becn_qp[0]);
-    becn_second = decode(becn_valid[1], becn_qp[1]);
-    becn_hit    = becn_first | becn_second;
+    for (int i = 0; i < 256; i++) begin
+      granted[i] = grant_high[i / 16] && grant_low[i % 16];
+      waited[i]  = clear_high[i / 16] && clear_low[i % 16];
+    end
+    control_hit = decode(control_write, control_qp, rst);
+    becn_hit    = decode(becn_valid[0], becn_qp[0], 1'b0) | decode(becn_valid[1], becn_qp[1], 1'b0);
 
     for (int w = 0; w < 64; w++) begin
       word_hit[w] = expire_valid && expire_word == 6'(w);
@@ -93,243 +95,237 @@ module bank_pick (
       expired[i] = word_hit[i / 4] && expire_lanes[i % 4];
     end
 
-    even_hit = decode(refresh_valid[0], {1'b0, refresh_row[0]})[127:0];
-    odd_hit  = decode(refresh_valid[1], {1'b0, refresh_row[1]})[127:0];
+    even_hit = decode(refresh_valid[0], {1'b0, refresh_row[0]}, rst);
+    odd_hit  = decode(refresh_valid[1], {1'b0, refresh_row[1]}, rst);
     for (int r = 0; r < 128; r++) begin
       refreshed[2*r]     = even_hit[r];
       refreshed[2*r + 1] = odd_hit[r];
+    end
+    for (int h = 0; h < 2; h++) begin
+      level_in[h]      = rst ? 2'd0 : refresh_level[h];
+      zero_delay_in[h] = refresh_zero_delay[h] && !rst;
     end
   end
 
   // per-QP state
   always_ff @(posedge clk) begin
-    if (rst) begin
-      enable     <= '0;
-      timer_zero <= '0;
-      level      <= '0;
-      zero_delay <= '1;
-      qp_class   <= '0;
-    end else begin
-      for (int i = 0; i < 256; i++) begin
-        if ((granted[i] && !zero_delay[i]) || waited[i]) begin
-          timer_zero[i] <= 1'b0;
-        end else if (expired[i]) begin
-          timer_zero[i] <= 1'b1;
-        end
+    for (int i = 0; i < 256; i++) begin
+      // grant clears first, an expiry sets, a nonzero lane write clears again
+      timer_zero[i] <= ((timer_zero[i] && !(granted[i] && !zero_delay[i])) || expired[i]) && !waited[i];
 
-        // a grant counts the level down until the charged word refreshes it
-        if (refreshed[i]) begin
-          level[i] <= refresh_level[i % 2];
-        end else if (granted[i] && !rich[i] && level[i] != 2'd0) begin
-          level[i] <= level[i] - 2'd1;
-        end
+      // grant_hold: the grant is paid from the credit beyond the level
+      if (refreshed[i]) begin
+        level[i] <= level_in[i % 2];
+      end else if (granted[i] && !grant_hold && level[i] != 2'd0) begin
+        level[i] <= level[i] - 2'd1;
+      end
 
-        // a pending BECN or a new class hides the zero-delay path until the next state read
-        if (becn_hit[i] || zero_delay_clear[qp_class[i][3]] || control_hit[i]) begin
-          zero_delay[i] <= 1'b0;
-        end else if (refreshed[i]) begin
-          zero_delay[i] <= refresh_zero_delay[i % 2];
-        end
-
-        if (control_hit[i]) begin
-          enable[i]   <= control_enable;
-          qp_class[i] <= control_class;
-        end
+      // a pending BECN or a new class hides the zero-delay path until the next state read
+      if (becn_hit[i] || zero_delay_clear[qp_class[i][3]] || control_hit[i]) begin
+        zero_delay[i] <= 1'b0;
+      end else if (refreshed[i]) begin
+        zero_delay[i] <= zero_delay_in[i % 2];
       end
     end
   end
 
-  // credit beyond the level of the last refreshed QP of each half
-  always_comb begin
-    logic [127:0] even_rich;
-    logic [127:0] odd_rich;
-    even_rich = decode(rich_valid[0], {1'b0, rich_row[0]})[127:0];
-    odd_rich  = decode(rich_valid[1], {1'b0, rich_row[1]})[127:0];
-    for (int r = 0; r < 128; r++) begin
-      rich[2*r]     = even_rich[r];
-      rich[2*r + 1] = odd_rich[r];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (control_hit[i]) begin
+        enable[i]   <= control_enable && !rst;
+        qp_class[i] <= rst ? 4'd0 : control_class;
+      end
     end
   end
 
-  // ready from registers alone, so the search starts with the cycle; the
-  // QP in grant_q is taken out after the search if its grant ends its turn
+  // each QP's class flag is registered, so the pick starts from one flop per
+  // QP; it lags the central flags by a cycle, and P2 checks the current ones
+  logic [255:0] class_ready;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      class_ready[i] <= class_ok[qp_class[i]];
+    end
+  end
+
+  // a copy of the withhold flags for each group
+  logic [15:0] group_withhold_even;
+  logic [15:0] group_withhold_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_withhold_even <= '0;
+      group_withhold_odd  <= '0;
+    end else begin
+      group_withhold_even <= {16{withhold_even}};
+      group_withhold_odd  <= {16{withhold_odd}};
+    end
+  end
+
+  // ready, with the QP in grant_q taken after its grant
   logic [255:0] ready;
-  logic [255:0] after_grant;
   logic [255:0] stays;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      ready[i]       = enable[i] && class_ok[qp_class[i]] && !((i % 2 == 1) ? withhold_odd : withhold_even)
-                       && timer_zero[i] && level[i] != 2'd0;
-      after_grant[i] = zero_delay[i] && (level[i][1] || rich[i]);
-      stays[i]       = after_grant[i];
+      logic base;
+      base     = enable[i] && timer_zero[i] && !waited[i] && level[i] != 2'd0 && class_ready[i]
+                 && !((i % 2 == 1) ? group_withhold_odd[i / 16] : group_withhold_even[i / 16]);
+      ready[i] = base && (!granted[i] || (zero_delay[i] && level[i][1]));
+      stays[i] = zero_delay[i] && level[i][1] && (!granted[i] || level[i][0]);
     end
   end
 
-  // first three requests, as a tree of merges of {count, first, second, third}
-  function automatic logic [1:0] merged_count(input logic [1:0] left, input logic [1:0] right);
-    logic [2:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return (sum > 3'd3) ? 2'd3 : sum[1:0];
-  endfunction
-
-  function automatic logic [16:0] first_three(input logic [15:0] request, input logic [15:0] keep);
-    logic [15:0][1:0] count;
-    logic [15:0][4:0] first;
-    logic [15:0][4:0] second;
-    logic [15:0][4:0] third;
+  // first two requests of 16: {two or more, any, first, second}
+  function automatic logic [9:0] first_two(input logic [15:0] request);
+    logic [15:0]      any;
+    logic [15:0]      two;
+    logic [15:0][3:0] first;
+    logic [15:0][3:0] second;
     for (int k = 0; k < 16; k++) begin
-      count[k]  = {1'b0, request[k]};
-      first[k]  = {keep[k], 4'(k)};
-      second[k] = first[k];
-      third[k]  = first[k];
+      any[k]    = request[k];
+      two[k]    = 1'b0;
+      first[k]  = 4'(k);
+      second[k] = 4'(k);
     end
     for (int span = 1; span < 16; span = span * 2) begin
       for (int k = 0; k < 16; k = k + 2 * span) begin
-        logic [1:0] left;
-        logic [4:0] left_first;
-        logic [4:0] left_second;
-        logic [4:0] left_third;
-        left        = count[k];
-        left_first  = first[k];
-        left_second = second[k];
-        left_third  = third[k];
-        count[k]  = merged_count(left, count[k + span]);
-        first[k]  = (left != 2'd0) ? left_first : first[k + span];
-        second[k] = (left >= 2'd2) ? left_second : ((left == 2'd1) ? first[k + span] : second[k + span]);
-        third[k]  = (left == 2'd3) ? left_third : ((left == 2'd2) ? first[k + span] : ((left == 2'd1) ? second[k + span] : third[k + span]));
+        second[k] = two[k] ? second[k] : (any[k] ? first[k + span] : second[k + span]);
+        first[k]  = any[k] ? first[k] : first[k + span];
+        two[k]    = two[k] || two[k + span] || (any[k] && any[k + span]);
+        any[k]    = any[k] || any[k + span];
       end
     end
-    return {count[0], first[0], second[0], third[0]};
+    return {two[0], any[0], first[0], second[0]};
   endfunction
 
-  // round robin from the pointer without a rotator: slot g holds group g's
-  // requests at or after the pointer, slot 16 + g those before it, so the
-  // slots in plain order are the search order
-  logic [7:0]       pointer;
-  logic [31:0][1:0] slot_count;
-  logic [31:0][8:0] slot_first;
-  logic [31:0][8:0] slot_second;
-  logic [31:0][8:0] slot_third;
+  // a candidate with its class and stays bit
+  typedef struct packed {
+    logic [7:0] qp;
+    logic [3:0] qp_class;
+    logic       stays;
+  } choice_t;
+
+  typedef struct packed {
+    logic    two;
+    logic    any;
+    choice_t first;
+    choice_t second;
+  } found_t;
+
+  function automatic found_t merge(input found_t left, input found_t right);
+    found_t result;
+    result.second = left.two ? left.second : (left.any ? right.first : right.second);
+    result.first  = left.any ? left.first : right.first;
+    result.two    = left.two || right.two || (left.any && right.any);
+    result.any    = left.any || right.any;
+    return result;
+  endfunction
+
+  function automatic found_t merge_groups(input found_t [15:0] slot);
+    found_t [15:0] node;
+    node = slot;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 0; k < 16; k = k + 2 * span) begin
+        node[k] = merge(node[k], node[k + span]);
+      end
+    end
+    return node[0];
+  endfunction
+
+  // round robin in two levels: each group of 16 QPs has its own pointer and
+  // settles its first two with their class and stays bit, then the groups
+  // are taken in turn from the group pointer
+  logic [15:0][3:0] member_pointer;
+  logic [3:0]       group_pointer;
+  found_t [15:0]    group_found;
+  found_t           pick;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] high_mask;
-      logic [16:0] high_found;
-      logic [16:0] low_found;
+      logic [15:0] request;
+      logic [15:0] from_pointer;
+      logic [9:0]  upper;
+      logic [9:0]  all;
+      logic        lower_any;
+      logic        lower_two;
+      logic [3:0]  first;
+      logic [3:0]  second;
 
+      request = ready[16*g +: 16];
       for (int k = 0; k < 16; k++) begin
-        high_mask[k] = (4'(g) > pointer[7:4]) || (4'(g) == pointer[7:4] && 4'(k) >= pointer[3:0]);
+        from_pointer[k] = 4'(k) >= member_pointer[g];
       end
-      high_found = first_three(ready[16*g +: 16] & high_mask, after_grant[16*g +: 16]);
-      low_found  = first_three(ready[16*g +: 16] & ~high_mask, after_grant[16*g +: 16]);
+      upper = first_two(request & from_pointer);
+      all   = first_two(request);
 
-      slot_count[g]       = high_found[16:15];
-      slot_first[g]       = {high_found[14], 4'(g), high_found[13:10]};
-      slot_second[g]      = {high_found[9], 4'(g), high_found[8:5]};
-      slot_third[g]       = {high_found[4], 4'(g), high_found[3:0]};
-      slot_count[16 + g]  = low_found[16:15];
-      slot_first[16 + g]  = {low_found[14], 4'(g), low_found[13:10]};
-      slot_second[16 + g] = {low_found[9], 4'(g), low_found[8:5]};
-      slot_third[16 + g]  = {low_found[4], 4'(g), low_found[3:0]};
+      // the lowest two requests of the group, when below the pointer, close the list
+      lower_any = all[8] && all[7:4] < member_pointer[g];
+      lower_two = all[9] && all[3:0] < member_pointer[g];
+
+      first  = upper[8] ? upper[7:4] : all[7:4];
+      second = upper[9] ? upper[3:0] : (upper[8] ? all[7:4] : all[3:0]);
+
+      group_found[g].any    = upper[8] || lower_any;
+      group_found[g].two    = upper[9] || (upper[8] && lower_any) || lower_two;
+      group_found[g].first  = '{qp: {4'(g), first}, qp_class: qp_class[16*g + int'(first)],
+                                stays: stays[16*g + int'(first)]};
+      group_found[g].second = '{qp: {4'(g), second}, qp_class: qp_class[16*g + int'(second)],
+                                stays: stays[16*g + int'(second)]};
     end
   end
-
-  logic       pick_first_valid;
-  logic       pick_second_valid;
-  logic [7:0] pick_first;
-  logic [7:0] pick_second;
 
   always_comb begin
-    logic [31:0][1:0] count;
-    logic [31:0][8:0] first;
-    logic [31:0][8:0] second;
-    logic [31:0][8:0] third;
-    logic [1:0]       dropped;
+    found_t [15:0] later;
+    found_t [15:0] earlier;
 
-    count  = slot_count;
-    first  = slot_first;
-    second = slot_second;
-    third  = slot_third;
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int k = 0; k < 32; k = k + 2 * span) begin
-        logic [1:0] left;
-        logic [8:0] left_first;
-        logic [8:0] left_second;
-        logic [8:0] left_third;
-        left        = count[k];
-        left_first  = first[k];
-        left_second = second[k];
-        left_third  = third[k];
-        count[k]  = merged_count(left, count[k + span]);
-        first[k]  = (left != 2'd0) ? left_first : first[k + span];
-        second[k] = (left >= 2'd2) ? left_second : ((left == 2'd1) ? first[k + span] : second[k + span]);
-        third[k]  = (left == 2'd3) ? left_third : ((left == 2'd2) ? first[k + span] : ((left == 2'd1) ? second[k + span] : third[k + span]));
-      end
+    for (int g = 0; g < 16; g++) begin
+      later[g]       = group_found[g];
+      earlier[g]     = group_found[g];
+      later[g].any   = group_found[g].any && 4'(g) >= group_pointer;
+      later[g].two   = group_found[g].two && 4'(g) >= group_pointer;
+      earlier[g].any = group_found[g].any && 4'(g) < group_pointer;
+      earlier[g].two = group_found[g].two && 4'(g) < group_pointer;
     end
-
-    // the QP in grant_q leaves the list unless it stays ready after its grant
-    dropped[0] = grant_hit && count[0] != 2'd0 && first[0][7:0] == grant_qp && !first[0][8];
-    dropped[1] = grant_hit && count[0] >= 2'd2 && second[0][7:0] == grant_qp && !second[0][8];
-    if (dropped[0]) begin
-      pick_first_valid  = count[0] >= 2'd2;
-      pick_first        = second[0][7:0];
-      pick_second_valid = count[0] == 2'd3;
-      pick_second       = third[0][7:0];
-    end else if (dropped[1]) begin
-      pick_first_valid  = 1'b1;
-      pick_first        = first[0][7:0];
-      pick_second_valid = count[0] == 2'd3;
-      pick_second       = third[0][7:0];
-    end else begin
-      pick_first_valid  = count[0] != 2'd0;
-      pick_first        = first[0][7:0];
-      pick_second_valid = count[0] >= 2'd2;
-      pick_second       = second[0][7:0];
-    end
+    pick = merge(merge_groups(later), merge_groups(earlier));
   end
 
-  // the pointer follows the grants of this bank
+  // the pointers follow the grants of this bank
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= '0;
+      group_pointer <= '0;
     end else if (grant_hit) begin
-      pointer <= grant_qp + 8'd1;
+      group_pointer <= grant_qp[7:4] + 4'd1;
     end
   end
 
-  // candidate registers at the inner edge
-  logic cand_first_found;
-  logic cand_second_found;
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        member_pointer[g] <= '0;
+      end else if (grant_hit && grant_qp[7:4] == 4'(g)) begin
+        member_pointer[g] <= grant_qp[3:0] + 4'd1;
+      end
+    end
+  end
 
+  // candidate registers at the inner edge; a control write in the same
+  // cycle drops them, so a disable holds from the next pick
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_first_found  <= 1'b0;
-      cand_second_found <= 1'b0;
+      cand_first_valid  <= 1'b0;
+      cand_second_valid <= 1'b0;
     end else begin
-      cand_first_found  <= pick_first_valid;
-      cand_second_found <= pick_second_valid;
+      cand_first_valid  <= pick.any && !control_write;
+      cand_second_valid <= pick.two && !control_write;
     end
-    cand_first_qp     <= pick_first;
-    cand_second_qp    <= pick_second;
+    cand_first_qp     <= pick.first.qp;
+    cand_first_class  <= pick.first.qp_class;
+    cand_first_stays  <= pick.first.stays;
+    cand_second_qp    <= pick.second.qp;
+    cand_second_class <= pick.second.qp_class;
+    cand_second_stays <= pick.second.stays;
   end
-
-  // class and stays of the candidates are read in the P2 cycle, from the
-  // state after the grant that was in grant_q during P1
-  logic [255:0] live;
-
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      live[i] = enable[i] && timer_zero[i] && level[i] != 2'd0;
-    end
-  end
-
-  assign cand_first_valid  = cand_first_found && live[cand_first_qp];
-  assign cand_second_valid = cand_second_found && live[cand_second_qp];
-  assign cand_first_class  = qp_class[cand_first_qp];
-  assign cand_first_stays  = stays[cand_first_qp];
-  assign cand_second_class = qp_class[cand_second_qp];
-  assign cand_second_stays = stays[cand_second_qp];
 
   // register reads
   assign read_control = {zero_delay[read_qp], level[read_qp], timer_zero[read_qp], 3'b000, qp_class[read_qp][2:0], qp_class[read_qp][3], enable[read_qp]};

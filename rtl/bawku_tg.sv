@@ -1,5 +1,5 @@
 module bawku_tg #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 2
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
@@ -155,6 +155,7 @@ module bawku_tg #(
   ) u_config (
     .clk               (core_clock),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_address   (command_address),
@@ -196,7 +197,9 @@ module bawku_tg #(
   // grant register
   logic        grant_q_valid;
   logic        grant_q_reload;
-  logic [3:0]  grant_q_bank;
+  logic [NUM_BANKS-1:0] grant_q_hit;
+  logic [NUM_BANKS-1:0][15:0] grant_q_high;
+  logic [NUM_BANKS-1:0][15:0] grant_q_low;
   logic [7:0]  grant_q_qp;
   logic [3:0]  grant_q_class;
   logic [15:0] class_ok;
@@ -243,6 +246,7 @@ module bawku_tg #(
   logic        commit_valid;
   logic [3:0]  commit_class;
   logic [7:0]  commit_blocks;
+  logic [7:0]  commit_release;
   logic [1:0]  write_valid;
   logic [63:0] write_template;
   logic [23:0] write_psn;
@@ -274,6 +278,7 @@ module bawku_tg #(
     ) u_link_credit (
       .clk              (core_clock),
       .rst              (core_rst),
+      .scan_en          (scan_en),
       .holdoff_done     (holdoff_done[p]),
       .credit_valid     (credit_valid[p]),
       .credit_vl        (credit_vl[p]),
@@ -283,6 +288,7 @@ module bawku_tg #(
       .commit_valid     (commit_valid),
       .commit_class     (commit_class),
       .commit_blocks    (commit_blocks),
+      .commit_release   (commit_release),
       .accepted_valid   (accepted_valid[p]),
       .accepted_vl      (accepted_vl[p]),
       .accepted_blocks  (accepted_blocks[p]),
@@ -299,6 +305,7 @@ module bawku_tg #(
     congestion_unit u_congestion (
       .clk              (core_clock),
       .rst              (core_rst),
+      .scan_en          (scan_en),
       .init_active      (init_active),
       .init_word        (init_address[6:0]),
       .read_valid       (table_read[p]),
@@ -359,6 +366,7 @@ module bawku_tg #(
   logic [NUM_BANKS-1:0][12:0]  g3_length;
   logic [NUM_BANKS-1:0]        g3_commit;
   logic [NUM_BANKS-1:0][7:0]   g3_blocks;
+  logic [NUM_BANKS-1:0][7:0]   g3_release;
   logic [NUM_BANKS-1:0]        bank_length_error;
   logic [NUM_BANKS-1:0][1:0]   bank_record_dropped;
 
@@ -369,11 +377,12 @@ module bawku_tg #(
       .clk               (core_clock),
       .rst               (core_rst),
       .scan_en           (scan_en),
-      .init_active       (init_active),
-      .init_address      (init_address),
-      .grant_q_valid     (grant_q_valid),
+      .init_sweep         (init_active),
+      .init_sweep_address (init_address),
+      .grant_q_hit       (grant_q_hit[b]),
+      .grant_q_high      (grant_q_high[b]),
+      .grant_q_low       (grant_q_low[b]),
       .grant_q_reload    (grant_q_reload),
-      .grant_q_bank      (grant_q_bank),
       .grant_q_qp        (grant_q_qp),
       .grant_q_class     (grant_q_class),
       .class_ok          (class_ok),
@@ -418,6 +427,7 @@ module bawku_tg #(
       .g3_length         (g3_length[b]),
       .g3_commit         (g3_commit[b]),
       .g3_blocks         (g3_blocks[b]),
+      .g3_release        (g3_release[b]),
       .length_error      (bank_length_error[b]),
       .record_dropped    (bank_record_dropped[b])
     );
@@ -452,7 +462,9 @@ module bawku_tg #(
     .port_hold         (port_hold),
     .grant_q_valid     (grant_q_valid),
     .grant_q_reload    (grant_q_reload),
-    .grant_q_bank      (grant_q_bank),
+    .grant_q_hit       (grant_q_hit),
+    .grant_q_high      (grant_q_high),
+    .grant_q_low       (grant_q_low),
     .grant_q_qp        (grant_q_qp),
     .grant_q_class     (grant_q_class)
   );
@@ -473,11 +485,13 @@ module bawku_tg #(
     .g3_psn         (g3_psn),
     .g3_length      (g3_length),
     .g3_blocks      (g3_blocks),
+    .g3_release     (g3_release),
     .table_read     (table_read),
     .table_index    (table_index),
     .commit_valid   (commit_valid),
     .commit_class   (commit_class),
     .commit_blocks  (commit_blocks),
+    .commit_release (commit_release),
     .write_valid    (write_valid),
     .write_template (write_template),
     .write_psn      (write_psn),

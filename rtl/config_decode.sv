@@ -3,6 +3,7 @@ module config_decode #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   input  logic                        command_valid,
   input  logic                        command_write,
@@ -112,111 +113,179 @@ module config_decode #(
 
   assign credit_vl = command_address[2:0];
 
-  // registers
+  // control
   logic [4:0] errors;
   logic       waiting;
+  logic       answered;
+  logic       local_command;
+  logic       port_write;
+  logic       holdoff_write;
+  logic       congestion_write;
+
+  always_comb begin
+    answered         = waiting && (bank_done != '0 || table_done != '0);
+    local_command    = command_valid && !is_qp && !is_table;
+    port_write       = local_command && is_port && command_write
+                       && !(port_enable[port] && command_data[15:8] != max_blocks[port]);
+    holdoff_write    = local_command && is_holdoff && command_write;
+    congestion_write = local_command && is_congestion && command_write;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_enable       <= '0;
-      max_blocks        <= {8'd66, 8'd66};
-      holdoff           <= {16'd2048, 16'd2048};
-      ccti_timer        <= '0;
-      ccti_increase     <= {8'd1, 8'd1};
-      ccti_limit        <= {9'd511, 9'd511};
-      ccti_min          <= '0;
-      errors            <= '0;
-      waiting           <= 1'b0;
-      command_done      <= 1'b0;
-      bank_valid        <= '0;
-      table_valid       <= '0;
-    end else begin
-      logic [4:0] errors_next;
-
+      errors       <= '0;
+      waiting      <= 1'b0;
       command_done <= 1'b0;
       bank_valid   <= '0;
       table_valid  <= '0;
-      errors_next  = errors;
+    end else begin
+      logic [4:0] errors_next;
 
-      if (command_valid) begin
-        command_status    <= STATUS_DONE;
-        command_read_data <= '0;
-        bank_write        <= command_write;
-        bank_register     <= command_address[1:0];
-        bank_qp           <= command_address[11:4];
-        bank_data         <= command_data;
-        table_write       <= command_write;
-        table_word        <= command_address[6:0];
-        table_data        <= command_data;
-
-        if (is_qp) begin
-          for (int b = 0; b < NUM_BANKS; b++) begin
-            bank_valid[b] <= qp_bank == 4'(b);
-          end
-          waiting <= 1'b1;
-        end else if (is_table) begin
-          table_valid[command_address[12]] <= 1'b1;
-          waiting                          <= 1'b1;
-        end else begin
-          command_done <= 1'b1;
-          if (is_errors) begin
-            command_read_data <= {59'd0, errors};
-            if (command_write) begin
-              errors_next = errors & ~command_data[4:0];
-            end
-          end else if (is_port) begin
-            command_read_data <= {48'd0, max_blocks[port], 7'd0, port_enable[port]};
-            if (command_write) begin
-              if (port_enable[port] && command_data[15:8] != max_blocks[port]) begin
-                command_status <= STATUS_REFUSED;
-              end else begin
-                port_enable[port] <= command_data[0];
-                max_blocks[port]  <= command_data[15:8];
-              end
-            end
-          end else if (is_holdoff) begin
-            command_read_data <= {48'd0, holdoff[port]};
-            if (command_write) begin
-              holdoff[port] <= command_data[15:0];
-            end
-          end else if (is_congestion) begin
-            command_read_data <= {7'd0, ccti_min[port], 7'd0, ccti_limit[port], 8'd0, ccti_increase[port], ccti_timer[port]};
-            if (command_write) begin
-              ccti_timer[port]    <= command_data[15:0];
-              ccti_increase[port] <= command_data[23:16];
-              ccti_limit[port]    <= command_data[40:32];
-              ccti_min[port]      <= command_data[56:48];
-            end
-          end else if (is_credit && !command_write) begin
-            command_read_data <= credit_read_data[command_address[3]];
-          end else begin
-            command_status <= STATUS_REFUSED;
-          end
-        end
+      errors_next = errors;
+      if (local_command && is_errors && command_write) begin
+        errors_next = errors & ~command_data[4:0];
       end
 
-      // answers of the banks and tables
-      if (waiting && (bank_done != '0 || table_done != '0)) begin
-        waiting      <= 1'b0;
-        command_done <= 1'b1;
-        command_status    <= STATUS_DONE;
-        command_read_data <= '0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          if (bank_done[b]) begin
-            command_status    <= bank_status[b];
-            command_read_data <= bank_read_data[b];
-          end
-        end
-        for (int p = 0; p < 2; p++) begin
-          if (table_done[p]) begin
-            command_read_data <= table_read_data[p];
-          end
-        end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_valid[b] <= command_valid && is_qp && qp_bank == 4'(b);
+      end
+      for (int p = 0; p < 2; p++) begin
+        table_valid[p] <= command_valid && !is_qp && is_table && command_address[12] == p[0];
+      end
+      command_done <= local_command || answered;
+      if (command_valid && (is_qp || is_table)) begin
+        waiting <= 1'b1;
+      end else if (answered) begin
+        waiting <= 1'b0;
       end
 
       // sticky errors, a new error wins over a clear
       errors <= errors_next | {length_error, unknown_record, record_dropped};
     end
+  end
+
+  // the command held for the banks and tables
+  logic command_clock;
+
+  clock_gate u_command_gate (
+    .clock       (clk),
+    .enable      (rst || command_valid),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    bank_write    <= command_write;
+    bank_register <= command_address[1:0];
+    bank_qp       <= command_address[11:4];
+    bank_data     <= command_data;
+    table_word    <= command_address[6:0];
+  end
+
+  assign table_write = bank_write;
+  assign table_data  = bank_data;
+
+  // the answer
+  logic answer_clock;
+
+  clock_gate u_answer_gate (
+    .clock       (clk),
+    .enable      (rst || command_valid || answered),
+    .test_enable (scan_en),
+    .gated_clock (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    command_status    <= STATUS_DONE;
+    command_read_data <= '0;
+    if (!command_valid) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (bank_done[b]) begin
+          command_status    <= bank_status[b];
+          command_read_data <= bank_read_data[b];
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (table_done[p]) begin
+          command_read_data <= table_read_data[p];
+        end
+      end
+    end else if (is_errors) begin
+      command_read_data <= {59'd0, errors};
+    end else if (is_port) begin
+      command_read_data <= {48'd0, max_blocks[port], 7'd0, port_enable[port]};
+      if (command_write && port_enable[port] && command_data[15:8] != max_blocks[port]) begin
+        command_status <= STATUS_REFUSED;
+      end
+    end else if (is_holdoff) begin
+      command_read_data <= {48'd0, holdoff[port]};
+    end else if (is_congestion) begin
+      command_read_data <= {7'd0, ccti_min[port], 7'd0, ccti_limit[port], 8'd0, ccti_increase[port], ccti_timer[port]};
+    end else if (is_credit && !command_write) begin
+      command_read_data <= credit_read_data[command_address[3]];
+    end else if (!is_qp && !is_table) begin
+      command_status <= STATUS_REFUSED;
+    end
+  end
+
+  // port registers, each port's group clocked by its writes
+  for (genvar p = 0; p < 2; p++) begin : g_port_config
+    logic port_clock;
+    logic holdoff_clock;
+    logic congestion_clock;
+
+    clock_gate u_port_gate (
+      .clock       (clk),
+      .enable      (rst || (port_write && port == p[0])),
+      .test_enable (scan_en),
+      .gated_clock (port_clock)
+    );
+
+    clock_gate u_holdoff_gate (
+      .clock       (clk),
+      .enable      (rst || (holdoff_write && port == p[0])),
+      .test_enable (scan_en),
+      .gated_clock (holdoff_clock)
+    );
+
+    clock_gate u_congestion_gate (
+      .clock       (clk),
+      .enable      (rst || (congestion_write && port == p[0])),
+      .test_enable (scan_en),
+      .gated_clock (congestion_clock)
+    );
+
+    logic        enable_value;
+    logic [7:0]  max_value;
+    logic [15:0] holdoff_value;
+    logic [15:0] timer_value;
+    logic [7:0]  increase_value;
+    logic [8:0]  limit_value;
+    logic [8:0]  min_value;
+
+    always_ff @(posedge port_clock) begin
+      enable_value <= !rst && command_data[0];
+      max_value    <= rst ? 8'd66 : command_data[15:8];
+    end
+
+    always_ff @(posedge holdoff_clock) begin
+      holdoff_value <= rst ? 16'd2048 : command_data[15:0];
+    end
+
+    always_ff @(posedge congestion_clock) begin
+      timer_value    <= rst ? 16'd0 : command_data[15:0];
+      increase_value <= rst ? 8'd1 : command_data[23:16];
+      limit_value    <= rst ? 9'd511 : command_data[40:32];
+      min_value      <= rst ? 9'd0 : command_data[56:48];
+    end
+
+    assign port_enable[p]   = enable_value;
+    assign max_blocks[p]    = max_value;
+    assign holdoff[p]       = holdoff_value;
+    assign ccti_timer[p]    = timer_value;
+    assign ccti_increase[p] = increase_value;
+    assign ccti_limit[p]    = limit_value;
+    assign ccti_min[p]      = min_value;
   end
 
 endmodule

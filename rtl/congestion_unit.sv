@@ -1,6 +1,7 @@
 module congestion_unit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        init_active,
   input  logic [6:0]  init_word,
@@ -65,10 +66,7 @@ module congestion_unit (
       ring_done    <= ring_taken;
       ring_reading <= ring_taken && !ring_write_held;
       if (ring_valid) begin
-        ring_busy       <= 1'b1;
-        ring_write_held <= ring_write;
-        ring_word_held  <= ring_word;
-        ring_data_held  <= ring_data;
+        ring_busy <= 1'b1;
       end else if (ring_taken) begin
         ring_busy <= 1'b0;
       end
@@ -78,6 +76,22 @@ module congestion_unit (
         ring_waited <= ring_waited + 3'd1;
       end
     end
+  end
+
+  // the command as received, clocked when loaded
+  logic command_clock;
+
+  clock_gate u_command_gate (
+    .clock       (clk),
+    .enable      (rst || (ring_valid && !init_active)),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    ring_write_held <= ring_write;
+    ring_word_held  <= ring_word;
+    ring_data_held  <= ring_data;
   end
 
   assign port_hold      = ring_waited >= 3'(WAIT_LIMIT);

@@ -15,6 +15,7 @@ module grant_collect #(
   input  logic [NUM_BANKS-1:0][23:0]  g3_psn,
   input  logic [NUM_BANKS-1:0][12:0]  g3_length,
   input  logic [NUM_BANKS-1:0][7:0]   g3_blocks,
+  input  logic [NUM_BANKS-1:0][7:0]   g3_release,
 
   output logic [1:0]                  table_read,
   output logic [8:0]                  table_index,
@@ -22,6 +23,7 @@ module grant_collect #(
   output logic                        commit_valid,
   output logic [3:0]                  commit_class,
   output logic [7:0]                  commit_blocks,
+  output logic [7:0]                  commit_release,
 
   output logic [1:0]                  write_valid,
   output logic [63:0]                 write_template,
@@ -45,6 +47,7 @@ module grant_collect #(
     commit_valid      = 1'b0;
     commit_class      = '0;
     commit_blocks     = '0;
+    commit_release    = '0;
     descriptor_valid  = 1'b0;
     selected_class    = '0;
     selected_qp       = '0;
@@ -59,7 +62,8 @@ module grant_collect #(
       end
       if (g3_commit[b]) begin
         commit_valid  = 1'b1;
-        commit_blocks = commit_blocks | g3_blocks[b];
+        commit_blocks  = commit_blocks | g3_blocks[b];
+        commit_release = commit_release | g3_release[b];
       end
       if (g3_descriptor[b]) begin
         descriptor_valid  = 1'b1;

@@ -3,6 +3,7 @@ module link_credit #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             holdoff_done,
   input  logic             credit_valid,
@@ -14,6 +15,7 @@ module link_credit #(
   input  logic             commit_valid,
   input  logic [3:0]       commit_class,
   input  logic [7:0]       commit_blocks,
+  input  logic [7:0]       commit_release,
 
   input  logic             accepted_valid,
   input  logic [2:0]       accepted_vl,
@@ -53,66 +55,180 @@ module link_credit #(
     port_open  = port_enable && free_entries >= 7'(SKID_MARGIN);
   end
 
-  // room = FCCL - committed - reserved, modulo 4096
+  // a record changes FCCL when it arrives and the room one cycle later
+  logic        arrived;
+  logic [7:0]  arrive;
+  logic        record_valid;
+  logic [2:0]  record_vl;
+  logic [11:0] record_change;
+
+  always_comb begin
+    arrived = credit_valid && holdoff_done;
+    for (int v = 0; v < 8; v++) begin
+      arrive[v] = arrived && credit_vl == 3'(v);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fccl          <= '0;
-      committed     <= '0;
-      sent          <= '0;
-      reserved      <= '0;
-      room          <= '0;
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= arrived;
+    end
+    record_vl     <= credit_vl;
+    record_change <= credit_fccl - fccl[credit_vl];
+  end
+
+  // events of this port, at most one of each kind per cycle
+  logic [7:0] record;
+  logic [7:0] settle;
+  logic [7:0] reserve;
+  logic [7:0] accept;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      record[v]  = record_valid && record_vl == 3'(v);
+      settle[v]  = commit_valid && commit_class == {PORT[0], v[2:0]};
+      reserve[v] = grant_valid && grant_class == {PORT[0], v[2:0]};
+      accept[v]  = accepted_valid && accepted_vl == 3'(v);
+    end
+  end
+
+  // shared changes of room = FCCL - committed - reserved, modulo 4096
+  logic [11:0] settle_change;
+  logic [11:0] both_change;
+  logic [11:0] committed_next;
+  logic [11:0] sent_next;
+  logic [9:0]  reserved_up;
+  logic [9:0]  reserved_down;
+
+  always_comb begin
+    settle_change  = {4'd0, commit_release};
+    both_change    = record_change + settle_change;
+    committed_next = committed[commit_class[2:0]] + {4'd0, commit_blocks};
+    sent_next      = sent[accepted_vl] + {4'd0, accepted_blocks};
+    reserved_up    = reserved[grant_class[2:0]] + {2'd0, max_blocks};
+    reserved_down  = reserved[commit_class[2:0]] - {2'd0, max_blocks};
+  end
+
+  // the grant in grant_q only picks among precomputed flags; of the spare
+  // credit after two and three reservations only the sign is kept
+  logic [7:0][11:0] room_next;
+  logic [7:0]       ok_next;
+  logic [7:0]       ok_after;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      logic [11:0] settled;
+      logic [11:0] spare_once;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [11:0] spare_twice;
+      logic [11:0] spare_thrice;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic        ready;
+
+      case ({record[v], settle[v]})
+        2'b10:   settled = room[v] + record_change;
+        2'b01:   settled = room[v] + settle_change;
+        2'b11:   settled = room[v] + both_change;
+        default: settled = room[v];
+      endcase
+      spare_once   = settled - max_once;
+      spare_twice  = settled - max_twice;
+      spare_thrice = settled - max_thrice;
+
+      ready        = port_open && (initialized[v] || record[v]);
+      room_next[v] = reserve[v] ? spare_once : settled;
+      ok_next[v]   = ready && !(reserve[v] ? spare_twice[11] : spare_once[11]);
+      ok_after[v]  = ready && !(reserve[v] ? spare_thrice[11] : spare_twice[11]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       initialized   <= '0;
       class_ok      <= '0;
       class_ok_next <= '0;
     end else begin
-      for (int v = 0; v < 8; v++) begin
-        logic        reserve;
-        logic        settle;
-        logic        record;
-        logic [11:0] settled;
-        logic [11:0] after_grant;
-        logic        ready;
-        // only the sign of the spare credit is kept
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [11:0] spare_now;
-        logic [11:0] spare_next;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        reserve = grant_valid && grant_class == {PORT[0], v[2:0]};
-        settle = commit_valid && commit_class == {PORT[0], v[2:0]};
-        record  = credit_valid && holdoff_done && credit_vl == 3'(v);
-
-        settled = room[v];
-        if (record) begin
-          settled = settled + credit_fccl - fccl[v];
-          fccl[v] <= credit_fccl;
-          initialized[v] <= 1'b1;
-        end
-        if (settle) begin
-          settled      = settled + max_once - {4'd0, commit_blocks};
-          committed[v] <= committed[v] + {4'd0, commit_blocks};
-        end
-        after_grant = settled - max_once;
-
-        case ({reserve, settle})
-          2'b10:   reserved[v] <= reserved[v] + {2'd0, max_blocks};
-          2'b01:   reserved[v] <= reserved[v] - {2'd0, max_blocks};
-          default: reserved[v] <= reserved[v];
-        endcase
-        room[v] <= reserve ? after_grant : settled;
-
-        // the grant in grant_q only picks among precomputed flags
-        ready            = port_open && (initialized[v] || record);
-        spare_now        = reserve ? settled - max_twice : settled - max_once;
-        spare_next       = reserve ? settled - max_thrice : settled - max_twice;
-        class_ok[v]      <= ready && !spare_now[11];
-        class_ok_next[v] <= ready && !spare_next[11];
-
-        if (accepted_valid && accepted_vl == 3'(v)) begin
-          sent[v] <= sent[v] + {4'd0, accepted_blocks};
-        end
-      end
+      initialized   <= initialized | record;
+      class_ok      <= ok_next;
+      class_ok_next <= ok_after;
     end
+  end
+
+  // per-VL totals, each clocked only when it changes
+  for (genvar v = 0; v < 8; v++) begin : g_vl
+    logic        fccl_clock;
+    logic        room_clock;
+    logic        committed_clock;
+    logic        sent_clock;
+    logic        reserved_clock;
+    logic [11:0] fccl_value;
+    logic [11:0] room_value;
+    logic [11:0] committed_value;
+    logic [11:0] sent_value;
+    logic [9:0]  reserved_value;
+
+    clock_gate u_fccl_gate (
+      .clock       (clk),
+      .enable      (rst || arrive[v]),
+      .test_enable (scan_en),
+      .gated_clock (fccl_clock)
+    );
+
+    clock_gate u_room_gate (
+      .clock       (clk),
+      .enable      (rst || record[v] || settle[v] || reserve[v]),
+      .test_enable (scan_en),
+      .gated_clock (room_clock)
+    );
+
+    clock_gate u_committed_gate (
+      .clock       (clk),
+      .enable      (rst || settle[v]),
+      .test_enable (scan_en),
+      .gated_clock (committed_clock)
+    );
+
+    clock_gate u_sent_gate (
+      .clock       (clk),
+      .enable      (rst || accept[v]),
+      .test_enable (scan_en),
+      .gated_clock (sent_clock)
+    );
+
+    clock_gate u_reserved_gate (
+      .clock       (clk),
+      .enable      (rst || reserve[v] != settle[v]),
+      .test_enable (scan_en),
+      .gated_clock (reserved_clock)
+    );
+
+    always_ff @(posedge fccl_clock) begin
+      fccl_value <= rst ? 12'd0 : credit_fccl;
+    end
+
+    always_ff @(posedge room_clock) begin
+      room_value <= rst ? 12'd0 : room_next[v];
+    end
+
+    always_ff @(posedge committed_clock) begin
+      committed_value <= rst ? 12'd0 : committed_next;
+    end
+
+    always_ff @(posedge sent_clock) begin
+      sent_value <= rst ? 12'd0 : sent_next;
+    end
+
+    always_ff @(posedge reserved_clock) begin
+      reserved_value <= rst ? 10'd0 : (reserve[v] ? reserved_up : reserved_down);
+    end
+
+    assign fccl[v]      = fccl_value;
+    assign room[v]      = room_value;
+    assign committed[v] = committed_value;
+    assign sent[v]      = sent_value;
+    assign reserved[v]  = reserved_value;
   end
 
   always_comb begin

@@ -1,6 +1,7 @@
 module qp_state (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             init_active,
   input  logic [6:0]       init_row,
@@ -52,6 +53,7 @@ module qp_state (
   output logic [23:0]      grant_result_psn,
   output logic [12:0]      grant_result_length,
   output logic [7:0]       grant_result_blocks,
+  output logic [7:0]       grant_result_release,
   output logic [8:0]       grant_result_cct_index,
 
   // G3 word of a ring access
@@ -71,16 +73,16 @@ module qp_state (
   logic [1:0]       g2_valid;
   logic [1:0][6:0]  g2_row;
   logic [1:0][2:0]  g2_kind;
-  logic [61:0]      g2_data;
   logic [1:0][63:0] read_data;
 
-  logic [1:0]       last_valid;
-  logic [1:0][6:0]  last_row;
+  logic [1:0]       forward;
   logic [1:0][63:0] last_word;
 
   logic [1:0][63:0] word_out;
 
   // pending tables
+  logic [1:0][7:0]  credit_hit;
+  logic [1:0][7:0]  becn_hit;
   logic [7:0]       credit_used;
   logic [7:0][7:0]  credit_qp;
   logic [7:0][15:0] credit_sum;
@@ -97,7 +99,6 @@ module qp_state (
     end
     g2_row  <= access_row;
     g2_kind <= access_kind;
-    g2_data <= access_data;
   end
 
   // state memories, even and odd QPs
@@ -140,11 +141,12 @@ module qp_state (
   // G2 values per half, registered into G3
   logic [1:0][3:0]  g2_credit_small;
   logic [1:0]       g2_late_becn;
-  logic [1:0]       g2_zero_delay;
+  logic [1:0]       g2_port;
   logic [1:0]       g2_oversize;
   logic [1:0][23:0] g2_psn;
   logic [1:0][12:0] g2_length;
   logic [1:0][7:0]  g2_blocks;
+  logic [1:0][7:0]  g2_release;
   logic [1:0][8:0]  g2_cct_index;
 
   // read, merge, charge and write back
@@ -156,6 +158,7 @@ module qp_state (
       logic [8:0]  pending_raise;
       logic        port;
       logic [16:0] credit_wide;
+      logic [15:0] credit_less;
       logic [15:0] credit;
       logic [15:0] credit_base;
       logic [8:0]  index;
@@ -167,7 +170,7 @@ module qp_state (
       logic        charged;
 
       qp   = {g2_row[h], h[0]};
-      word = (last_valid[h] && last_row[h] == g2_row[h]) ? last_word[h][62:0] : read_data[h][62:0];
+      word = forward[h] ? last_word[h][62:0] : read_data[h][62:0];
 
       // the state word keeps a copy of the QP's port in bit 62 for the other accesses
       port = (g2_kind[h] <= KIND_RELOAD) ? grant_port : word[62];
@@ -175,18 +178,15 @@ module qp_state (
       pending_credit = '0;
       pending_raise  = '0;
       for (int e = 0; e < 8; e++) begin
-        if (credit_used[e] && credit_qp[e] == qp) begin
-          pending_credit = credit_sum[e];
-        end
-        if (becn_used[e] && becn_qp[e] == qp) begin
-          pending_raise = becn_raise[e];
-        end
+        pending_credit = pending_credit | (credit_sum[e] & {16{credit_hit[h][e]}});
+        pending_raise  = pending_raise | (becn_raise[e] & {9{becn_hit[h][e]}});
       end
 
       psn    = word[23:0];
       length = word[61:49];
 
       credit_wide = {1'b0, word[39:24]} + {1'b0, pending_credit};
+      credit_less = word[39:24] + pending_credit - 16'd1;
       credit      = credit_wide[16] ? 16'hffff : credit_wide[15:0];
 
       // pending BECNs carry the increase of the port they arrived on
@@ -199,8 +199,9 @@ module qp_state (
         index = raised[8:0];
       end
 
+      // only grants and reloads use the size, and they carry their port
       blocks   = {1'b0, length[12:6]} + {7'd0, length[5:0] != 6'd0};
-      oversize = blocks > max_blocks[port];
+      oversize = blocks > max_blocks[grant_port];
       charged  = g2_kind[h] == KIND_GRANT && !oversize;
 
       word_out[h] = {1'b0, word[62], length, index, credit, psn};
@@ -208,7 +209,7 @@ module qp_state (
         KIND_GRANT: begin
           if (!oversize) begin
             word_out[h][23:0]  = psn + 24'd1;
-            word_out[h][39:24] = (credit == 16'd0) ? 16'd0 : credit - 16'd1;
+            word_out[h][39:24] = credit_wide[16] ? 16'hfffe : ((credit_wide[15:0] == 16'd0) ? 16'd0 : credit_less);
           end
         end
         KIND_SWEEP: begin
@@ -216,15 +217,16 @@ module qp_state (
             word_out[h][48:40] = index - 9'd1;
           end
         end
+        // the bank holds the ring data until the command ends, so G2 takes it unregistered
         KIND_WRITE: begin
           if (ring_enabled) begin
-            word_out[h][48:24] = g2_data[48:24];
+            word_out[h][48:24] = access_data[48:24];
           end else begin
-            word_out[h][61:0] = g2_data;
+            word_out[h][61:0] = access_data;
           end
         end
         KIND_PORT: begin
-          word_out[h][62] = g2_data[1];
+          word_out[h][62] = access_data[1];
         end
         default: begin
         end
@@ -250,11 +252,12 @@ module qp_state (
       end
       g2_cct_index[h] = word_out[h][48:40];
 
-      g2_zero_delay[h] = {1'b0, word_out[h][48:40]} < first_nonzero[port] && !zero_delay_clear[port];
+      g2_port[h]       = port;
       g2_oversize[h]   = g2_kind[h] == KIND_GRANT && oversize;
       g2_psn[h]        = psn;
       g2_length[h]     = length;
       g2_blocks[h]     = oversize ? 8'd0 : blocks;
+      g2_release[h]    = max_blocks[grant_port] - g2_blocks[h];
     end
   end
 
@@ -262,7 +265,10 @@ module qp_state (
   logic [1:0]       g3_valid;
   logic [1:0][6:0]  g3_row;
   logic [1:0][3:0]  g3_credit_small;
-  logic [1:0]       g3_zero_delay;
+  logic [1:0]       g3_no_late_becn;
+  logic [1:0][8:0]  g3_index;
+  logic [1:0]       g3_port;
+  logic             ring_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,23 +281,29 @@ module qp_state (
     g3_row             <= g2_row;
     g3_credit_small    <= g2_credit_small;
     for (int h = 0; h < 2; h++) begin
-      g3_zero_delay[h] <= g2_zero_delay[h] && !g2_late_becn[h];
+      g3_no_late_becn[h] <= !g2_late_becn[h];
+      g3_index[h]      <= word_out[h][48:40];
+      g3_port[h]       <= g2_port[h];
     end
     if (g2_valid[1] && g2_kind[1] <= KIND_RELOAD) begin
       grant_result_oversize  <= g2_oversize[1];
       grant_result_psn       <= g2_psn[1];
       grant_result_length    <= g2_length[1];
       grant_result_blocks    <= g2_blocks[1];
+      grant_result_release   <= g2_release[1];
       grant_result_cct_index <= g2_cct_index[1];
     end else begin
       grant_result_oversize  <= g2_oversize[0];
       grant_result_psn       <= g2_psn[0];
       grant_result_length    <= g2_length[0];
       grant_result_blocks    <= g2_blocks[0];
+      grant_result_release   <= g2_release[0];
       grant_result_cct_index <= g2_cct_index[0];
     end
-    ring_result_word <= {2'b00, (g2_valid[1] && g2_kind[1] >= KIND_READ) ? word_out[1][61:0] : word_out[0][61:0]};
+    ring_half <= g2_valid[1] && g2_kind[1] >= KIND_READ;
   end
+
+  assign ring_result_word = {2'b00, last_word[ring_half][61:0]};
 
   // G3 credit level net of the later grants that already counted down
   always_comb begin
@@ -315,18 +327,22 @@ module qp_state (
       result_row[h]        = g3_row[h];
       result_level[h]      = (net > 4'd3) ? 2'd3 : net[1:0];
       result_extra[h]      = (net > 4'd10) ? 3'd7 : ((net > 4'd3) ? 3'(net - 4'd3) : 3'd0);
-      result_zero_delay[h] = g3_zero_delay[h];
+      // the zero-delay test runs on the written index at G3, off the read path
+      result_zero_delay[h] = g3_no_late_becn[h] && {1'b0, g3_index[h]} < first_nonzero[g3_port[h]]
+                             && !zero_delay_clear[g3_port[h]];
     end
   end
 
-  // forwarding of the last write of each half
+  // the macro reads the old word when the address is registered with a
+  // write to it, so G2 takes that write from here; the match is found at G1
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_valid <= '0;
+      forward <= '0;
     end else begin
-      last_valid <= g2_valid;
+      for (int h = 0; h < 2; h++) begin
+        forward[h] <= g2_valid[h] && access_valid[h] && g2_row[h] == access_row[h];
+      end
     end
-    last_row  <= g2_row;
     last_word <= word_out;
   end
 
@@ -354,16 +370,8 @@ module qp_state (
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      credit_consumed[e] = 1'b0;
-      becn_consumed[e]   = 1'b0;
-      for (int h = 0; h < 2; h++) begin
-        if (g2_valid[h] && credit_qp[e] == {g2_row[h], h[0]}) begin
-          credit_consumed[e] = 1'b1;
-        end
-        if (g2_valid[h] && becn_qp[e] == {g2_row[h], h[0]}) begin
-          becn_consumed[e] = 1'b1;
-        end
-      end
+      credit_consumed[e] = credit_hit[0][e] || credit_hit[1][e];
+      becn_consumed[e]   = becn_hit[0][e] || becn_hit[1][e];
     end
   end
 
@@ -428,6 +436,46 @@ module qp_state (
     end
   end
 
+  // one addend per entry; two records for one QP share an entry
+  logic [16:0] credit_both;
+  logic [9:0]  becn_both;
+
+  assign credit_both = {1'b0, record_credit[0]} + {1'b0, record_credit[1]};
+  assign becn_both   = {2'b00, ccti_increase[0]} + {2'b00, ccti_increase[1]};
+
+  logic [7:0] credit_keep;
+  logic [7:0] becn_keep;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      credit_keep[e] = credit_used[e] && !credit_consumed[e];
+      becn_keep[e]   = becn_used[e] && !becn_consumed[e];
+    end
+  end
+
+  // the entries that a G2 read will merge, found at G1 from the tables as
+  // they will be after this cycle
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < 8; e++) begin
+        logic       credit_next_used;
+        logic       becn_next_used;
+        logic [7:0] credit_next_qp;
+        logic [7:0] becn_next_qp;
+
+        credit_next_used = credit_keep[e] || credit_target[0][e] || credit_target[1][e];
+        becn_next_used   = becn_keep[e] || becn_target[0][e] || becn_target[1][e];
+        credit_next_qp   = credit_keep[e] ? credit_qp[e] : (credit_target[0][e] ? record_qp[0] : record_qp[1]);
+        becn_next_qp     = becn_keep[e] ? becn_qp[e] : (becn_target[0][e] ? record_qp[0] : record_qp[1]);
+
+        credit_hit[h][e] <= !rst && !init_active && access_valid[h] && credit_next_used
+                            && credit_next_qp == {access_row[h], h[0]};
+        becn_hit[h][e]   <= !rst && !init_active && access_valid[h] && becn_next_used
+                            && becn_next_qp == {access_row[h], h[0]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || init_active) begin
       credit_used    <= '0;
@@ -435,42 +483,94 @@ module qp_state (
       record_dropped <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        logic [17:0] credit_next;
-        logic [10:0] becn_next;
-        logic        credit_keep;
-        logic        becn_keep;
-
-        credit_keep = credit_used[e] && !credit_consumed[e];
-        becn_keep   = becn_used[e] && !becn_consumed[e];
-        credit_next = (credit_keep ? {2'd0, credit_sum[e]} : 18'd0)
-                    + (credit_target[0][e] ? {2'd0, record_credit[0]} : 18'd0)
-                    + (credit_target[1][e] ? {2'd0, record_credit[1]} : 18'd0);
-        becn_next   = (becn_keep ? {2'd0, becn_raise[e]} : 11'd0)
-                    + (becn_target[0][e] ? {3'd0, ccti_increase[0]} : 11'd0)
-                    + (becn_target[1][e] ? {3'd0, ccti_increase[1]} : 11'd0);
-
-        // an entry consumed by a read in the cycle a record merges into it keeps only the record
-        credit_used[e] <= credit_keep || credit_target[0][e] || credit_target[1][e];
-        becn_used[e]   <= becn_keep || becn_target[0][e] || becn_target[1][e];
-        if (credit_target[0][e] || credit_target[1][e] || credit_consumed[e]) begin
-          credit_sum[e] <= (credit_next[17:16] != 2'd0) ? 16'hffff : credit_next[15:0];
-        end
-        if (becn_target[0][e] || becn_target[1][e] || becn_consumed[e]) begin
-          becn_raise[e] <= (becn_next[10:9] != 2'd0) ? 9'h1ff : becn_next[8:0];
-        end
-        if (!credit_keep && credit_target[0][e]) begin
-          credit_qp[e] <= record_qp[0];
-        end else if (!credit_keep && credit_target[1][e]) begin
-          credit_qp[e] <= record_qp[1];
-        end
-        if (!becn_keep && becn_target[0][e]) begin
-          becn_qp[e] <= record_qp[0];
-        end else if (!becn_keep && becn_target[1][e]) begin
-          becn_qp[e] <= record_qp[1];
-        end
+        credit_used[e] <= credit_keep[e] || credit_target[0][e] || credit_target[1][e];
+        becn_used[e]   <= becn_keep[e] || becn_target[0][e] || becn_target[1][e];
       end
       record_dropped <= credit_lost | becn_lost;
     end
+  end
+
+  // an entry consumed by a read in the cycle a record merges into it keeps only the record
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic        credit_sum_clock;
+    logic        credit_qp_clock;
+    logic        becn_raise_clock;
+    logic        becn_qp_clock;
+    logic [16:0] credit_addend;
+    logic [9:0]  becn_addend;
+    logic [17:0] credit_next;
+    logic [10:0] becn_next;
+
+    always_comb begin
+      case ({credit_target[1][e], credit_target[0][e]})
+        2'b01:   credit_addend = {1'b0, record_credit[0]};
+        2'b10:   credit_addend = {1'b0, record_credit[1]};
+        2'b11:   credit_addend = credit_both;
+        default: credit_addend = '0;
+      endcase
+      case ({becn_target[1][e], becn_target[0][e]})
+        2'b01:   becn_addend = {2'b00, ccti_increase[0]};
+        2'b10:   becn_addend = {2'b00, ccti_increase[1]};
+        2'b11:   becn_addend = becn_both;
+        default: becn_addend = '0;
+      endcase
+      credit_next = (credit_keep[e] ? {2'd0, credit_sum[e]} : 18'd0) + {1'b0, credit_addend};
+      becn_next   = (becn_keep[e] ? {2'd0, becn_raise[e]} : 11'd0) + {1'b0, becn_addend};
+    end
+
+    clock_gate u_credit_sum_gate (
+      .clock       (clk),
+      .enable      (rst || credit_target[0][e] || credit_target[1][e] || credit_consumed[e]),
+      .test_enable (scan_en),
+      .gated_clock (credit_sum_clock)
+    );
+
+    clock_gate u_credit_qp_gate (
+      .clock       (clk),
+      .enable      (rst || (!credit_keep[e] && (credit_target[0][e] || credit_target[1][e]))),
+      .test_enable (scan_en),
+      .gated_clock (credit_qp_clock)
+    );
+
+    clock_gate u_becn_raise_gate (
+      .clock       (clk),
+      .enable      (rst || becn_target[0][e] || becn_target[1][e] || becn_consumed[e]),
+      .test_enable (scan_en),
+      .gated_clock (becn_raise_clock)
+    );
+
+    clock_gate u_becn_qp_gate (
+      .clock       (clk),
+      .enable      (rst || (!becn_keep[e] && (becn_target[0][e] || becn_target[1][e]))),
+      .test_enable (scan_en),
+      .gated_clock (becn_qp_clock)
+    );
+
+    logic [15:0] sum;
+    logic [7:0]  credit_owner;
+    logic [8:0]  raise;
+    logic [7:0]  becn_owner;
+
+    always_ff @(posedge credit_sum_clock) begin
+      sum <= (credit_next[17:16] != 2'd0) ? 16'hffff : credit_next[15:0];
+    end
+
+    always_ff @(posedge credit_qp_clock) begin
+      credit_owner <= credit_target[0][e] ? record_qp[0] : record_qp[1];
+    end
+
+    always_ff @(posedge becn_raise_clock) begin
+      raise <= (becn_next[10:9] != 2'd0) ? 9'h1ff : becn_next[8:0];
+    end
+
+    always_ff @(posedge becn_qp_clock) begin
+      becn_owner <= becn_target[0][e] ? record_qp[0] : record_qp[1];
+    end
+
+    assign credit_sum[e] = sum;
+    assign credit_qp[e]  = credit_owner;
+    assign becn_raise[e] = raise;
+    assign becn_qp[e]    = becn_owner;
   end
 
   // drain requests: any pending entry of each half

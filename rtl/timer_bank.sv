@@ -92,11 +92,29 @@ module timer_bank #(
     .write_mask    (write_mask)
   );
 
+  // the word that arrives was read at the edge of the last write, so it
+  // holds the lane from before that write
+  logic       written;
+  logic [5:0] written_word;
+  logic [3:0] written_lanes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= 1'b0;
+    end else begin
+      written <= write_enable && !init_active;
+    end
+    written_word <= write_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      written_lanes[lane] <= write_lane == 2'(lane);
+    end
+  end
+
   // expiry test in the cycle the word arrives
   always_comb begin
     logic [3:0] excluded;
 
-    excluded = '0;
+    excluded = (written && written_word == read_word) ? written_lanes : 4'd0;
     for (int x = 0; x < EXCLUDE; x++) begin
       if (exclude_valid[x] && exclude_qp[x][7:2] == read_word) begin
         excluded[exclude_qp[x][1:0]] = 1'b1;

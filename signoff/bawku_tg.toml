@@ -1,0 +1,48 @@
+include = "signoff/bawku_tg.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/bawku_tg/synth.v"
+def = "build/bawku_tg/6_final.def"
+gds = "build/bawku_tg/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bawku_tg.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bawku_tg_shift.sdc"]
+
+# scan chains, shift mode only, at 40% of the scan_clk period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
