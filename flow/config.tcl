@@ -28,6 +28,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set south_pin_span 120.0
+set port_strip 6.0
 
 # placement
 set place_density 0.70

@@ -131,14 +131,32 @@ proc place_pair {left right x north} {
     expr {$right_x + $right_width}
 }
 
-# the bank rows are centred on their edges, so the corner banks lie equally
-# far from the arbiter in the centre
-set row_start [snap [expr {($die_width - $row_width) / 2}] 0.048]
+# macro pairs of each bank row, in bank order
+set rows {north {} south {}}
 dict for {bank roles} $banks {
-    set north [expr {$bank < $north_count}]
-    set x [expr {$row_start + ($north ? $bank : $bank - $north_count) * $bank_width}]
-    set x [place_pair [dict get $roles timer] [dict get $roles template] $x $north]
-    place_pair [dict get $roles state_even] [dict get $roles state_odd] $x $north
+    set side [expr {$bank < $north_count ? "north" : "south"}]
+    dict lappend rows $side [list [dict get $roles timer] [dict get $roles template]] \
+        [list [dict get $roles state_even] [dict get $roles state_odd]]
+}
+
+# A row that leaves room spreads its pairs with equal gaps, so that even a
+# short row spans its edge and each bank's logic stays on its own side of the
+# centre band. A full row is packed and centred, so the corner banks lie
+# equally far from the arbiter.
+dict for {side pairs} $rows {
+    if {![llength $pairs]} continue
+    set widths [lmap pair $pairs { pair_width {*}$pair }]
+    set used [expr {[tcl::mathop::+ {*}$widths] + 2 * 0.048 * [llength $pairs]}]
+    set gap [expr {($die_width - $used) / [llength $pairs]}]
+    if {$gap < $channel_least} {
+        set gap 0.0
+        set x [expr {($die_width - $used) / 2}]
+    } else {
+        set x [expr {$gap / 2}]
+    }
+    foreach pair $pairs {
+        set x [expr {[place_pair {*}$pair $x [expr {$side eq "north"}]] + $gap}]
+    }
 }
 
 # skid pairs stacked on the east edge, port 0 above, each CCT at its pair's
@@ -210,12 +228,67 @@ foreach mouth $mouths {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# pins by side
+# pins by side, each east port beside its own skid pair and clear of the
+# stack, whose macros would close the pins' wires in
 set south_from [expr {$die_width / 2 - $south_pin_span / 2}]
 set south_to [expr {$die_width / 2 + $south_pin_span / 2}]
+set below_skids [expr {$skid_bottom - $macro_halo}]
+set above_skids [expr {$skid_top + $macro_halo}]
 proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set_io_pin_constraint -pin_names [port_names {east0_* east1_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {east0_*}] -region right:$above_skids-$die_height
+set_io_pin_constraint -pin_names [port_names {east1_*}] -region right:0-$below_skids
 set_io_pin_constraint -pin_names [port_names {west0_* west1_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {ring_* core_clk ring_clk scan_clk core_rst_n ring_rst_n test_mode scan_en scan_in* scan_out*}] \
     -region bottom:$south_from-$south_to
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# port registers: the flops that an east or west port reaches through
+# buffers and inverters alone
+proc port_flops {port} {
+    set flops {}
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
+    set pending [list [$port getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [$net getITerms] {
+            if {$output != [$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match DFF* $master]} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set next [expr {$output ? [$inst findITerm A] : [$inst findITerm Y]}]
+                if {[$next getNet] ne "NULL"} { lappend pending [$next getNet] }
+            }
+        }
+    }
+    return $flops
+}
+
+# Port registers are held to strips along their edges, since the placer
+# otherwise pulls them towards their logic and leaves the wire to the pin
+# in a path that has only the port budget.
+set strips [dict create \
+    east [list [list [expr {$die_width - $port_strip}] 0.0 $die_width $below_skids] \
+        [list [expr {$die_width - $port_strip}] $above_skids $die_width $die_height]] \
+    west [list [list 0.0 0.0 $port_strip $die_height]]]
+dict for {side boxes} $strips {
+    set region [odb::dbRegion_create $block ${side}_port_registers]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+            [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    }
+    set group [odb::dbGroup_create $region ${side}_port_registers]
+    set members 0
+    foreach port [$block getBTerms] {
+        if {![string match ${side}* [$port getName]]} continue
+        foreach inst [port_flops $port] {
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+    puts "floorplan: $members $side port registers in a [format %.1f $port_strip] um strip"
+}

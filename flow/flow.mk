@@ -62,8 +62,9 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	@head -8 $(FLOW_BUILD)/place.rpt
 
 place-image: $(FLOW_BUILD)/3_place.odb
-	DEF_FILE=$(abspath $(FLOW_BUILD)/3_place.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/3_place.png) QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(abspath $(FLOW_BUILD)/3_place.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/3_place_full.png) QT_QPA_PLATFORM=offscreen \
 	timeout 600 openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_BUILD)/image.log 2>&1
+	python3 flow/image_palette.py $(FLOW_BUILD)/3_place_full.png $(FLOW_BUILD)/3_place.png 8
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_TCL) scripts/check_floorplan.tcl $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/synth.v > $(FLOW_BUILD)/check_floorplan.log 2>&1; \

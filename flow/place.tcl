@@ -19,7 +19,17 @@ foreach port {core_clk ring_clk scan_clk} {
 # scan_en sits under case analysis, so its tree needs asking for
 repair_design -case_ports
 detailed_placement
+estimate_parasitics -placement
+set report_name place_unrepaired
+source [file join [file dirname [info script]] report.tcl]
+
+# sizing, threshold swaps and buffers on the late paths; registers are never
+# copied, so that every one still pairs with the RTL
+repair_timing -setup -copy_registers off
+detailed_placement
 check_placement
+# supply pins of the scan and repair cells join the grid
+global_connect
 estimate_parasitics -placement
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

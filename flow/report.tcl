@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set report_file $build_dir/$::env(STAGE).rpt
+set report_file $build_dir/$report_name.rpt
 
 # cells by threshold flavour, taps left out
 set counts {L 0 R 0 SL 0}
@@ -57,7 +57,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
     lappend lines [format "%9.1f %4d  %s -> %s" [get_property $path slack] $levels [get_full_name $start] $end]
     if {[llength $lines] >= 40} break
 }
-set paths_file [open $build_dir/$::env(STAGE)_paths.rpt w]
+set paths_file [open $build_dir/${report_name}_paths.rpt w]
 puts $paths_file "    slack levels  start -> end (worst path per endpoint family)"
 puts $paths_file [join $lines \n]
 close $paths_file

@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(L|R|SL)$} $master_name -> edge size flavour]} continue
     set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour]
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -20,8 +21,11 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     dict incr swapped [$twin getName]
 }
+# the new flops' supply pins join the grid
+global_connect
 dict for {master count} $swapped {
     puts "scan swap: $count x $master"
 }

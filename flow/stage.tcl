@@ -11,6 +11,7 @@ switch $::env(STAGE) {
     }
     place {
         source $flow_dir/place.tcl
+        set report_name place
         source $flow_dir/report.tcl
     }
 }

@@ -177,6 +177,51 @@ foreach port [$block getBTerms] {
 }
 verdict "pin sides" $problems
 
+# port registers: every flop that an east or west port reaches through
+# buffers and inverters alone lies in the strip along that port's edge
+proc port_flops {port} {
+    set flops {}
+    set output [expr {[$port getIoType] eq "OUTPUT"}]
+    set pending [list [$port getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach pin [$net getITerms] {
+            if {$output != [$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master]} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend pending [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $flops
+}
+set problems {}
+set port_registers 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    switch -glob $name {
+        east* { set side east }
+        west* { set side west }
+        default { continue }
+    }
+    foreach flop [port_flops $port] {
+        incr port_registers
+        lassign [box $flop] x1 y1 x2 y2
+        set distance [expr {$side eq "east" ? $die_right - $x2 : $x1 - $die_left}]
+        if {$distance > $port_strip + $tolerance} {
+            lappend problems "[plain [$flop getName]] ($name) stands [format %.1f $distance] um off the $side edge"
+        }
+    }
+}
+if {!$port_registers} { lappend problems "no port registers found" }
+verdict "port registers at their edges ($port_registers registers)" $problems
+
 # signal layers M1 to M7, in the settings and at the pins
 set problems {}
 proc layer_number {name} { if {[regexp {^M(\d+)$} $name -> number]} { return $number } else { return 99 } }

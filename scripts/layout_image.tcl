@@ -13,4 +13,4 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8 Layers/Pad} {
     lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $::env(IMAGE_FILE)
+save_image -width 800 {*}$options $::env(IMAGE_FILE)
