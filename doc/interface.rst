@@ -87,7 +87,7 @@ End-to-end credit
    The increment is added to the QP's credit, which saturates at 65,535.
 
 BECN
-   The QP's table index rises by the port's ``ccti_increase``, up to ``ccti_limit``. A BECN at the pins in cycle t applies to every grant of the QP whose grant cycle is t − 4 or later: the delay that follows each such grant is read from the raised index. Through the pending tables a BECN needs no memory slot to take effect.
+   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
 
 Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
@@ -99,11 +99,11 @@ Blocks-sent totals
 Link credit
 -----------
 
-For each class the block keeps FCCL, the committed total (blocks granted, modulo 4096), the sent total (the blocks-sent total) and the blocks reserved by grants in flight. A grant reserves its port's ``max_blocks`` on its class in the cycle after the grant, and releases it two cycles later, when the committed total advances by the packet's real blocks. A class is granted only while
+For each class the block keeps FCCL, the committed total (blocks granted, modulo 4096), the sent total (the blocks-sent total) and the blocks reserved by grants in flight. A grant reserves its port's ``max_blocks`` on its class in the cycle after the grant, and releases it three cycles later, when the committed total advances by the packet's real blocks. A class is granted only while
 
     (FCCL − committed − reserved − max_blocks) mod 4096 < 2048
 
-so no packet is granted into credit that FCCL does not hold. At one grant per cycle on one class, up to three reservations are in flight, so a class needs FCCL headroom of 4 × ``max_blocks`` blocks beyond the committed total to keep the full rate. ``max_blocks`` is a register of each port, to be set to the longest packet in use on it. A QP whose packet needs more blocks than its port's ``max_blocks`` is never granted and sets ``length_over_max`` in ERRORS.
+so no packet is granted into credit that FCCL does not hold. At one grant per cycle on one class, up to four reservations are in flight, so a class needs FCCL headroom of 5 × ``max_blocks`` blocks beyond the committed total to keep the full rate. ``max_blocks`` is a register of each port, to be set to the longest packet in use on it. A QP whose packet needs more blocks than its port's ``max_blocks`` is never granted. When it is picked, its grant is cancelled before its descriptor and its charge, the QP is disabled, and ``length_over_max`` is set in ERRORS.
 
 Scheduling
 ----------
@@ -111,10 +111,13 @@ Scheduling
 A QP is ready when it and its port are enabled, its timer has expired, its end-to-end credit is above 0, its class holds link credit, and its port's skid buffer has room. The block grants at most one QP per cycle, and grants one in every cycle in which any QP is ready, except as noted below. Each grant consumes one credit of the QP and advances its PSN.
 
 Delay
-   After a grant, the QP's timer is loaded from the port's congestion control table (CCT) at the QP's table index. A delay D of 0 lets the QP be granted again in the next cycle. With D above 0, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after the grant, and, if the QP is otherwise ready and no other QP is, at most (D + 1) × 64 + 16 cycles after it.
+   After a grant, the QP's timer is loaded from the port's congestion control table (CCT) at the QP's table index. A delay D of 0 lets the QP be granted again in the next cycle. With D above 0, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after the grant, and, if the QP is otherwise ready and no other QP is, at most (D + 1) × 64 + 24 cycles after it.
 
 Bounds
-   A round robin among banks and a round robin within each bank choose the QP. A QP that stays ready is granted within 512 × ``NUM_BANKS`` cycles. One bank alone can be granted in every cycle. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. These are the only cycles in which a ready QP can go ungranted.
+   A round robin among banks and a round robin within each bank choose the QP. A QP that stays ready is granted within 512 × ``NUM_BANKS`` cycles. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. These are the only cycles in which a ready QP can go ungranted.
+
+Memory halves
+   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 0 and 5), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
 
 Enable
    Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
@@ -133,13 +136,13 @@ Byte   Field     Content
 5-12   data      64-bit data: write data, or read data in a response
 ====== ========= ====================================================================
 
-A node forwards a frame whose response bit is set unchanged. It forwards a command whose hop is not 0 with hop lowered by one. A command with hop 0 is for the node: it is executed, and the node sends in its place a response with hop 0, the response bit set, the status, the command and address of the command, and the read data (reads) or the written data (writes). The first byte of a forwarded frame or a response leaves within 24 ring_clk cycles of the last byte of the frame that caused it.
+A node forwards a frame whose response bit is set unchanged. It forwards a command whose hop is not 0 with hop lowered by one. A command with hop 0 is for the node: it is executed, and the node sends in its place a response with hop 0, the response bit set, the status, the command and address of the command, and the read data (reads) or the written data (writes). The first byte of a forwarded frame or a response leaves within 24 ring_clk cycles of the last byte of the frame that caused it. A frame of fewer than 13 bytes gets no response, and bytes after the thirteenth in one strobe run are ignored. Bits 6 and 3:2 of a response's op byte are 0.
 
 ========= ============ ===========================================================
 Status    Name         Meaning
 ========= ============ ===========================================================
 0         done         The command was carried out
-1         not ready    The core is in reset or clearing its memories; nothing was done
+1         not ready    The core is in reset or clearing its memories; nothing was done. ID and STATUS are answered by the node itself and never give this status
 2         refused      Unknown address, read-only register, or a change refused by the rules below; nothing was done
 ========= ============ ===========================================================
 
@@ -161,7 +164,7 @@ Address                         Name           Acc   Content
 0x000020 + p                    CC_CONFIG p    R/W   Bits 15:0 ``ccti_timer`` in visits (0 stops it), bits 23:16 ``ccti_increase``, bits 40:32 ``ccti_limit``, bits 56:48 ``ccti_min``
 0x000030 + 8p + v               CREDIT p v     R     Bits 11:0 FCCL, 27:16 committed, 43:32 sent, 59:48 reserved; bit 63 class initialized
 0x100000 + 16 × qp              QP_CONTROL     R/W   Bit 0 enable, bit 1 port, bits 4:2 VL; read only: bit 8 timer expired, bits 10:9 credit level, bit 11 zero delay
-0x100001 + 16 × qp              QP_STATE       R/W   Bits 23:0 PSN, 39:24 credit, 48:40 table index, 61:49 length
+0x100001 + 16 × qp              QP_STATE       R/W   Bits 23:0 PSN, 39:24 credit, 48:40 table index, 61:49 length; bits 63:62 read 0
 0x100002 + 16 × qp              QP_TEMPLATE    R/W   Header template
 0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit
 0x200000 + 4096 × p + w         CCT p          R/W   Word w (0 to 127): entry 4w + k in bits 16k + 15 to 16k, delay in bits 14:0 in visits
@@ -174,8 +177,11 @@ ERRORS bit       Set by
 ================ ============================================================
 0, 1             ``record_dropped[p]``: a record of west port p found its pending table full
 2, 3             ``unknown_record[p]``: a record of unknown type on west port p
-4                ``length_over_max``: a ready QP's packet needs more than its port's ``max_blocks``
+4                ``length_over_max``: a picked QP's packet needed more than its port's ``max_blocks``
 ================ ============================================================
+
+Field notes
+   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
 
 Reset values
    Every QP disabled, every state, template, timer and CCT word 0, every port disabled with ``max_blocks`` 66, ``holdoff`` 2048, ``ccti_timer`` 0, ``ccti_increase`` 1, ``ccti_limit`` 511, ``ccti_min`` 0, every class masked, ERRORS 0.
@@ -193,7 +199,7 @@ QP_STATE write and a credit record           Ordered by arrival at the memory sl
 QP_STATE write and a BECN                    Ordered in the same way
 QP_TEMPLATE write during traffic             Descriptors of grants after the write's slot carry the new template, earlier ones the old
 PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A change of ``max_blocks`` is refused
-CCT write during traffic                     Delays read after the write's slot use the new word. The zero-delay state of the port's QPs follows within one visit
+CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait up to one visit before its next grant, until its state is next read
 Two records for one QP in one cycle          Both take effect, port 0 first
 Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
 BECN and a grant of the same QP              As under BECN above
@@ -216,7 +222,7 @@ Reset               Minimum length                   Effect
                     clocks running                   reset. Traffic on east and west goes on unchanged
 =================== ================================ ======================================================
 
-After ``core_rst_n`` rises the core clears every timer, state, template and CCT word, which takes 256 cycles, and STATUS.ready rises within 300 core cycles. Ring commands are answered ``not ready`` until then, and west records are ignored. Link-credit records are further held off as given under West event ports.
+The east ports present nothing from 4 cycles after ``core_rst_n`` falls. After ``core_rst_n`` rises the core clears every timer, state, template and CCT word, which takes 256 cycles, and STATUS.ready rises within 300 core cycles. Ring commands are answered ``not ready`` until then, and west records are ignored. Link-credit records are further held off as given under West event ports.
 
 After ``ring_rst_n`` rises the node accepts a frame that starts 4 ring_clk cycles later or after. A frame being received or sent when the ring reset is asserted is lost, and no response is sent for it. A command that had been passed to the core before the reset is carried out there exactly once. A command whose frame had not been completely received is not carried out.
 
