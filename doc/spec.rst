@@ -1,0 +1,233 @@
+Bawku-TG specification
+======================
+
+Bawku-TG schedules packet injection for two 400 Gb/s InfiniBand ports of a network test appliance. In every core clock cycle it grants one queue pair (QP) among those whose inter-packet-delay timer has run out, that hold end-to-end credit, and whose port and data VL hold link credit. Each grant becomes a 128-bit descriptor for the packet builder on the east side. The appliance's generator ASIC carries four copies of the block.
+
+The core clock of 1.25 GHz is the clock of the ports' 640-bit MAC datapath. One 80-byte packet takes two cycles of one port's 400 Gb/s, so one grant per cycle, shared by the two ports, keeps both ports full with packets of 80 bytes and up.
+
+The block is one flat ASAP7 level, signed off at SS (0.63 V, 100 C) in functional and scan shift modes. What is seen at its ports and registers is given in the Bawku-TG interface manual. This document gives how the block is built, and derives its sizes and margins.
+
+Parameters
+----------
+
+=============== ======= ===========================================================================
+Name            Value   Meaning
+=============== ======= ===========================================================================
+``NUM_BANKS``   2       Timer banks of 256 QPs each. The RTL builds at 2 to 10, with one grant per cycle at any count
+=============== ======= ===========================================================================
+
+The bank count sets the block's size. The plan had eight banks, and the requirements accept 3 to 10, chosen after the first synthesis to come nearest 80,000 cells. Synthesis gave about 32,000 cells per bank and 22,000 outside the banks, so three banks give 118,000 cells, more than the sign-off command fits on this machine in one level (about 110,000). The block is therefore built with two banks, 85,000 cells, 512 QPs and 14 macros. The record of this choice is in runs/ (first synthesis).
+
+Data flow
+---------
+
+The block is organized as banks around a central arbiter.
+
+* Each bank holds 256 QPs. Its pick logic keeps a few flops per QP and offers two candidates per cycle. Its timer memory holds each QP's expiry time, its two QP-state memories hold PSN, end-to-end credit, table index and packet length, and its template memory holds each QP's header template.
+* The grant arbiter chooses one candidate per cycle among the banks and holds it in the grant register ``grant_q``.
+* Per port, a link-credit tracker keeps the link credit of eight data VLs, a congestion unit holds the congestion control table (CCT), a descriptor builder merges and buffers descriptors and drives the east port, and an event receiver decodes the west records.
+* The register-ring node on ring_clk passes commands to the core through a four-phase crossing.
+
+Per-QP pick state
+~~~~~~~~~~~~~~~~~
+
+Each QP has these flops in its bank.
+
+========= ===== ===================================================================================
+Flop      Bits  Meaning
+========= ===== ===================================================================================
+``en``    1     QP enabled
+``tz``    1     Timer expired
+``cl``    2     Credit level: 0, 1, 2, or 3 for three and more
+``zd``    1     Next delay is zero: the table index lies below the port's first nonzero CCT entry
+class     4     Port and VL
+========= ===== ===================================================================================
+
+A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl``. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
+
+Pick and grant
+~~~~~~~~~~~~~~
+
+P1 runs in each bank. The ready vector is masked by the class flags, and the QP in ``grant_q`` is taken in its state after that grant. A round-robin search from the bank's pointer finds the first and the second ready QP. Each is registered in ``cand`` at the bank's inner edge, with its class and a bit that says whether it stays ready after one more grant.
+
+P2 is central. For each bank it takes the first candidate, unless that is the QP in ``grant_q`` and does not stay ready, or its class or port is masked, in which case it takes the second. The QP in ``grant_q`` is never taken unless it stays ready. The class flags used here already count the reservation of ``grant_q``. A round robin among banks then loads ``grant_q``.
+
+So a grant that ends a QP's eligibility, or its class's credit, takes effect in the next pick across all banks, and a QP with zero delay and enough credit can be granted in back-to-back cycles.
+
+Three loops close in one or two cycles.
+
+===== ============================================================== ====== ==========================
+Loop  Path                                                           Cycles Balance
+===== ============================================================== ====== ==========================
+L1    ``grant_q``, P2, ``grant_q``                                   1      none
+L2    ``grant_q``, P1, ``cand``, P2, ``grant_q``                     2      offset on ``cand``
+L3    ``grant_q``, reservation add, class compare, class flags       1      none
+===== ============================================================== ====== ==========================
+
+Grant pipeline
+~~~~~~~~~~~~~~
+
+===== ======================================================================================================
+Stage Work
+===== ======================================================================================================
+G0    ``grant_q`` holds the grant. The bank updates ``tz`` and ``cl``. The link-credit tracker reserves ``max_blocks``
+G1    The bank registers the QP-state and template read addresses at the memories
+G2    State word and template arrive. Pending BECN and credit entries, and the charged word of an earlier grant of the same QP, are merged in. The word is charged (PSN + 1, credit − 1) and written back in the same cycle. ``cl`` is refreshed. The tracker commits the packet's blocks and releases the reservation
+G3    The port's CCT is read at the table index
+G4    The delay returns. A timer write stores expiry = visit + delay in the QP's lane. The descriptor fields go to the descriptor builder
+===== ======================================================================================================
+
+The descriptor reaches the port's builder at the end of G4 and appears at the east port four cycles later, so a grant's descriptor is seen 8 cycles after its grant when the skid buffer is empty. The charged credit and table index return to the pick flops at G3, net of the grants of the same QP in G2, G1 and G0. The timer write of a grant is made in the cycle after G4.
+
+Link credit
+~~~~~~~~~~~
+
+Per class the tracker keeps FCCL, the committed total, the sent total and the reserved blocks. A grant's reservation lands at the end of G0, and the commit of its real blocks and the release of its reservation at the end of G3, because the state word reaches the tracker only then. So up to four reservations are in flight on one class, and a class needs FCCL headroom of five times ``max_blocks`` beyond the committed total to be granted in every cycle. The class flags are registered, and the flag after one more reservation serves the central pick when ``grant_q`` holds the same class.
+
+A port masks its classes while fewer than 10 entries of its skid buffer are free. The count that the mask reads is one cycle old, and between that cycle and the skid write of the last grant that the mask lets through lie the pick register, G0 to G4 and the builder's merge register, so at most 8 more descriptors are written after a count of 10. The builder asserts in every simulation that no write meets a full buffer.
+
+After a core reset every class is masked, and link-credit records are ignored until the port's hold-off count has run. The count covers the time for the partner to see the cleared blocks-sent totals and for every FCCL formed before then to arrive. The first record after it initializes the class. The link-credit model shows that a shorter hold-off lets a stale FCCL overdraw the partner's buffer.
+
+Timer bank
+~~~~~~~~~~
+
+Each timer lane holds the visit number at which its QP's delay ends. A visit counter advances every 64 cycles. The bank reads one 64-bit word of four lanes per cycle, so each lane is read once per visit. In the cycle in which the word arrives, each lane is compared with the visit count, and a lane that is due or past (within half the 16-bit range) sets ``tz`` unless its QP is in the grant pipeline. The scan only reads, so the write port serves the reload of each grant, the BECN reload, ring accesses and the reset sweep. A delay is at most 2\ :sup:`15` − 1 visits.
+
+QP state and events
+~~~~~~~~~~~~~~~~~~~
+
+The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain.
+
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Eleven shares no factor with any bank count up to 10, so the withheld cycle cannot fall on the same bank turn for ever. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle.
+
+Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The charged word of a grant or of a drain in G2 is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
+
+BECN timing
+~~~~~~~~~~~
+
+A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every grant of the QP with G0 at t + 2 or later reads its CCT at the raised index, since its state read at G2 merges the table. For a grant with G0 in t − 4 to t + 1, whose CCT read may have come before, the bank freezes the QP at the end of t + 4 (``tz`` cleared, expiry scan blocked), and a reload enters ``grant_q`` at t + 5 in place of a grant. It reads the CCT at the raised index and writes the timer at t + 10. So the QP is held to its new delay from cycle t + 5. The requirement gives 6 cycles for the new delay; the hold takes effect within it, while the timer word itself is written four cycles later, which the held QP cannot observe. Each such reload costs the block one grant cycle.
+
+Congestion control
+~~~~~~~~~~~~~~~~~~
+
+Each port's CCT holds 512 entries of 16 bits, four to a memory word. A BECN raises the QP's table index by ``ccti_increase`` up to ``ccti_limit``. A timer tick every ``ccti_timer`` visits lowers the index of every QP of the port by one, not below ``ccti_min``, in a sweep through the state memories. The congestion unit tracks the first nonzero CCT entry, from which each QP's ``zd`` is derived.
+
+East side
+~~~~~~~~~
+
+The descriptor builder merges template, PSN, length, QP number and VL into 128 bits and writes the skid buffer of 64 entries, held in two 64 × 64 memories. The read side feeds the east port registers. The stall input is registered at the edge.
+
+Ring node and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs on ring_clk. A command (operation, address and data) is held in ring-side flops and passed to the core by a four-phase request and acknowledge, each synchronized into the other domain by two flops.
+
+Memories
+--------
+
+=============== ====== ============= ====================== ================================== ==========
+Use             Per    Count (NB 2)  Macro                  Organization                       Clocks
+=============== ====== ============= ====================== ================================== ==========
+Timers          bank   2             ``fakeregfile_64x64``  64 words of four 16-bit expiries   read, write
+QP state        bank   4             ``fakeregfile_128x64`` 128 QPs each, split by QP bit 0    read, write
+Templates       bank   2             ``fakeram_256x64``     one 64-bit template per QP         one
+CCT             port   2             ``fakeram7_128x64``    512 entries of 16 bits             one
+Skid buffer     port   4             ``fakeregfile_64x64``  64 descriptors, low and high half  read, write
+=============== ====== ============= ====================== ================================== ==========
+
+There are 4 × ``NUM_BANKS`` + 6 macros, 14 at two banks and 38 at the planned eight. The kit ships their abstracts and typical timing views only, so sign-off derates the macros by 10%, and every figure that rests on them is an estimate. Clock to read data is 218 ps (240 ps derated), and setup and hold are 50 ps. All signal pins lie on one vertical edge, on M4. The macros block M1 to M4 and leave M5 to M7 free above them.
+
+Floorplan
+---------
+
+The die is sized from the synthesized cell area and the macros at 62% starting utilization, as a 1.6 : 1 rectangle with the long side east to west, and snapped up to the row and track grid.
+
+============ ===================== ============ ========================
+NUM_BANKS    Die (um)              Macros       Utilization at start
+============ ===================== ============ ========================
+2            203.904 × 127.440     14           60.1%
+3            238.464 × 149.040     18           60.2%
+8            362.880 × 226.800     38           61.0%
+10           400.896 × 250.560     46           61.9%
+============ ===================== ============ ========================
+
+Banks 0 to ⌈NB/2⌉ − 1 lie along the north edge and the rest along the south edge, each as one tier of four macros flush with the edge. The macros stand in back-to-back pairs, an MY macro left of an R0 macro, so that the two pin edges face one channel between them. A bank's macros are 41.8 um wide. A macro has 208 (64 × 64 register file) to 212 (128 × 64) signal pins on M4 along one 28 to 42 um edge, and the channel is sized from that pin count to 12 to 13.2 um. The macros block M1 to M4 only, so the wires leave the channel on M5 to M7 over the macros. A row that leaves room spreads its pairs with equal gaps, so that at two banks each bank's ``cand`` registers stand within about 46 um of the arbiter in the centre band. Full rows at eight and ten banks are packed and centred. At ten banks five banks and their channels fit the 401 um edge.
+
+The grant arbiter, the link-credit trackers and the congestion logic take the centre band. Each port's skid pair stands on the east edge with its port's pins beside it, and the CCTs lie between the skid pairs and the centre. The event receivers and blocks-sent registers lie on the west edge, and the ring node, clocks, resets and test pins on the south edge. Every port register is held to a 6 um strip along its edge, so that the wire to its pin stays out of the port budget. Macros are R0 or MY only, and signals route on M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, macro grids to the macros' M4 supply pins, and a mesh of 1.6 um stripes every 12.96 um on M8 and M9. The block's power is estimated at 75 mW: 20.8 mW of macros (ten two-clock macros at 1.6 mW and four single-port macros at 1.2 mW), 37.8 mW of logic at TT with an activity of 0.1, and 30% more for the clock tree and repair. That is 107 mA at 0.7 V. Static drop is held within 2% of the supply (14 mV), of which the mesh gets 1%. With M7's sheet resistance assumed for M8 and M9, which the kit leaves without one, a resistive model of the mesh gives 4.5 mV at a bump pitch of 25.92 um in both directions, 14.6 mV at 38.88 um and 24.3 mV at 51.84 um. The bump pitch is therefore 25.92 um, with the VDD bumps offset by half a pitch from the VSS bumps. The drop below the mesh is not yet within its share: over the macros the grid has no via from M5 and M6 up to the mesh, which must be added before the bumps are given to sign-off (runs/placement.rst).
+
+Clocks and resets
+-----------------
+
+=========== ======== ================================================= =====================
+Clock       Period   Source                                            Modes
+=========== ======== ================================================= =====================
+core_clk    0.8 ns   Appliance PLL                                     functional
+ring_clk    8 ns     Management ring, asynchronous to core_clk        functional
+scan_clk    10 ns    Tester                                            shift
+=========== ======== ================================================= =====================
+
+core_clk and ring_clk each pass a clock mux that selects scan_clk when ``test_mode`` is 1. Registers with a common enable are clock-gated, and every clock gate takes ``scan_en`` on its test enable and is held open during reset.
+
+Each reset pin is synchronized into both domains by two flops, and the registers use the synchronized resets synchronously, because no ASAP7 scan flop has an asynchronous reset. The two sides of the ring crossing are held in reset while either reset is asserted.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone clears the whole core: every QP is disabled, every class is masked, the east ports present nothing, west records are ignored, and the blocks-sent totals read 0. The core side of the ring crossing is held, and the ring node answers every command except ID and STATUS with ``not ready`` until the core has cleared its memories. A command caught in the crossing is answered ``not ready`` or not at all, and its effect, if any, is cleared by the memory sweep.
+
+A ring reset alone clears the ring node and holds both sides of the crossing. Grants, records and descriptors go on unchanged. A frame being received or sent is lost without a response. A command already passed to the core is carried out there once, and a command whose frame was incomplete is not carried out.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The core reset must reach the ring side of the crossing, which samples it on ring_clk. Two synchronizer stages and one cycle for the crossing's flops take three ring cycles, and one more covers the phase of an asynchronous edge, so both resets are specified at 4 ring cycles (32 ns, 40 core cycles). The core side needs only two core cycles of that.
+
+After the core reset the sweep writes every word of the timer, state and template memories and of the CCTs once, which takes 256 cycles (the template memory's depth). Two synchronizer cycles and a few cycles of pipeline come on top, so STATUS.ready is specified at 300 core cycles.
+
+Scheduled skew
+--------------
+
+Three groups of clock sinks run at a planned offset from the nominal latency. Everything else, the port registers of every edge among it, stays at the nominal latency.
+
+=============== ================================= ========= ========= =============================================
+Group           Members                           Plan SS   Plan FF   Path served
+=============== ================================= ========= ========= =============================================
+``cand``        Bank candidate registers          +60 ps    +33 ps    P1, bank pick (L2)
+``timer_read``  Timer memories' read clock        −60 ps    −33 ps    Timer read, expiry test, ``tz``
+``state_read``  QP-state memories' read clock     −60 ps    −33 ps    State read, charge, write-back
+=============== ================================= ========= ========= =============================================
+
+Buffer delay at FF is 0.51 to 0.58 of that at SS in this kit, so each FF plan is 0.55 of its SS plan. Each offset must land within 15 ps of its plan at both corners, and none beyond 120 ps. Hold repair at FF uses the FF figures.
+
+The nominal latency is held to about 300 ps, so that the late group stays under the 380 ps insertion limit. The tree is built with the macros' clock pins off the macro tree, each offset group on leaf nets of its own, and the offsets set by buffers inserted after the tree and then measured.
+
+Timing budget at SS
+-------------------
+
+======================================== ========
+Item                                     ps
+======================================== ========
+Period                                   800
+Setup uncertainty                        −24
+LVT scan flop clock to output            −73
+Flop setup                               −24
+OCV, 5% of data path and unshared clock  −80
+Logic and wire in a plain stage          about 600
+======================================== ========
+
+About 25 gate levels fit in a plain stage. A memory read gives its data 240 ps after the clock (derated), which leaves about 430 ps before a flop and about 400 ps before another memory's input. The early read clocks of ``timer_read`` and ``state_read`` add 60 ps to the paths out of those memories. Wire with repeaters costs about 70 ps per 100 um. With ``cand`` at the bank's inner edge, P1 carries the outbound wire of ``grant_q`` and of the class flags, and P2 carries the return of the candidates. SLVT cells are used on P1, L1 and L3, and their share of all cells is reported on every run.
+
+Test
+----
+
+Full scan. Flops are swapped to scan flops after the floorplan and stitched by location after global placement, into 15 core_clk chains and one ring_clk chain, ordered within each offset group. In shift mode both clock muxes select scan_clk, and ``scan_en`` and ``test_mode`` are 1 by case analysis.
+
+Verification
+------------
+
+The reference model in ``model/`` gives the block's behaviour at its ports. The self-checking testbench in ``tb/`` is written from the interface manual. Two Murphi models check the link-credit exchange and the pick and grant pipeline (Bawku-TG protocol models).
