@@ -21,7 +21,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-against = "mean"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
