@@ -105,7 +105,7 @@ Records are registered at the west edge in the cycle after the pins (t + 1), dec
 BECN timing
 ~~~~~~~~~~~
 
-A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every grant of the QP with G0 at t + 2 or later reads its CCT at the raised index, since its state read at G2 merges the table. For a grant with G0 in t − 4 to t + 1, whose CCT read may have come before, the bank freezes the QP at the end of t + 4 (``tz`` cleared, expiry scan blocked), and a reload enters ``grant_q`` at t + 5 in place of a grant. It reads the CCT at the raised index and writes the timer at t + 10. So the QP is held to its new delay from cycle t + 5. The requirement gives 6 cycles for the new delay; the hold takes effect within it, while the timer word itself is written four cycles later, which the held QP cannot observe. Each such reload costs the block one grant cycle.
+A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every grant of the QP with G0 at t + 2 or later reads its CCT at the raised index, since its state read at G2 merges the table. When the BECN reaches the bank and finds the QP anywhere in G0 to G7, ``tz`` is cleared at the end of t + 3, so that no grant made before the BECN can leave the QP ready beyond t + 5. For a grant with G0 in t − 4 to t + 1, whose CCT read may have come before, the bank freezes the QP at the end of t + 4 (``tz`` cleared, expiry scan blocked), and a reload enters ``grant_q`` at t + 5 in place of a grant. It reads the CCT at the raised index and writes the timer at t + 10. So the QP is held to its new delay from cycle t + 5. The requirement gives 6 cycles for the new delay; the hold takes effect within it, while the timer word itself is written four cycles later, which the held QP cannot observe. Each such reload costs the block one grant cycle.
 
 Congestion control
 ~~~~~~~~~~~~~~~~~~

@@ -165,6 +165,7 @@ module bank #(
 
   // pick unit wiring
   logic             grant_hold;
+  logic [1:0]       becn_in_flight;
   logic [1:0][6:0]  rich_row;
   logic [1:0][2:0]  rich_count;
   logic [1:0][2:0]  refresh_extra;
@@ -207,6 +208,7 @@ module bank #(
     .refresh_level      (refresh_level),
     .refresh_zero_delay (refresh_zero_delay),
     .becn_valid         (local_valid & local_becn),
+    .becn_in_flight     (becn_in_flight),
     .becn_qp            (local_qp),
     .zero_delay_clear   (zero_delay_clear),
     .control_write      (control_write),
@@ -581,7 +583,10 @@ module bank #(
           queued = 1'b1;
         end
       end
-      becn_late[p] = becn_late[p] && local_valid[p] && local_becn[p] && !newer && !queued;
+
+      // any grant of the QP in G0 to G7 ends with the raised delay, so the pick holds the QP
+      becn_in_flight[p] = becn_late[p] || newer;
+      becn_late[p]      = becn_late[p] && local_valid[p] && local_becn[p] && !newer && !queued;
     end
   end
 
@@ -688,10 +693,12 @@ module bank #(
   logic ring_port_change;
   logic ring_applied;
 
-  // decisions on a control write use the control word read in the cycle before
+  // decisions on a control write use the control word read in the cycle before.
+  // ring_settled falls with ring_finish, or the cycle after a command ends
+  // would issue its state access or control write a second time
   always_ff @(posedge clk) begin
     control_seen <= read_control;
-    ring_settled <= ring_busy && !ring_valid;
+    ring_settled <= ring_busy && !ring_valid && !ring_finish;
   end
 
   always_comb begin

@@ -26,6 +26,7 @@ module bank_pick (
 
   input  logic [1:0]       becn_valid,
   input  logic [1:0][7:0]  becn_qp,
+  input  logic [1:0]       becn_in_flight,
   input  logic [1:0]       zero_delay_clear,
 
   input  logic             control_write,
@@ -72,6 +73,7 @@ module bank_pick (
   logic [255:0] waited;
   logic [255:0] refreshed;
   logic [255:0] becn_hit;
+  logic [255:0] becn_hold;
   logic [255:0] control_hit;
   logic [1:0][1:0] level_in;
   logic [1:0]      zero_delay_in;
@@ -87,6 +89,8 @@ module bank_pick (
     end
     control_hit = decode(control_write, control_qp, rst);
     becn_hit    = decode(becn_valid[0], becn_qp[0], 1'b0) | decode(becn_valid[1], becn_qp[1], 1'b0);
+    becn_hold   = decode(becn_valid[0] && becn_in_flight[0], becn_qp[0], 1'b0)
+                  | decode(becn_valid[1] && becn_in_flight[1], becn_qp[1], 1'b0);
 
     for (int w = 0; w < 64; w++) begin
       word_hit[w] = expire_valid && expire_word == 6'(w);
@@ -110,8 +114,12 @@ module bank_pick (
   // per-QP state
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
-      // grant clears first, an expiry sets, a nonzero lane write clears again
-      timer_zero[i] <= ((timer_zero[i] && !(granted[i] && !zero_delay[i])) || expired[i]) && !waited[i];
+      // grant clears first, an expiry sets, a nonzero lane write clears again.
+      // A BECN that meets a grant of the QP in G0 to G7 clears it too: those
+      // grants end with the raised delay, and a zero-delay grant in G0 or G1
+      // would otherwise leave tz set until its own timer write at G5
+      timer_zero[i] <= ((timer_zero[i] && !(granted[i] && !zero_delay[i])) || expired[i])
+                       && !waited[i] && !becn_hold[i];
 
       // grant_hold: the grant is paid from the credit beyond the level
       if (refreshed[i]) begin

@@ -139,7 +139,9 @@ module descriptor_builder (
     end
   end
 
-  // the core masks the port early enough that no write meets a full buffer
-  skid_no_overflow : assert property (@(posedge clk) disable iff (rst) !(write_valid && free_entries == 7'd0));
+  // the core masks the port early enough that no write meets a full buffer;
+  // off while rst is unknown, before the reset synchronizer has filled
+  skid_no_overflow : assert property (@(posedge clk) disable iff (rst || $isunknown(rst))
+                                      !(write_valid && free_entries == 7'd0));
 
 endmodule
