@@ -112,3 +112,48 @@ Findings
      - medium
      - Whenever a grant has cleared ``tz``, the timer lane is written, with the current visit for a zero delay.
      - ``becn`` (QP_TIMER after a zero-delay grant holds the current visit). The 1 ms wait itself is too long for a bench run and is not simulated.
+
+Findings of the project's own
+-----------------------------
+
+These were found by the protocol models, the bench or the first synthesis, after the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A 1-block packet sits in the partner's buffer at a core reset, and an FCCL formed before the reset initializes the class: 4 blocks are sent against 3 free.
+     - high
+     - The hold-off covers the partner's load of the cleared FCTBS and the return of every FCCL formed before it.
+     - ``link_credit.m`` (fails without the hold-off); ``resets`` (stale record during the hold-off)
+   * - P2
+     - A credit record drains through G1 while a grant of the same QP is in G1; the grant's G2 reads the old word and writes it back, and the credit is lost.
+     - high
+     - G2 takes the previous cycle's G2 write of the same QP, grant or drain, in place of the memory word.
+     - ``pick_pipeline.m`` (fails without the forwarding); ``even_qp``
+   * - P3
+     - A BECN reload writes a lane, and the scan then returns the word read before that write and sets ``tz``: the QP is granted while its delay runs.
+     - high
+     - The scan ignores a lane written in the cycle before.
+     - ``pick_pipeline.m`` (fails without the rule); ``paced``, ``becn``
+   * - P4
+     - Of four zero-delay QPs in one memory half, each with a BECN in one of two back-to-back cycles, one was granted again 5 to 7 cycles after its last grant, where the raised delay of 8 visits was due.
+     - high
+     - A BECN that finds its QP in G0 to G7 clears ``tz`` two cycles before the reload's freeze.
+     - ``becn`` (failed before the fix)
+   * - P5
+     - A ring command's settle flag stayed high one cycle after the command, so every QP_STATE access reached the memory twice and could undo a charge made in between, and a QP_CONTROL write could re-enable a QP that its length error had just disabled.
+     - high
+     - The flag falls with the command's finish.
+     - Found by reading a trace of the ``overflow`` run. No bench run was seen to fail on it, so the bench has no test that would catch its return.
+   * - P6
+     - A bank synthesized to about 32,000 cells against the plan's 10,000, so three banks exceed what sign-off fits on this machine in one level.
+     - medium
+     - The block is built with two banks, the grant rate unchanged.
+     - runs/first_synthesis.rst
