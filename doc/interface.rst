@@ -17,24 +17,24 @@ Port                    Dir   Width Clock        Function
 ``core_clk``            in    1                  Core clock, 1.25 GHz
 ``ring_clk``            in    1                  Register ring clock, 125 MHz, asynchronous to core_clk
 ``scan_clk``            in    1                  Scan shift clock, 100 MHz, used only when ``test_mode`` is 1
-``core_rst_n``          in    1   async          Core reset, active low
-``ring_rst_n``          in    1   async          Ring reset, active low
-``test_mode``           in    1   static         1 selects scan_clk for both clock domains
-``scan_en``             in    1   scan_clk       1 shifts the scan chains
-``scan_in``             in    16  scan_clk       Scan chain inputs
-``scan_out``            out   16  scan_clk       Scan chain outputs
-``east0_desc``          out   128 core_clk       Descriptor for port 0
-``east0_valid``         out   1   core_clk       ``east0_desc`` holds a descriptor this cycle
-``east0_stall``         in    1   core_clk       Packet builder asks port 0 to stop
+``core_rst_n``          in    1     async        Core reset, active low
+``ring_rst_n``          in    1     async        Ring reset, active low
+``test_mode``           in    1     static       1 selects scan_clk for both clock domains
+``scan_en``             in    1     scan_clk     1 shifts the scan chains
+``scan_in``             in    16    scan_clk     Scan chain inputs
+``scan_out``            out   16    scan_clk     Scan chain outputs
+``east0_desc``          out   128   core_clk     Descriptor for port 0
+``east0_valid``         out   1     core_clk     ``east0_desc`` holds a descriptor this cycle
+``east0_stall``         in    1     core_clk     Packet builder asks port 0 to stop
 ``east1_*``                                      The same for port 1
-``west0_event``         in    64  core_clk       Event record from the receive MAC of port 0
-``west0_event_valid``   in    1   core_clk       ``west0_event`` holds a record this cycle
-``west0_blocks_sent``   out   96  core_clk       Blocks-sent totals of port 0, eight VLs
+``west0_event``         in    64    core_clk     Event record from the receive MAC of port 0
+``west0_event_valid``   in    1     core_clk     ``west0_event`` holds a record this cycle
+``west0_blocks_sent``   out   96    core_clk     Blocks-sent totals of port 0, eight VLs
 ``west1_*``                                      The same for port 1
-``ring_in_data``        in    8   ring_clk       Ring bytes in
-``ring_in_strobe``      in    1   ring_clk       ``ring_in_data`` holds a frame byte
-``ring_out_data``       out   8   ring_clk       Ring bytes out
-``ring_out_strobe``     out   1   ring_clk       ``ring_out_data`` holds a frame byte
+``ring_in_data``        in    8     ring_clk     Ring bytes in
+``ring_in_strobe``      in    1     ring_clk     ``ring_in_data`` holds a frame byte
+``ring_out_data``       out   8     ring_clk     Ring bytes out
+``ring_out_strobe``     out   1     ring_clk     ``ring_out_data`` holds a frame byte
 ======================= ===== ===== ============ ===========================================================
 
 Every output is driven from a register. In functional mode ``test_mode`` and ``scan_en`` are 0.

@@ -167,7 +167,7 @@ Clocks and resets
 Clock       Period   Source                                            Modes
 =========== ======== ================================================= =====================
 core_clk    0.8 ns   Appliance PLL                                     functional
-ring_clk    8 ns     Management ring, asynchronous to core_clk        functional
+ring_clk    8 ns     Management ring, asynchronous to core_clk         functional
 scan_clk    10 ns    Tester                                            shift
 =========== ======== ================================================= =====================
 

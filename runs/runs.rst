@@ -8,4 +8,5 @@ Run                                 Stage reached   WNS (ps)  TNS (ps)    Hold (
 =================================== =============== ========= =========== ========= ========== ========== ===========
 placement.rst, first run            placement       −82.7     −2,892.6    +7.9      not routed not routed 17,080
 placement.rst, final run            placement       +38.1     0           +19.0     not routed not routed 17,143
+placement, RTL of 4920a03           placement       +28.2     0           not read  not routed not routed 17,265
 =================================== =============== ========= =========== ========= ========== ========== ===========
