@@ -16,7 +16,7 @@ Name            Value   Meaning
 ``NUM_BANKS``   2       Timer banks of 256 QPs each. The RTL builds at 2 to 10, with one grant per cycle at any count
 =============== ======= ===========================================================================
 
-The bank count sets the block's size. The plan had eight banks, and the requirements accept 3 to 10, chosen after the first synthesis to come nearest 80,000 cells. Synthesis gave about 32,000 cells per bank and 22,000 outside the banks, so three banks give 118,000 cells, more than the sign-off command fits on this machine in one level (about 110,000). The block is therefore built with two banks, 85,000 cells, 512 QPs and 14 macros. The record of this choice is in runs/ (first synthesis).
+The bank count sets the block's size. Eight banks were planned, and the count may be 3 to 10, chosen after the first synthesis to come nearest 80,000 cells, or lower where three banks exceed what sign-off fits on the machine. Synthesis gave about 32,000 cells per bank and 22,000 outside the banks, so three banks give 118,000 cells, more than the sign-off command fits on this machine in one level (about 110,000). The block is therefore built with two banks, 85,000 cells, 512 QPs and 14 macros. The record of this choice is in runs/ (first synthesis).
 
 Data flow
 ---------
@@ -105,7 +105,7 @@ Records are registered at the west edge in the cycle after the pins (t + 1), dec
 BECN timing
 ~~~~~~~~~~~
 
-A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every grant of the QP with G0 at t + 2 or later reads its CCT at the raised index, since its state read at G2 merges the table. When the BECN reaches the bank and finds the QP anywhere in G0 to G7, ``tz`` is cleared at the end of t + 3, so that no grant made before the BECN can leave the QP ready beyond t + 5. For a grant with G0 in t − 4 to t + 1, whose CCT read may have come before, the bank freezes the QP at the end of t + 4 (``tz`` cleared, expiry scan blocked), and a reload enters ``grant_q`` at t + 5 in place of a grant. It reads the CCT at the raised index and writes the timer at t + 10. So the QP is held to its new delay from cycle t + 5. The requirement gives 6 cycles for the new delay; the hold takes effect within it, while the timer word itself is written four cycles later, which the held QP cannot observe. Each such reload costs the block one grant cycle.
+A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every grant of the QP with G0 at t + 2 or later reads its CCT at the raised index, since its state read at G2 merges the table. When the BECN reaches the bank and finds the QP anywhere in G0 to G7, ``tz`` is cleared at the end of t + 3, so that no grant made before the BECN can leave the QP ready beyond t + 5. For a grant with G0 in t − 4 to t + 1, whose CCT read may have come before, the bank freezes the QP at the end of t + 4 (``tz`` cleared, expiry scan blocked), and a reload enters ``grant_q`` at t + 5 in place of a grant. It reads the CCT at the raised index and writes the timer at t + 10. So the QP is held to its new delay from cycle t + 5. The specification gives 6 cycles for the new delay. The hold takes effect within them, and the timer word itself is written four cycles later, which the held QP cannot observe. Each such reload costs the block one grant cycle.
 
 Congestion control
 ~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ NUM_BANKS  Cells     Registers Area (um2)     Worst slack, synthesis estimate
 3          135,512   15,048    22,707         −475 ps
 ========== ========= ========= ============== ===================================
 
-The area includes the macros (13,644 um2 at eight banks, 6,152 at three). The two points give about 38,400 cells per bank and about 20,400 outside the banks. Of a bank's cells about 26,400 were the pick unit, whose per-QP flops (9 for each of 256 QPs) account for only 2,300. The plan had expected about 10,000 cells per bank. The difference lies in per-QP logic that the plan did not count: the class-ok select, the next-state logic of ``tz``, ``cl`` and ``zd``, the read-back select of QP_CONTROL, and a 256-to-1 select that the first pass had put on the P2 path.
+The area includes the macros (13,644 um2 at eight banks, 6,152 at three). The two points give about 38,400 cells per bank and about 20,400 outside the banks. Of a bank's cells about 26,400 were the pick unit, whose per-QP flops (9 for each of 256 QPs) account for only 2,300. The estimate of 80,000 cells at eight banks allowed about 10,000 cells per bank. The difference lies in per-QP logic that the estimate did not count: the class-ok select, the next-state logic of ``tz``, ``cl`` and ``zd``, the read-back select of QP_CONTROL, and a 256-to-1 select that the first pass had put on the P2 path.
 
 The second pass (second_pass.rst) removed the select from P2 and other waste, and gave about 32,000 cells per bank.
 
