@@ -26,7 +26,7 @@ mutants:
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-CI_STEPS := bench mutants place early check-floorplan check-floorplan-bad
+CI_STEPS := bench xcheck xcheck-bad mutants place early check-floorplan check-floorplan-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
