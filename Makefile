@@ -5,11 +5,12 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test bench mutants early model signoff clean
+.PHONY: all ci test bench coverage mutants early layout-check model signoff signoff-run clean
 
-all: place
+all: gds
 
 include tools/tools.mk
+include tools/scan.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 
@@ -19,6 +20,9 @@ test: bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
@@ -26,10 +30,33 @@ mutants:
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-CI_STEPS := bench xcheck xcheck-bad mutants place early check-floorplan check-floorplan-bad
+# the routed design: constraints that match nothing or leave an endpoint
+# open, illegal macros, supplies off the grid, unrouted nets, router
+# violations and negative slack, each failing unless signoff/pending lists it
+LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+
+layout-check: $(BUILD)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad \
+	final layout-check scan-check-final scan-check-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# the scan shift simulation on the routed netlist
+scan-check-final: $(BUILD)/6_final.odb
+	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/6_final.v
+
+# every level from its sources to GDS, the whole sign-off run, then the
+# project's own checks of what the command does not measure
+SIGNOFF_STEPS := gds signoff-run scan-check-final xcheck
+
+signoff-run: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 clean:
 	rm -rf build/$(TOP) build/signoff

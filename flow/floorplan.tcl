@@ -101,8 +101,15 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, ut
 # MY, channel, R0 and its two pin edges face each other
 set channels {}
 set mouths {}
+# An R0 macro stands half an M5 pitch off the track grid. Its pin edge then
+# falls between two M5 tracks, as an MY macro's does; with a track through
+# every pin the router stacked the pins' vias on that one track and left
+# hundreds of violations along the edge.
+set pin_edge_shift 0.024
 proc place {inst x y orient} {
-    set location [list [snap $x 0.048] [snap $y 0.048]]
+    set x [snap $x 0.048]
+    if {$orient eq "R0"} { set x [expr {$x + $::pin_edge_shift}] }
+    set location [list $x [snap $y 0.048]]
     place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -110,7 +117,7 @@ proc place_pair {left right x north} {
     set left_width [microns [[$left getMaster] getWidth]]
     set right_width [microns [[$right getMaster] getWidth]]
     set left_x [snap_up $x 0.048]
-    set right_x [snap_up [expr {$left_x + $left_width + [channel_width $left $right]}] 0.048]
+    set right_x [expr {[snap_up [expr {$left_x + $left_width + [channel_width $left $right]}] 0.048] + $::pin_edge_shift}]
     set heights {}
     foreach inst [list $left $right] inst_x [list $left_x $right_x] orient {MY R0} {
         set height [microns [[$inst getMaster] getHeight]]
@@ -165,14 +172,14 @@ set skid_height [microns [[$skid(0,low) getMaster] getHeight]]
 set skid_y [expr {$die_height / 2 - $skid_height - $skid_gap / 2}]
 foreach port {0 1} {
     set y [expr {$port == 0 ? $skid_y + $skid_height + $skid_gap : $skid_y}]
-    set high_x [snap [expr {$die_width - [microns [[$skid($port,high) getMaster] getWidth]]}] 0.048]
+    set high_x [snap [expr {$die_width - [microns [[$skid($port,high) getMaster] getWidth]] - $pin_edge_shift}] 0.048]
     set x [snap [expr {$high_x - [channel_width $skid($port,low) $skid($port,high)] \
         - [microns [[$skid($port,low) getMaster] getWidth]]}] 0.048]
     place $skid($port,low) $x $y MY
     place $skid($port,high) $high_x $y R0
     set cct_width [microns [[$cct($port) getMaster] getWidth]]
     set cct_height [microns [[$cct($port) getMaster] getHeight]]
-    place $cct($port) [expr {$x - $cct_width}] [expr {$y + ($skid_height - $cct_height) / 2}] R0
+    place $cct($port) [expr {$x - $cct_width - 0.072}] [expr {$y + ($skid_height - $cct_height) / 2}] R0
 }
 proc edges {inst} {
     set bounds [$inst getBBox]
@@ -228,19 +235,8 @@ foreach mouth $mouths {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
-# pins by side, each east port beside its own skid pair and clear of the
-# stack, whose macros would close the pins' wires in
-set south_from [expr {$die_width / 2 - $south_pin_span / 2}]
-set south_to [expr {$die_width / 2 + $south_pin_span / 2}]
 set below_skids [expr {$skid_bottom - $macro_halo}]
 set above_skids [expr {$skid_top + $macro_halo}]
-proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
-set_io_pin_constraint -pin_names [port_names {east0_*}] -region right:$above_skids-$die_height
-set_io_pin_constraint -pin_names [port_names {east1_*}] -region right:0-$below_skids
-set_io_pin_constraint -pin_names [port_names {west0_* west1_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {ring_* core_clk ring_clk scan_clk core_rst_n ring_rst_n test_mode scan_en scan_in* scan_out*}] \
-    -region bottom:$south_from-$south_to
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
 # port registers: the flops that an east or west port reaches through
 # buffers and inverters alone

@@ -17,14 +17,28 @@ endif
 FLOW_TCL ?= sh -c 'SCRIPT_ARGS="$$*" exec timeout 900 openroad -no_splash -exit "$$0"'
 
 FLOW_SCRIPTS := flow/config.tcl flow/setup.tcl flow/stage.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_ENV = BUILD_DIR=$(FLOW_BUILD) SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad flow-force
+CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl flow/report.tcl
+GRT_SCRIPTS := $(FLOW_SCRIPTS) flow/grt.tcl flow/report.tcl
+ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/route.tcl
+FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
+# the tree and later stages repair at both corners
+TREE_ENV = $(PNR_ENV) CORNERS="slow fast" CLOCK_TREE_BUILT=1
+
+.PHONY: synth floorplan place cts grt route final gds place-image check-floorplan check-floorplan-bad flow-force
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 flow-force:
 
 # Each stage runs again only when the hash of its inputs changes: a stamp is
@@ -60,6 +74,46 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/place.log 2>&1 || { tail -20 $(FLOW_BUILD)/place.log; exit 1; }
 	@grep -h '^scan stitch:' $(FLOW_BUILD)/place.log
 	@head -8 $(FLOW_BUILD)/place.rpt
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/3_place.odb STAGE=cts \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
+	@grep -h '^clock tree:' $(FLOW_BUILD)/cts.log
+	@head -8 $(FLOW_BUILD)/cts.rpt
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/4_cts.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/4_cts.odb $(GRT_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.stamp
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/4_cts.odb STAGE=grt \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/grt.log 2>&1 || { tail -20 $(FLOW_BUILD)/grt.log; exit 1; }
+	@head -8 $(FLOW_BUILD)/grt.rpt
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/5_1_grt.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_1_grt.odb $(ROUTE_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.stamp
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_1_grt.odb STAGE=route \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
+	@grep -h 'Number of violations\|Total wire length' $(FLOW_BUILD)/route.log | tail -2
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FINAL_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_2_route.odb STAGE=final \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
+	@head -8 $(FLOW_BUILD)/final.rpt
+
+# the cells' own layouts merged into the routed DEF
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/def_to_gds.py
+	timeout 900 $(PYTHON_EXE) scripts/def_to_gds.py $(FLOW_BUILD)/6_final.def $@.part.gds $(FLOW_PLATFORM) $(FLOW_MACROS) > $(FLOW_BUILD)/gds.log 2>&1 \
+	|| { cat $(FLOW_BUILD)/gds.log; exit 1; }
+	@mv -f $@.part.gds $@
+	@cat $(FLOW_BUILD)/gds.log
 
 place-image: $(FLOW_BUILD)/3_place.odb
 	DEF_FILE=$(abspath $(FLOW_BUILD)/3_place.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/3_place_full.png) QT_QPA_PLATFORM=offscreen \

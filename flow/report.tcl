@@ -8,7 +8,7 @@ set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -23,7 +23,7 @@ set die_height [ord::dbu_to_microns [$die dy]]
 
 sta::redirect_file_begin $report_file
 puts [format "die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-puts [format "cells %d, area %.1f um2 without taps and macros" $cells $cell_area]
+puts [format "cells %d, area %.1f um2 without taps, fillers and macros" $cells $cell_area]
 foreach flavour {L R SL} {
     puts [format "  %-2s %6d cells %5.1f%%, area %8.1f um2 %5.1f%%" $flavour [dict get $counts $flavour] \
         [expr {100.0 * [dict get $counts $flavour] / $cells}] [dict get $areas $flavour] \

@@ -2,14 +2,27 @@ source [file join [file dirname [info script]] config.tcl]
 set build_dir $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
 
-# libraries: standard cells at SS, LVT first for the units, macros last
-foreach flavour {LVT SLVT RVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+# libraries: standard cells, LVT first for the units, macros last; the
+# macros have one typical view, which serves both corners under the SDC's
+# derate
+proc read_cell_libraries {corner_name corner_option} {
+    foreach flavour {LVT SLVT RVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            set files [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_name}_nldm_*.lib*]]
+            read_liberty {*}$corner_option [lindex $files 0]
+        }
+    }
+    foreach master $::macro_masters {
+        read_liberty {*}$corner_option $::platform/lib/NLDM/$master.lib
     }
 }
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        read_cell_libraries [dict get {slow SS fast FF} $corner] [list -corner $corner]
+    }
+} else {
+    read_cell_libraries SS {}
 }
 
 # the platform's congestion bars, cells without a scan twin, and the scan
@@ -31,6 +44,10 @@ if {[info exists ::env(START_DB)]} {
     link_design $top
 }
 
+# the tree stages read the constraints with clocks propagated
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 
 # wires: the platform's layer values, clock trees on M5

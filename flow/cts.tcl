@@ -1,0 +1,218 @@
+set block [ord::get_db_block]
+set offset_cell BUFx4_ASAP7_75t_L
+set buffer_estimate 22.0
+set wire_estimate 0.5
+set offset_tolerance 6.0
+
+# macro clock pins leave the net while the tree is built, so that the tree
+# builder puts no macro tree of its own under them; each is hung back on the
+# register tree below at its planned latency
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree"
+
+# registers and clock gates; gates are not copied, so every register and
+# gate still pairs with the RTL
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 24 -max_skew 30 -apply_ndr root_only -no_gate_clones
+estimate_parasitics -placement
+
+proc inst_of {object} {
+    if {[catch {$object getName} name]} { set name [get_full_name $object] }
+    $::block findInst $name
+}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# nominal latency: the mean over core_clk registers without an offset
+set cand_pins {}
+set nominal_pins {}
+foreach register [all_registers -clock core_clk -cells] {
+    set inst [$block findInst [get_full_name $register]]
+    set clock_pin [$inst findITerm CLK]
+    if {[string match {*.u_pick.cand_*} [get_full_name $register]]} {
+        lappend cand_pins $clock_pin
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend nominal_pins $clock_pin
+    }
+}
+set nominal [mean_arrival $nominal_pins]
+puts [format "clock tree: nominal latency %.1f ps over %d registers, %d cand registers" $nominal [llength $nominal_pins] [llength $cand_pins]]
+
+# the ungated nets of the core tree, from the clock mux down through buffers
+set mux_output [[$block findInst u_core_clock_mux.u_mux] findITerm Y]
+set tree_nets {}
+set pending [list [$mux_output getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+
+# a tree net's arrival at its driver and its nearest point to a place
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return 0.0 }
+    late_arrival $driver
+}
+proc net_distance {net x y} {
+    set best 1e12
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best} { set best $distance }
+    }
+    expr {[ord::dbu_to_microns [expr {int($best)}]]}
+}
+proc choose_source {target x y skip} {
+    set best ""
+    set best_cost 1e12
+    foreach net $::tree_nets {
+        if {[lsearch -exact $skip $net] >= 0} continue
+        set distance [net_distance $net $x $y]
+        set estimate [expr {[net_arrival $net] + $::buffer_estimate + $::wire_estimate * $distance}]
+        set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Hangs pins on a new buffer below the tree net that brings them nearest to
+# the target latency. A result that is too early by a buffer or more gets
+# another buffer in series; one off by less moves the first buffer to
+# another source net, with the model corrected by the measured error.
+proc hang {pins target name} {
+    lassign [centre $pins] x y
+    set location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+    set source [choose_source $target $x $y {}]
+    foreach iterm $pins {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $source
+    }
+    set pin_names [lmap iterm $pins { pin_name $iterm }]
+    set first [insert_buffer -buffer_cell $::offset_cell -load_pins [get_pins $pin_names] -location $location \
+        -buffer_name ${name}_offset -net_name ${name}_clock]
+    set buffers [list $first]
+    set tried [list $source]
+    set correction 0.0
+    set best_source $source
+    set best_error 1e12
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set error [expr {[mean_arrival $pins] - $target}]
+        if {abs($error) < abs($best_error)} {
+            set best_source $source
+            set best_error $error
+        }
+        if {abs($error) <= $::offset_tolerance} break
+        if {$error < -15.0 && [llength $buffers] < 4} {
+            set last [inst_of [lindex $buffers end]]
+            set output_net [[$last findITerm Y] getNet]
+            lappend buffers [insert_buffer -buffer_cell $::offset_cell -net [$output_net getName] -location $location \
+                -buffer_name ${name}_offset -net_name ${name}_clock]
+            set best_error 1e12
+            continue
+        }
+        set correction [expr {$correction + $error}]
+        set source [choose_source [expr {$target - $correction}] $x $y $tried]
+        lappend tried $source
+        set input [[inst_of $first] findITerm A]
+        $input disconnect
+        $input connect $source
+    }
+    if {$source ne $best_source} {
+        set input [[inst_of $first] findITerm A]
+        $input disconnect
+        $input connect $best_source
+        set source $best_source
+        estimate_parasitics -placement
+    }
+    foreach buffer $buffers {
+        set_dont_touch [get_cells [[inst_of $buffer] getName]]
+    }
+    puts [format "clock tree: %-48s target %6.1f ps, reached %6.1f ps, %d buffer(s), source %s" \
+        $name $target [mean_arrival $pins] [llength $buffers] [$source getName]]
+}
+
+# scheduled offsets at SS
+set offset_plan {cand 60.0 timer_read -60.0 state_read -60.0}
+
+# cand registers, a leaf net of their own in each bank
+set cand_by_bank {}
+foreach iterm $cand_pins {
+    regexp {g_bank\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> bank
+    dict lappend cand_by_bank $bank $iterm
+}
+dict for {bank pins} $cand_by_bank {
+    hang $pins [expr {$nominal + [dict get $offset_plan cand]}] bank${bank}_cand
+}
+
+# macro clock pins: timer and QP-state read clocks early, the rest nominal
+foreach iterm $macro_clock_pins {
+    set inst_name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    set group nominal
+    if {$pin eq "rclk" && [string match {*.u_timer.*} $inst_name]} { set group timer_read }
+    if {$pin eq "rclk" && [string match {*.u_state.*} $inst_name]} { set group state_read }
+    set offset [expr {$group eq "nominal" ? 0.0 : [dict get $offset_plan $group]}]
+    regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin" _ name
+    hang [list $iterm] [expr {$nominal + $offset}] [string trim $name _]
+}
+
+# ring_clk tree delayed to the core tree's nominal latency, so that in shift,
+# where scan_clk drives both trees, registers of the two domains stay within
+# the skew of one tree
+set ring_pins {}
+foreach register [all_registers -clock ring_clk -cells] {
+    lappend ring_pins [[$block findInst [get_full_name $register]] findITerm CLK]
+}
+set ring_root [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getNet]
+set ring_buffers {}
+while {[mean_arrival $ring_pins] < $nominal - 12.0 && [llength $ring_buffers] < 16} {
+    lappend ring_buffers [insert_buffer -buffer_cell $offset_cell -net [$ring_root getName] -buffer_name ring_tree_delay -net_name ring_tree_delay]
+    estimate_parasitics -placement
+}
+foreach buffer $ring_buffers {
+    set_dont_touch [get_cells [[inst_of $buffer] getName]]
+}
+puts [format "clock tree: ring_clk registers at %.1f ps after %d delay buffers" [mean_arrival $ring_pins] [llength $ring_buffers]]
+
+detailed_placement
+estimate_parasitics -placement
