@@ -1,0 +1,112 @@
+ifndef FLOW_BUILD
+$(error tools/eqcheck.mk must be included after flow/flow.mk)
+endif
+
+EQCHECK_BUILD := build/eqcheck
+
+# The netlist is taken from NETLIST only when the command line gives it,
+# because other includes set their own default. Without it the check takes the
+# routed netlist, which the final stage writes beside its database.
+ifneq ($(filter command line environment,$(origin NETLIST)),)
+EQCHECK_NETLIST := $(NETLIST)
+EQCHECK_SOURCE := $(NETLIST)
+else
+EQCHECK_NETLIST := $(FLOW_BUILD)/6_final.v
+EQCHECK_SOURCE := $(FLOW_BUILD)/6_final.odb
+endif
+EQCHECK_THREADS := 4
+EQCHECK_BUDGET ?= 1200
+EQCHECK_TIMEOUT ?= 1500
+EQCHECK_BAD_RECIPE := tests/cases/eqcheck_bad/east0_valid_inverted.sed
+
+# the libraries of synthesis, LVT first for the units, macros last
+EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQCHECK_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
+EQCHECK_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(addprefix $(EQCHECK_LIB_DIR)/,$(addsuffix .lib,$(EQCHECK_MACROS)))
+EQCHECK_COMMA := ,
+EQCHECK_LIB_LIST := $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(EQCHECK_LIBS)))
+
+.PHONY: eqcheck eqcheck-bad eqcheck-stages
+
+# The stages come from a synthesis of the same inputs in this folder, so the
+# flow's own synthesis writes no stages. The wrapper adds -stages to the
+# script's synthesize call, which leaves the netlist unchanged byte for byte.
+$(EQCHECK_BUILD)/stages.tcl: tools/eqcheck.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' 'rename synthesize synthesize_plain' \
+	'proc synthesize {args} { synthesize_plain {*}$$args -stages $$::env(BUILD_DIR)/stages }' \
+	'source $(SYNTH_SCRIPT)' > $@
+
+eqcheck-stages: $(EQCHECK_BUILD)/stages.tcl
+	@test -f $(EQCHECK_BUILD)/synth/stages/ladder.txt || rm -f $(EQCHECK_BUILD)/synth/synth.stamp
+	@$(MAKE) --no-print-directory -s synth FLOW_BUILD=$(EQCHECK_BUILD)/synth TOOL_THREADS=$(EQCHECK_THREADS) \
+	SYNTH='gatesyn $(EQCHECK_BUILD)/stages.tcl'
+	@cmp -s $(EQCHECK_BUILD)/synth/synth.v $(FLOW_BUILD)/synth.v || \
+	echo "eqcheck: note, the staged synthesis differs from $(FLOW_BUILD)/synth.v, so the stages guide less"
+
+# reference without the scan outputs, which the RTL ties to 0
+$(EQCHECK_BUILD)/ref/ref.v: flow-force
+	@mkdir -p $(@D)
+	@test $(words $(EQCHECK_LIBS)) -eq 19 || { echo "eqcheck: $(words $(EQCHECK_LIBS)) of 19 Liberty files found"; exit 1; }
+	@timeout 600 gatesyn ref --top $(FLOW_DESIGN) -G NUM_BANKS=$(NUM_BANKS) $(addprefix -I ,$(FLOW_RTL_INCLUDES)) \
+	$(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out --threads $(EQCHECK_THREADS) \
+	--findings $(@D)/findings.txt -o $@ $(FLOW_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+# $(1) netlist, $(2) copy: pinless tap, fill and decap cells go, and the scan
+# outputs become internal wires
+define eqcheck_copy
+	@mkdir -p $(dir $(2))
+	@sed -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' \
+	-e 's/^ output \(\[[0-9]*:0\]\) scan_out;$$/ wire \1 scan_out;/' -e '/^    scan_out,$$/d' $(1) > $(2)
+	@grep -q '^ wire \[[0-9]*:0\] scan_out;$$' $(2) && ! grep -q '^    scan_out' $(2) || \
+	{ echo "eqcheck: scan_out of $(1) is not declared as expected"; exit 1; }
+endef
+
+# $(1) run folder, $(2) netlist named in the verdict, $(3) pass test on
+# $$status and the log
+#
+# eqcheck refuses a path through the build link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one level below.
+define eqcheck_run
+	@printf '%s\n' \
+	"input_paths:" \
+	"  - ['ref/ref.v', 'ref/ref.v.boxes']" \
+	"  - ['$(1)/net.v', 'ref/ref.v.boxes']" \
+	"verilog_design1_top: '$(FLOW_DESIGN)'" \
+	"verilog_design2_top: '$(FLOW_DESIGN)'" \
+	"liberty_files: [$(EQCHECK_LIB_LIST)]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['core_clk', 'ring_clk', 'scan_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"hints: ['synth/stages']" \
+	"threads: $(EQCHECK_THREADS)" \
+	"budget_wall_s: $(EQCHECK_BUDGET)" \
+	"report_json: $(1)/report.json" \
+	"log_file: $(1)/eqcheck.log" > $(EQCHECK_BUILD)/$(1).yaml
+	@cd -P $(EQCHECK_BUILD) && start=$$(date +%s); \
+	timeout $(EQCHECK_TIMEOUT) eqcheck --config $(1).yaml > $(1)/run.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -o 'Verdict: [A-Z-]*' $(1)/run.log | tail -1); \
+	echo "eqcheck $(1): $${verdict:-no verdict}, exit $$status after $$(( $$(date +%s) - start )) s on $(2), log in $(EQCHECK_BUILD)/$(1)/run.log"; \
+	$(3)
+endef
+
+# The three clocks need control_rule off, which leaves glitches and clock
+# crossings unchecked. Only scan_en is held (at 0), and test_mode stays free.
+eqcheck: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
+	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/netlist/net.v)
+	$(call eqcheck_run,netlist,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' netlist/run.log)
+
+# passes only when the check finds the inverted output, exit 1 by its verdict
+eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
+	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/bad/clean.v)
+	@sed -f $(EQCHECK_BAD_RECIPE) $(EQCHECK_BUILD)/bad/clean.v > $(EQCHECK_BUILD)/bad/net.v
+	@test "$$(diff $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/bad/net.v | grep -c '^>')" -eq 1 || \
+	{ echo "eqcheck: $(EQCHECK_BAD_RECIPE) did not change exactly one line of $(EQCHECK_NETLIST)"; exit 1; }
+	$(call eqcheck_run,bad,$(EQCHECK_NETLIST) with $(EQCHECK_BAD_RECIPE),\
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' bad/run.log && grep -q 'Found difference for PO: east0_valid' bad/run.log)
