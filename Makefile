@@ -12,6 +12,8 @@ all: gds
 include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
+include flow/checks.mk
+include tools/eqcheck.mk
 -include model/murphi/model.mk
 
 # function checks on the sources
@@ -39,7 +41,8 @@ layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad \
-	final layout-check scan-check-final scan-check-bad
+	final layout-check eqcheck eqcheck-bad scan-check-final scan-check-bad check-clocks check-clocks-bad \
+	check-cells check-cells-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -50,7 +53,7 @@ scan-check-final: $(BUILD)/6_final.odb
 
 # every level from its sources to GDS, the whole sign-off run, then the
 # project's own checks of what the command does not measure
-SIGNOFF_STEPS := gds signoff-run scan-check-final xcheck
+SIGNOFF_STEPS := gds signoff-run check-clocks check-cells scan-check-final xcheck eqcheck
 
 signoff-run: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)

@@ -1,0 +1,132 @@
+# usage, from the repository's root, with the words in SCRIPT_ARGS:
+#   SCRIPT_ARGS="build/bawku_tg/6_final.def build/bawku_tg/synth.v REPORT" \
+#       openroad -no_splash -exit scripts/cell_report.tcl
+# (make check-cells does this). It exits 0 when every target is met and 1
+# otherwise.
+
+source flow/config.tcl
+set arguments [expr {[info exists ::env(SCRIPT_ARGS)] ? $::env(SCRIPT_ARGS) : {}}]
+if {[llength $arguments] != 3} { error "cell_report: SCRIPT_ARGS must give the DEF, the synthesized netlist and the report" }
+lassign $arguments def_file netlist_file report_file
+foreach file [list $def_file $netlist_file] {
+    if {![file exists $file]} { error "cell_report: $file is missing" }
+}
+
+# limits
+set hold_share_limit 7.0
+set slvt_share_limit 28.0
+
+read_lef $tech_lef
+foreach flavour $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $def_file
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {value} { ord::dbu_to_microns $value }
+proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+
+# cells by kind; taps, fillers, decaps and macros are counted apart
+# Hold repair names its buffers hold<n>. A cell with that name that is not a
+# buffer means the naming has changed, so it fails the check instead of
+# being counted either way.
+set left_out {taps 0 fillers 0 decaps 0 macros 0}
+set macro_area 0.0
+set cells 0
+set cell_area 0.0
+set slvt_cells 0
+set hold_cells 0
+set hold_area 0.0
+set hold_strangers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        dict incr left_out macros
+        set macro_area [expr {$macro_area + [area $master]}]
+        continue
+    }
+    switch [$master getType] {
+        CORE_WELLTAP { dict incr left_out taps; continue }
+        CORE_SPACER { dict incr left_out [expr {[string match DECAP* $name] ? "decaps" : "fillers"}]; continue }
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [area $master]}]
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt_cells }
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        if {[regexp {^(BUF|HB)} $name]} {
+            incr hold_cells
+            set hold_area [expr {$hold_area + [area $master]}]
+        } else {
+            lappend hold_strangers "[$inst getName] ($name)"
+        }
+    }
+}
+if {!$cells} { error "cell_report: no standard cells in $def_file" }
+
+# utilization at start: synthesized cells and macros over the die, as the
+# floorplan check counts them; at the end: placed cells and macros, with
+# taps, fillers and decaps left out
+set synthesized 0.0
+set unknown {}
+set netlist [open $netlist_file]
+while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_]\S*)\s*\($} $line -> cell]} continue
+    set master [$db findMaster $cell]
+    if {$master ne "NULL"} {
+        set synthesized [expr {$synthesized + [area $master]}]
+    } elseif {$cell ne "module"} {
+        dict incr unknown $cell
+    }
+}
+close $netlist
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set start [expr {100.0 * $synthesized / $die_area}]
+set final [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
+
+# report
+set failures 0
+set lines {}
+proc say {line} {
+    lappend ::lines $line
+    puts $line
+}
+proc verdict {ok text {details {}}} {
+    if {!$ok} { incr ::failures }
+    say "[expr {$ok ? {PASS} : {FAIL}}] $text"
+    foreach detail [lrange $details 0 9] { say "    $detail" }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+say "cell report: [file tail $def_file]"
+say [format "standard cells %d, %.1f um2; left out: %d taps, %d fillers, %d decaps, %d macros" $cells $cell_area \
+    {*}[dict values $left_out]]
+say ""
+say [format "%-34s %10s %10s" figure value limit]
+say [format "%-34s %9.2f%% %9.1f%%" "hold-buffer area share" $hold_share $hold_share_limit]
+say [format "%-34s %9.2f%% %9.1f%%" "SLVT share of cells" $slvt_share $slvt_share_limit]
+say [format "%-34s %9.1f%% %10s" "utilization, planned start" [expr {100.0 * $utilization}] -]
+say [format "%-34s %9.1f%% %10s" "utilization at start" $start -]
+say [format "%-34s %9.1f%% %10s" "utilization, final" $final -]
+say ""
+verdict [expr {$hold_cells > 0 && ![llength $hold_strangers]}] \
+    [format "hold buffers found: %d, %.1f um2 (%d cells named as hold buffers but not buffers)" $hold_cells $hold_area [llength $hold_strangers]] \
+    $hold_strangers
+verdict [expr {$hold_share < $hold_share_limit}] [format "hold-buffer area %.2f%% of standard-cell area, limit under %.0f%%" $hold_share $hold_share_limit]
+verdict [expr {$slvt_share <= $slvt_share_limit}] [format "SLVT cells %d of %d, %.2f%%, limit %.0f%%" $slvt_cells $cells $slvt_share $slvt_share_limit]
+verdict [expr {![dict size $unknown]}] "netlist cells without a LEF view: [dict size $unknown] kinds" [dict keys $unknown]
+if {$failures} {
+    say "cell report: $failures checks failed"
+} else {
+    say "cell report: all passed"
+}
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+puts $report [join $lines \n]
+close $report
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,40 @@
+# usage, from the repository's root:
+#   SCRIPT_ARGS="GOOD.def BAD.def" openroad -no_splash -exit tests/cases/clocks_bad/cand_nominal.tcl
+# Every bank's cand registers go back onto the clock net of a nominal
+# register of the same pick unit, so the cand offset is lost.
+
+source flow/config.tcl
+lassign $::env(SCRIPT_ARGS) good_def bad_def
+read_lef $tech_lef
+foreach flavour $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $good_def
+set block [ord::get_db_block]
+
+set cand {}
+set nominal {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*\.u_pick)\.(\S+)$} [string map {\\ {}} [$inst getName]] -> pick register]} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match cand_* $register]} {
+        dict lappend cand $pick [$inst findITerm CLK]
+    } elseif {![dict exists $nominal $pick]} {
+        dict set nominal $pick [[$inst findITerm CLK] getNet]
+    }
+}
+if {![dict size $cand]} { error "cand_nominal: no cand registers in $good_def" }
+
+dict for {pick pins} $cand {
+    if {![dict exists $nominal $pick]} { error "cand_nominal: $pick has no nominal register" }
+    set net [dict get $nominal $pick]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "cand_nominal: [llength $pins] cand registers of $pick moved to [$net getName]"
+}
+write_def $bad_def
