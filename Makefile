@@ -32,10 +32,11 @@ mutants:
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
-# the routed design: constraints that match nothing or leave an endpoint
-# open, illegal macros, supplies off the grid, unrouted nets, router
-# violations and negative slack, each failing unless signoff/pending lists it
-LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+# the routed design: illegal macros, supplies off the grid, unrouted nets,
+# router violations and negative slack, each failing unless signoff/pending
+# lists it; constraints that match nothing or leave an endpoint open are
+# caught by the early check on the placed design, with the same constraints
+LAYOUT_CHECKS := macros,grid,routing,slack
 
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout

@@ -206,6 +206,16 @@ Buffer delay at FF is 0.51 to 0.58 of that at SS in this kit, so each FF plan is
 
 The nominal latency is held to about 300 ps, so that the late group stays under the 380 ps insertion limit. The tree is built with the macros' clock pins off the macro tree, each offset group on leaf nets of its own, and the offsets set by buffers inserted after the tree and then measured.
 
+The tree is built in these steps:
+
+1. The macros' clock pins are disconnected, and the tree builder builds the core and ring trees over the registers and clock gates alone, with no copies of clock gates.
+2. The nominal latency is measured as the mean late arrival over the core registers without an offset.
+3. Each bank's ``cand`` registers, and each macro clock pin, are hung on a buffer below the tree net whose arrival brings them nearest to their target (nominal latency plus the planned SS offset; the target of a macro pin outside the groups is the nominal latency). The first buffer stands at the tree net's driver, so that the wire to the pins loads the new buffer and not the tree above it, and the chain has a buffer for every 40 um of the way. A result early by more than a buffer gets another buffer in the chain, and a smaller error moves the chain to another tree net.
+4. The ring tree gets delay buffers at its root until its registers arrive at the core tree's nominal latency, because in shift scan_clk drives both trees and the crossings between them are then timed on one clock.
+5. Every group is tuned once more against the nominal latency as it then stands, and the offset buffers are marked dont_touch.
+
+The offsets are measured again on the routed and extracted layout at SS and FF by ``make check-clocks``, which writes the skew table.
+
 Timing budget at SS
 -------------------
 

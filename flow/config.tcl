@@ -34,7 +34,7 @@ set port_strip 6.0
 set place_density 0.70
 set scan_chains_core 15
 set scan_chains_ring 1
-set scan_buffer BUFx2_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # clock tree and repair
 set hold_margin 5

@@ -1,7 +1,13 @@
 set block [ord::get_db_block]
-set offset_cell BUFx4_ASAP7_75t_L
+# the first buffer of a chain is small, to load the tree net little; the
+# others drive the wire and the pins
+set first_offset_cell BUFx4_ASAP7_75t_SL
+set offset_cell BUFx12f_ASAP7_75t_SL
+set ring_delay_cell BUFx4_ASAP7_75t_L
 set buffer_estimate 22.0
-set wire_estimate 0.5
+set wire_estimate 0.3
+set repeater_span 40.0
+set longest_chain 8
 set offset_tolerance 6.0
 
 # macro clock pins leave the net while the tree is built, so that the tree
@@ -20,8 +26,10 @@ puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree
 
 # registers and clock gates; gates are not copied, so every register and
 # gate still pairs with the RTL
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 24 -max_skew 30 -apply_ndr root_only -no_gate_clones
+# SLVT buffers keep the nominal latency near 300 ps, so that the cand group
+# stays under the insertion limit
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 24 -max_skew 30 -apply_ndr root_only -no_gate_clones
 estimate_parasitics -placement
 
 proc inst_of {object} {
@@ -68,9 +76,9 @@ set nominal [mean_arrival $nominal_pins]
 puts [format "clock tree: nominal latency %.1f ps over %d registers, %d cand registers" $nominal [llength $nominal_pins] [llength $cand_pins]]
 
 # the ungated nets of the core tree, from the clock mux down through buffers
-set mux_output [[$block findInst u_core_clock_mux.u_mux] findITerm Y]
+set root_net [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
 set tree_nets {}
-set pending [list [$mux_output getNet]]
+set pending [list $root_net]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -83,28 +91,29 @@ while {[llength $pending]} {
     }
 }
 
-# a tree net's arrival at its driver and its nearest point to a place
+# a tree net's arrival at its driver, and the distance from its driver to a
+# place
 proc net_arrival {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} { return 0.0 }
     late_arrival $driver
 }
 proc net_distance {net x y} {
-    set best 1e12
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$distance < $best} { set best $distance }
-    }
-    expr {[ord::dbu_to_microns [expr {int($best)}]]}
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    ord::dbu_to_microns [expr {int(abs($driver_x - $x) + abs($driver_y - $y))}]
 }
-proc choose_source {target x y skip} {
+# a chain needs a buffer for every repeater_span of wire
+proc chain_length {distance} {
+    expr {max(1, int(ceil($distance / $::repeater_span)))}
+}
+proc choose_source {target x y skip least} {
     set best ""
     set best_cost 1e12
     foreach net $::tree_nets {
         if {[lsearch -exact $skip $net] >= 0} continue
         set distance [net_distance $net $x $y]
-        set estimate [expr {[net_arrival $net] + $::buffer_estimate + $::wire_estimate * $distance}]
+        set chain [expr {max($least, [chain_length $distance])}]
+        set estimate [expr {[net_arrival $net] + $chain * $::buffer_estimate + $::wire_estimate * $distance}]
         set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
         if {$cost < $best_cost} {
             set best $net
@@ -113,28 +122,53 @@ proc choose_source {target x y skip} {
     }
     return $best
 }
+proc driver_location {net} {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]
+}
 
-# Hangs pins on a new buffer below the tree net that brings them nearest to
-# the target latency. A result that is too early by a buffer or more gets
-# another buffer in series; one off by less moves the first buffer to
-# another source net, with the model corrected by the measured error.
-proc hang {pins target name} {
-    lassign [centre $pins] x y
-    set location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
-    set source [choose_source $target $x $y {}]
-    foreach iterm $pins {
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-        $iterm connect $source
+# The chain's buffers stand evenly from the source net's driver towards the
+# pins, so that the wire from the tree loads a new buffer and not the tree
+# above it, and no buffer drives more than a repeater span.
+proc place_chain {buffers source x y} {
+    lassign [driver_location $source] start_x start_y
+    set end_x [ord::dbu_to_microns [expr {int($x)}]]
+    set end_y [ord::dbu_to_microns [expr {int($y)}]]
+    set count [llength $buffers]
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        set inst [$::block findInst [lindex $buffers $index]]
+        $inst setLocation [ord::microns_to_dbu [expr {$start_x + $share * ($end_x - $start_x)}]] \
+            [ord::microns_to_dbu [expr {$start_y + $share * ($end_y - $start_y)}]]
     }
-    set pin_names [lmap iterm $pins { pin_name $iterm }]
-    set first [insert_buffer -buffer_cell $::offset_cell -load_pins [get_pins $pin_names] -location $location \
+}
+proc move_source {buffer net} {
+    set input [[$::block findInst $buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+}
+proc add_buffer {name buffers} {
+    set output_net [[[$::block findInst [lindex $buffers end]] findITerm Y] getNet]
+    set added [insert_buffer -buffer_cell $::offset_cell -net [$output_net getName] \
         -buffer_name ${name}_offset -net_name ${name}_clock]
-    set buffers [list $first]
+    return [[inst_of $added] getName]
+}
+
+# A group's pins hang on a chain of offset buffers below one tree net. A
+# result that is too early by a buffer or more gets another buffer in the
+# chain; one off by less moves the chain to another source net, with the
+# model corrected by the measured error. The best source seen is kept.
+proc tune {name} {
+    set group [dict get $::groups $name]
+    dict with group {}
+    lassign [centre $pins] x y
+    set source [[[$::block findInst [lindex $buffers 0]] findITerm A] getNet]
     set tried [list $source]
     set correction 0.0
     set best_source $source
     set best_error 1e12
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
+        place_chain $buffers $source $x $y
         estimate_parasitics -placement
         set error [expr {[mean_arrival $pins] - $target}]
         if {abs($error) < abs($best_error)} {
@@ -142,33 +176,50 @@ proc hang {pins target name} {
             set best_error $error
         }
         if {abs($error) <= $::offset_tolerance} break
-        if {$error < -15.0 && [llength $buffers] < 4} {
-            set last [inst_of [lindex $buffers end]]
-            set output_net [[$last findITerm Y] getNet]
-            lappend buffers [insert_buffer -buffer_cell $::offset_cell -net [$output_net getName] -location $location \
-                -buffer_name ${name}_offset -net_name ${name}_clock]
+        if {$error < -15.0 && [llength $buffers] < $::longest_chain} {
+            lappend buffers [add_buffer $name $buffers]
             set best_error 1e12
             continue
         }
         set correction [expr {$correction + $error}]
-        set source [choose_source [expr {$target - $correction}] $x $y $tried]
+        set source [choose_source [expr {$target - $correction}] $x $y $tried [llength $buffers]]
         lappend tried $source
-        set input [[inst_of $first] findITerm A]
-        $input disconnect
-        $input connect $source
+        move_source [lindex $buffers 0] $source
+        while {[llength $buffers] < [chain_length [net_distance $source $x $y]]} {
+            lappend buffers [add_buffer $name $buffers]
+        }
     }
     if {$source ne $best_source} {
-        set input [[inst_of $first] findITerm A]
-        $input disconnect
-        $input connect $best_source
+        move_source [lindex $buffers 0] $best_source
         set source $best_source
+        place_chain $buffers $source $x $y
         estimate_parasitics -placement
     }
-    foreach buffer $buffers {
-        set_dont_touch [get_cells [[inst_of $buffer] getName]]
-    }
+    dict set ::groups $name buffers $buffers
     puts [format "clock tree: %-48s target %6.1f ps, reached %6.1f ps, %d buffer(s), source %s" \
         $name $target [mean_arrival $pins] [llength $buffers] [$source getName]]
+}
+
+# a new group: its pins on a chain below the tree net nearest in time, then
+# tuned
+set groups {}
+proc hang {pins offset name} {
+    set target [expr {$::nominal + $offset}]
+    lassign [centre $pins] x y
+    set source [choose_source $target $x $y {} 1]
+    foreach iterm $pins {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $source
+    }
+    set pin_names [lmap iterm $pins { pin_name $iterm }]
+    set first [insert_buffer -buffer_cell $::first_offset_cell -load_pins [get_pins $pin_names] \
+        -buffer_name ${name}_offset -net_name ${name}_clock]
+    set buffers [list [[inst_of $first] getName]]
+    while {[llength $buffers] < [chain_length [net_distance $source $x $y]]} {
+        lappend buffers [add_buffer $name $buffers]
+    }
+    dict set ::groups $name [dict create pins $pins offset $offset target $target buffers $buffers]
+    tune $name
 }
 
 # scheduled offsets at SS
@@ -181,7 +232,7 @@ foreach iterm $cand_pins {
     dict lappend cand_by_bank $bank $iterm
 }
 dict for {bank pins} $cand_by_bank {
-    hang $pins [expr {$nominal + [dict get $offset_plan cand]}] bank${bank}_cand
+    hang $pins [dict get $offset_plan cand] bank${bank}_cand
 }
 
 # macro clock pins: timer and QP-state read clocks early, the rest nominal
@@ -193,7 +244,7 @@ foreach iterm $macro_clock_pins {
     if {$pin eq "rclk" && [string match {*.u_state.*} $inst_name]} { set group state_read }
     set offset [expr {$group eq "nominal" ? 0.0 : [dict get $offset_plan $group]}]
     regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin" _ name
-    hang [list $iterm] [expr {$nominal + $offset}] [string trim $name _]
+    hang [list $iterm] $offset [string trim $name _]
 }
 
 # ring_clk tree delayed to the core tree's nominal latency, so that in shift,
@@ -206,13 +257,29 @@ foreach register [all_registers -clock ring_clk -cells] {
 set ring_root [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getNet]
 set ring_buffers {}
 while {[mean_arrival $ring_pins] < $nominal - 12.0 && [llength $ring_buffers] < 16} {
-    lappend ring_buffers [insert_buffer -buffer_cell $offset_cell -net [$ring_root getName] -buffer_name ring_tree_delay -net_name ring_tree_delay]
+    lappend ring_buffers [insert_buffer -buffer_cell $ring_delay_cell -net [$ring_root getName] -buffer_name ring_tree_delay -net_name ring_tree_delay]
     estimate_parasitics -placement
 }
 foreach buffer $ring_buffers {
     set_dont_touch [get_cells [[inst_of $buffer] getName]]
 }
 puts [format "clock tree: ring_clk registers at %.1f ps after %d delay buffers" [mean_arrival $ring_pins] [llength $ring_buffers]]
+
+# later groups load the nets of earlier ones, so every group is tuned once
+# more against the nominal latency as it now stands
+set nominal [mean_arrival $nominal_pins]
+dict for {name group} $groups {
+    dict set groups $name target [expr {$nominal + [dict get $group offset]}]
+    tune $name
+}
+foreach buffer [concat {*}[lmap group [dict values $groups] { dict get $group buffers }]] {
+    set_dont_touch [get_cells $buffer]
+}
+set insertion 0.0
+foreach iterm [concat $nominal_pins $cand_pins $macro_clock_pins] {
+    set insertion [expr {max($insertion, [late_arrival $iterm])}]
+}
+puts [format "clock tree: nominal latency %.1f ps, largest %.1f ps" $nominal $insertion]
 
 detailed_placement
 estimate_parasitics -placement

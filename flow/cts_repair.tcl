@@ -15,5 +15,4 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
-write_db $build_dir/4_cts.odb
-write_def $build_dir/4_cts.def
+write_db $build_dir/4_1_cts_func.odb

@@ -21,22 +21,25 @@ FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/pins.t
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 PNR_ENV = BUILD_DIR=$(FLOW_BUILD) SDC_FILE=$(FLOW_SDC)
 
-CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl flow/report.tcl
+CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/report.tcl
+FLOW_SHIFT_SDC ?= constraints/bawku_tg_shift.sdc
 GRT_SCRIPTS := $(FLOW_SCRIPTS) flow/grt.tcl flow/report.tcl
 ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/route.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
 FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
 # the tree and later stages repair at both corners
 TREE_ENV = $(PNR_ENV) CORNERS="slow fast" CLOCK_TREE_BUILT=1
 
-.PHONY: synth floorplan place cts grt route final gds place-image check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad flow-force
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 flow-force:
@@ -76,11 +79,13 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	@head -8 $(FLOW_BUILD)/place.rpt
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC),'$(PNR_VERSION)')
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(TREE_ENV) START_DB=$(FLOW_BUILD)/3_place.odb STAGE=cts \
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
+	$(TREE_ENV) SDC_FILE=$(FLOW_SHIFT_SDC) START_DB=$(FLOW_BUILD)/4_1_cts_func.odb STAGE=cts_shift \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/cts_shift.log 2>&1 || { tail -20 $(FLOW_BUILD)/cts_shift.log; exit 1; }
 	@grep -h '^clock tree:' $(FLOW_BUILD)/cts.log
 	@head -8 $(FLOW_BUILD)/cts.rpt
 
@@ -100,11 +105,21 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.stamp
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/route.log 2>&1 || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	@grep -h 'Number of violations\|Total wire length' $(FLOW_BUILD)/route.log | tail -2
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FINAL_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+# repairs on the extracted routed design, with the changed nets routed again
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_2_route.odb STAGE=eco \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	@grep -h '^eco:' $(FLOW_BUILD)/eco.log
+	@head -8 $(FLOW_BUILD)/eco.rpt
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_3_eco.odb $(FINAL_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp
-	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_2_route.odb STAGE=final \
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_3_eco.odb STAGE=final \
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/final.rpt
 
@@ -114,6 +129,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/def_to_gds.py
 	|| { cat $(FLOW_BUILD)/gds.log; exit 1; }
 	@mv -f $@.part.gds $@
 	@cat $(FLOW_BUILD)/gds.log
+
+# the routed layout, for the README
+final-image: $(FLOW_BUILD)/6_final.odb
+	DEF_FILE=$(abspath $(FLOW_BUILD)/6_final.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/6_final_full.png) QT_QPA_PLATFORM=offscreen \
+	timeout 600 openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_BUILD)/final_image.log 2>&1
+	python3 flow/image_palette.py $(FLOW_BUILD)/6_final_full.png $(FLOW_BUILD)/6_final.png 8
 
 place-image: $(FLOW_BUILD)/3_place.odb
 	DEF_FILE=$(abspath $(FLOW_BUILD)/3_place.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/3_place_full.png) QT_QPA_PLATFORM=offscreen \

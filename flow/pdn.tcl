@@ -16,8 +16,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the mesh joins the M5 straps where they cross, since M6 and M8 run the
 # same way and stacks between them would wall off M7 for the signals; the
-# stock via arrays stand closer than the V6, V7 and V8 spacing rules allow
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# stock via arrays stand closer than the V6, V7 and V8 spacing rules allow,
+# and the stack's M6 and M7 pads stay at minimum width, since a pad as tall
+# as the M8 strap breaks the M6 width limit
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers {M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps over their M4 supply pins

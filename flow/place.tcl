@@ -14,7 +14,7 @@ buffer_ports
 # buffer_ports leaves the clock inputs out, and each port that switches
 # needs a buffer
 foreach port {core_clk ring_clk scan_clk} {
-    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 # scan_en sits under case analysis, so its tree needs asking for
 repair_design -case_ports

@@ -134,9 +134,11 @@ proc stitch {chain index} {
         $input connect $previous
         set previous [output_net $inst]
     }
+    # the chain's output port reads 0 outside shift, as in the RTL
     set out_net [free_output "scan_out\[$index\]"]
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] "scan_out_buffer_$index"]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_gate] "scan_out_gate_$index"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect [[$::block findBTerm scan_en] getNet]
     [$buffer findITerm Y] connect $out_net
     lassign [location [lindex $chain end]] x y
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]

@@ -18,6 +18,9 @@ switch $::env(STAGE) {
     cts {
         source $flow_dir/cts.tcl
         source $flow_dir/cts_repair.tcl
+    }
+    cts_shift {
+        source $flow_dir/cts_shift.tcl
         set report_name cts
         source $flow_dir/report.tcl
     }
@@ -28,6 +31,11 @@ switch $::env(STAGE) {
     }
     route {
         source $flow_dir/route.tcl
+    }
+    eco {
+        source $flow_dir/eco.tcl
+        set report_name eco
+        source $flow_dir/report.tcl
     }
     final {
         source $flow_dir/final.tcl

@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r'^SDFHx\d+_ASAP7_75t_(L|R|SL)$')
 OTHER_SEQUENTIAL = re.compile(r'^(DFF|SDF|DHL|DLL|ASYNC_DFF)')
 BUFFER = re.compile(r'^(BUFx\d+f?|HB\dxp\d+)_ASAP7_75t_(L|R|SL)$')
 INVERTER = re.compile(r'^(INVx\d+|INVxp\d+|CKINVDCx\d+)_ASAP7_75t_(L|R|SL)$')
+AND_GATE = re.compile(r'^AND2x\d+_ASAP7_75t_(L|R|SL)$')
 
 TOKEN = re.compile(r"""
     \s+
@@ -174,7 +175,19 @@ def trace(path):
         raise NetlistError(f'{widths["scan_in"]} scan inputs against {widths["scan_out"]} scan outputs')
     chain_count = widths['scan_in']
 
-    # the loads that can carry a chain, by net
+    # scan_en and its buffer tree
+    enable_nets = {aliases.find('scan_en')}
+    grown = True
+    while grown:
+        grown = False
+        for name, (master, pins) in instances.items():
+            if BUFFER.match(master) and pins.get('A') is not None and pins.get('Y') is not None:
+                if aliases.find(pins['A']) in enable_nets and aliases.find(pins['Y']) not in enable_nets:
+                    enable_nets.add(aliases.find(pins['Y']))
+                    grown = True
+
+    # the loads that can carry a chain, by net; an AND gate with scan_en on
+    # one input passes the other in shift
     loads = {}
     flops = set()
     for name, (master, pins) in instances.items():
@@ -183,6 +196,10 @@ def trace(path):
             terminal = ('flop', name, pins.get('SI'), pins.get('QN'))
         elif BUFFER.match(master) or INVERTER.match(master):
             terminal = ('inverter' if INVERTER.match(master) else 'buffer', name, pins.get('A'), pins.get('Y'))
+        elif AND_GATE.match(master) and pins.get('B') is not None and aliases.find(pins['B']) in enable_nets:
+            terminal = ('buffer', name, pins.get('A'), pins.get('Y'))
+        elif AND_GATE.match(master) and pins.get('A') is not None and aliases.find(pins['A']) in enable_nets:
+            terminal = ('buffer', name, pins.get('B'), pins.get('Y'))
         else:
             if OTHER_SEQUENTIAL.match(master):
                 problems.append(f'{plain(name)} ({master}) is a register outside the scan chains')
