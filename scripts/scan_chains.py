@@ -175,16 +175,22 @@ def trace(path):
         raise NetlistError(f'{widths["scan_in"]} scan inputs against {widths["scan_out"]} scan outputs')
     chain_count = widths['scan_in']
 
-    # scan_en and its buffer tree
-    enable_nets = {aliases.find('scan_en')}
+    # scan_en through its tree of buffers and inverters, with the number of
+    # inversions on the way; only the nets of even count carry scan_en itself
+    inversions_from_enable = {aliases.find('scan_en'): 0}
     grown = True
     while grown:
         grown = False
         for name, (master, pins) in instances.items():
-            if BUFFER.match(master) and pins.get('A') is not None and pins.get('Y') is not None:
-                if aliases.find(pins['A']) in enable_nets and aliases.find(pins['Y']) not in enable_nets:
-                    enable_nets.add(aliases.find(pins['Y']))
-                    grown = True
+            inverting = INVERTER.match(master) is not None
+            if not (BUFFER.match(master) or inverting) or pins.get('A') is None or pins.get('Y') is None:
+                continue
+            source = aliases.find(pins['A'])
+            target = aliases.find(pins['Y'])
+            if source in inversions_from_enable and target not in inversions_from_enable:
+                inversions_from_enable[target] = (inversions_from_enable[source] + inverting) % 2
+                grown = True
+    enable_nets = {net for net, count in inversions_from_enable.items() if count == 0}
 
     # the loads that can carry a chain, by net; an AND gate with scan_en on
     # one input passes the other in shift
