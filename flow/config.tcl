@@ -35,6 +35,9 @@ set place_density 0.70
 set scan_chains_core 15
 set scan_chains_ring 1
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_buffer BUFx2_ASAP7_75t_L
 
-# clock tree and repair
+# clock tree and repair; shift hold keeps more in hand, because the later
+# repairs time the functional mode alone
 set hold_margin 5
+set shift_hold_margin 30

@@ -8,7 +8,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # hold repair in shift
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -copy_registers off
+repair_timing -hold -hold_margin $shift_hold_margin -copy_registers off
 detailed_placement
 check_placement
 global_connect

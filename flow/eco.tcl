@@ -11,9 +11,11 @@ proc footprint {inst} {
 # hold cells: the platform bars the delay cells with the other *xp* cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Each round times the extracted routes, repairs hold at both corners and
-# then setup, and routes again the nets of new, resized or moved cells. The
-# rounds end when nothing misses, since rerouted nets can come out longer.
+# Each round times the extracted routes, repairs slew, hold at both corners
+# and then setup, and routes again the nets of new, resized or moved cells.
+# The first round always repairs, since slew limits break on routed wires
+# too; later rounds end when nothing misses, since rerouted nets can come
+# out longer.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set setup [sta::worst_slack -max]
@@ -23,13 +25,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set report_name eco_unrepaired
         source [file join [file dirname [info script]] report.tcl]
     }
-    if {$setup >= 0 && $hold >= $hold_margin} break
 
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [footprint $inst]
     }
+    if {$round > 1 && $setup >= 0 && $hold >= $hold_margin} break
     global_route -start_incremental
+    repair_design -slew_margin 10 -case_ports
     repair_timing -hold -hold_margin $hold_margin -copy_registers off
     repair_timing -setup -setup_margin 5 -copy_registers off -skip_gate_cloning
     detailed_placement

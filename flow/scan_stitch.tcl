@@ -134,15 +134,23 @@ proc stitch {chain index} {
         $input connect $previous
         set previous [output_net $inst]
     }
-    # the chain's output port reads 0 outside shift, as in the RTL
+    # the chain's output port reads 0 outside shift, as in the RTL, and is
+    # driven by a buffer of its own, as every port that switches must be
     set out_net [free_output "scan_out\[$index\]"]
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_gate] "scan_out_gate_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm B] connect [[$::block findBTerm scan_en] getNet]
+    set gate [odb::dbInst_create $::block [$::db findMaster $::scan_out_gate] "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $::block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $out_net
     lassign [location [lindex $chain end]] x y
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
     set groups [lmap inst $chain { offset_group $inst }]
     puts [format "scan stitch: chain %2d, %5d flops, %d cand, ends at %s" $index $count \
         [llength [lsearch -all $groups cand]] [[lindex $chain end] getName]]
