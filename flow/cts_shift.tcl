@@ -8,7 +8,21 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # hold repair in shift
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $shift_hold_margin -copy_registers off
+
+# the new hold cells time only in shift, and later repairs time the
+# functional mode alone, so they are kept as placed
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+}
+puts "shift hold: $kept cells added and kept"
 detailed_placement
 check_placement
 global_connect

@@ -17,7 +17,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # too; later rounds end when nothing misses, since rerouted nets can come
 # out longer.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_corners $build_dir/5_3_eco.spef
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps before repair" $round $setup $hold]
@@ -34,7 +34,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -case_ports
     repair_timing -hold -hold_margin $hold_margin -copy_registers off
-    repair_timing -setup -setup_margin 5 -copy_registers off -skip_gate_cloning
+    repair_timing -setup -setup_margin 5 -copy_registers off -skip_gate_cloning -skip_buffer_removal
     detailed_placement
     check_placement
 

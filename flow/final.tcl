@@ -8,7 +8,4 @@ write_verilog $build_dir/6_final.v
 
 # parasitics for the project's own reports; the database and DEF are
 # written first, since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-# the report reads the extraction back, for both corners
-read_spef $build_dir/6_final.spef
+extract_corners $build_dir/6_final.spef

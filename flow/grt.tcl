@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] report.tcl]
 # repairs on the global routes' wires, rerouted incrementally
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10 -case_ports
-repair_timing -setup -copy_registers off -skip_gate_cloning
+repair_timing -setup -copy_registers off -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -copy_registers off
 detailed_placement
 check_placement

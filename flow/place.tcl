@@ -11,6 +11,12 @@ write_def $build_dir/3_2_stitched.def
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
+# the wire from each data port to its buffer stays bare, so that no later
+# repair puts a hold or delay cell in front of the port buffer; scan_en and
+# test_mode get their trees from repair_design below
+foreach port [get_ports -quiet {east* west* ring_in* ring_out* scan_in* scan_out* core_rst_n ring_rst_n}] {
+    set_dont_touch [get_nets -of_objects $port]
+}
 # buffer_ports leaves the clock inputs out, and each port that switches
 # needs a buffer
 foreach port {core_clk ring_clk scan_clk} {

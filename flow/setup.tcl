@@ -59,3 +59,14 @@ if {[info exists ::env(START_DB)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 }
+
+# Extraction for the timing of both corners. The kit has one set of rules,
+# and after extract_parasitics alone a session with two corners times them
+# on different parasitics, so the SPEF is written and read for each corner.
+proc extract_corners {spef_file} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef_file
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef_file
+    }
+}
