@@ -1,15 +1,5 @@
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set eco_rounds 3
-
-# A threshold swap keeps the footprint and the pins, so its wires stay;
-# every other change of a cell's footprint or place reroutes its nets.
-proc footprint {inst} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
-    list $cell [$inst getLocation] [$inst getOrient]
-}
-
-# hold cells: the platform bars the delay cells with the other *xp* cells
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Each round times the extracted routes, repairs slew, hold at both corners
 # and then setup, and routes again the nets of new, resized or moved cells.
@@ -25,35 +15,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set report_name eco_unrepaired
         source [file join [file dirname [info script]] report.tcl]
     }
-
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [footprint $inst]
-    }
     if {$round > 1 && $setup >= 0 && $hold >= $hold_margin} break
+
+    set before [footprints]
     global_route -start_incremental
+    # the scan_en tree is constant under case analysis, and the timer gives a
+    # constant net no slew to repair
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -case_ports
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin -copy_registers off
     repair_timing -setup -setup_margin 5 -copy_registers off -skip_gate_cloning -skip_buffer_removal
     detailed_placement
     check_placement
-
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: round $round routes [dict size $touched] nets again"
-    global_route -end_incremental
-    global_connect
-    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M7
+    reroute_changes $before "eco: round $round"
 }
 write_db $build_dir/5_3_eco.odb

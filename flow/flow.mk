@@ -25,7 +25,7 @@ CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.t
 FLOW_SHIFT_SDC ?= constraints/bawku_tg_shift.sdc
 GRT_SCRIPTS := $(FLOW_SCRIPTS) flow/grt.tcl flow/report.tcl
 ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/route.tcl
-ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/eco.tcl flow/eco_procs.tcl flow/eco_shift.tcl flow/report.tcl
 FINAL_SCRIPTS := $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x64
@@ -107,19 +107,21 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/route.stamp
 
 # repairs on the extracted routed design, with the changed nets routed again
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC),'$(PNR_VERSION)')
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_2_route.odb STAGE=eco \
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
-	@grep -h '^eco:' $(FLOW_BUILD)/eco.log
+	$(TREE_ENV) SDC_FILE=$(FLOW_SHIFT_SDC) START_DB=$(FLOW_BUILD)/5_3_eco.odb STAGE=eco_shift \
+	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/eco_shift.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_shift.log; exit 1; }
+	@grep -h '^eco:\|^eco shift:' $(FLOW_BUILD)/eco.log $(FLOW_BUILD)/eco_shift.log
 	@head -8 $(FLOW_BUILD)/eco.rpt
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/5_3_eco.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_3_eco.odb $(FINAL_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
+	$(call flow_stamp,$(FLOW_BUILD)/5_4_eco_shift.odb $(FINAL_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp
-	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_3_eco.odb STAGE=final \
+	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_4_eco_shift.odb STAGE=final \
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/final.rpt
 
@@ -134,7 +136,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/def_to_gds.py
 final-image: $(FLOW_BUILD)/6_final.odb
 	DEF_FILE=$(abspath $(FLOW_BUILD)/6_final.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/6_final_full.png) QT_QPA_PLATFORM=offscreen \
 	timeout 600 openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_BUILD)/final_image.log 2>&1
-	python3 flow/image_palette.py $(FLOW_BUILD)/6_final_full.png $(FLOW_BUILD)/6_final.png 8
+	python3 flow/image_palette.py $(FLOW_BUILD)/6_final_full.png $(FLOW_BUILD)/6_final.png 6
 
 place-image: $(FLOW_BUILD)/3_place.odb
 	DEF_FILE=$(abspath $(FLOW_BUILD)/3_place.def) IMAGE_FILE=$(abspath $(FLOW_BUILD)/3_place_full.png) QT_QPA_PLATFORM=offscreen \

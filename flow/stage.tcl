@@ -37,6 +37,9 @@ switch $::env(STAGE) {
         set report_name eco
         source $flow_dir/report.tcl
     }
+    eco_shift {
+        source $flow_dir/eco_shift.tcl
+    }
     final {
         source $flow_dir/final.tcl
         set report_name final
