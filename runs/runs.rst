@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something. Slacks are at SS in the functional mode. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Area is that of the cells and macros.
+One line for each run that decided something. Slacks are at SS in the functional mode unless marked. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Routed runs are timed by the whole sign-off run on its own extraction, and their hold figure is the worst over both modes and all corners. Overflow counts tracks over the real capacity after global routing (the router's 75% adjusted capacity is exceeded on 139 to 315 gcell edges, all with free tracks). The DRC count is the router's, then the kit deck's judged markers. Area is that of the cells and macros.
 
 =================================== =============== ========= =========== ========= ========== ========== ===========
 Run                                 Stage reached   WNS (ps)  TNS (ps)    Hold (ps) Overflow   DRC count  Area (um²)
@@ -9,4 +9,11 @@ Run                                 Stage reached   WNS (ps)  TNS (ps)    Hold (
 placement.rst, first run            placement       −82.7     −2,892.6    +7.9      not routed not routed 17,080
 placement.rst, final run            placement       +38.1     0           +19.0     not routed not routed 17,143
 placement, RTL of 4920a03           placement       +28.2     0           not read  not routed not routed 17,265
+first_signoff.rst, first run        GDS, sign-off   +15.1     0           −46.3 sh  0          0 / 87     17,580
+first_signoff.rst, second run       GDS, sign-off   met       0           −22.8 sh  0          0 / 0      17,473
+first_signoff.rst, third run        GDS, sign-off   −6.0      −10.8       −30.0 sh  0          0 / 0      17,814
+first_signoff.rst, fourth run       GDS, sign-off   +10.2     0           −0.1 sh   0          0 / 0      17,882
+first_signoff.rst, fifth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
 =================================== =============== ========= =========== ========= ========== ========== ===========
+
+"sh" marks a hold figure from the shift mode. The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
