@@ -64,10 +64,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_str
 set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in*]
 # a static input has no hold relation to either clock
 set_false_path -hold -from [get_ports scan_in*]
-# the chains' outputs are read only in shift, so they are only bounded
-set_max_delay 800 -ignore_clock_latency -to [get_ports scan_out*]
-# an output read only in shift has no hold relation in functional mode
-set_false_path -hold -to [get_ports scan_out*]
+# The chains' outputs need no constraint here: each leaves through an AND
+# gate with scan_en, which this mode holds at 0.
 
 # ring_clk to core_clk and back
 # commands and replies cross by a four-phase request and acknowledge, each
