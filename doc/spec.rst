@@ -158,7 +158,7 @@ The grant arbiter, the link-credit trackers and the congestion logic take the ce
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, macro grids to the macros' M4 supply pins, and a mesh of 1.6 um stripes every 12.96 um on M8 and M9. The block's power is estimated at 75 mW: 20.8 mW of macros (ten two-clock macros at 1.6 mW and four single-port macros at 1.2 mW), 37.8 mW of logic at TT with an activity of 0.1, and 30% more for the clock tree and repair. That is 107 mA at 0.7 V. Static drop is held within 2% of the supply (14 mV), of which the mesh gets 1%. With M7's sheet resistance assumed for M8 and M9, which the kit leaves without one, a resistive model of the mesh gives 4.5 mV at a bump pitch of 25.92 um in both directions, 14.6 mV at 38.88 um and 24.3 mV at 51.84 um. The bump pitch is therefore 25.92 um, with the VDD bumps offset by half a pitch from the VSS bumps. The drop below the mesh is not yet within its share: over the macros the grid has no via from M5 and M6 up to the mesh, which must be added before the bumps are given to sign-off (runs/placement.rst).
+The grid has M1 and M2 rails, M5 and M6 straps, macro grids to the macros' M4 supply pins, and a mesh of 1.6 um stripes every 12.96 um on M8 and M9. The block's power is estimated at 75 mW: 20.8 mW of macros (ten two-clock macros at 1.6 mW and four single-port macros at 1.2 mW), 37.8 mW of logic at TT with an activity of 0.1, and 30% more for the clock tree and repair. That is 107 mA at 0.7 V. Static drop is held within 2% of the supply (14 mV), of which the mesh gets 1%. With M7's sheet resistance assumed for M8 and M9, which the kit leaves without one, a resistive model of the mesh gives 4.5 mV at a bump pitch of 25.92 um in both directions, 14.6 mV at 38.88 um and 24.3 mV at 51.84 um. The bump pitch is therefore 25.92 um, with the VDD bumps offset by half a pitch from the VSS bumps. The drop below the mesh is not yet within its share: over the macros the grid has no via from M5 and M6 up to the mesh, which must be added before the bumps are given to sign-off (runs/placement.rst). Sign-off, feeding each rail over all its M9 straps, reads 24.2% on VDD and 23.8% on VSS at the port 1 skid macro (runs/first_signoff.rst), so the macros and the rows between the skid stacks reach the mesh only through the M6 straps that end at the macro halos.
 
 Clocks and resets
 -----------------
