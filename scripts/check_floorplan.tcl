@@ -286,6 +286,23 @@ proc domain {flop} {
     if {[llength $functional] == 1} { return [lindex $functional 0] }
     return "none of core_clk and ring_clk"
 }
+# whether a net carries scan_en itself, through buffers and inverter pairs
+proc carries_scan_enable {net} {
+    set inversions 0
+    while {1} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "scan_en"} { return [expr {$inversions % 2 == 0}] }
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return 0 }
+        if {[string match INV* [[$driver getMaster] getName]]} { incr inversions }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+}
 proc next_links {net} {
     set flops {}
     set outputs {}
@@ -307,6 +324,13 @@ proc next_links {net} {
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set out [$inst findITerm Y]
                 if {[$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+            } elseif {[string match AND2* $master]} {
+                # a chain's output gate passes the chain while scan_en is 1
+                set other [$inst findITerm [expr {[[$pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+                if {[$other getNet] ne "NULL" && [carries_scan_enable [$other getNet]]} {
+                    set out [$inst findITerm Y]
+                    if {[$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
             }
         }
     }
