@@ -80,7 +80,7 @@ The fourth run (flow of commit 51ed22f) passed functional setup and hold at ever
 Fifth run
 ---------
 
-The fifth run took the layout of the flow at commit 95745b7. Every check passed but two, which stand open in signoff/pending:
+The fifth run took the layout of the flow at commit 95745b7. It failed the exceptions check on the two functional-mode exceptions of the scan outputs, which matched no path once each chain's output was gated with scan_en; they were removed at commit 8088e74, whose constraints the early check in CI passes on the placed design, and the layout built with them is the same (102,111 cells, the same slacks on the flow's own extraction). Every other check passed but two, which stand open in signoff/pending:
 
 ======== ================================================================= ============================================================================
 Check    Report                                                            Cause
