@@ -1,5 +1,5 @@
 ifndef FLOW_BUILD
-$(error tools/eqcheck.mk must be included after flow/flow.mk)
+$(error tools/equivalence.mk must be included after flow/flow.mk)
 endif
 
 EQCHECK_BUILD := build/eqcheck
@@ -17,7 +17,7 @@ endif
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET ?= 1200
 EQCHECK_TIMEOUT ?= 1500
-EQCHECK_BAD_RECIPE := tests/cases/eqcheck_bad/east0_valid_inverted.sed
+EQCHECK_BAD_RECIPE := tests/cases/equivalence_bad/east0_valid_inverted.sed
 
 # the libraries of synthesis, LVT first for the units, macros last
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -33,7 +33,7 @@ EQCHECK_LIB_LIST := $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(EQCHECK_L
 # The stages come from a synthesis of the same inputs in this folder, so the
 # flow's own synthesis writes no stages. The wrapper adds -stages to the
 # script's synthesize call, which leaves the netlist unchanged byte for byte.
-$(EQCHECK_BUILD)/stages.tcl: tools/eqcheck.mk
+$(EQCHECK_BUILD)/stages.tcl: tools/equivalence.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' 'rename synthesize synthesize_plain' \
 	'proc synthesize {args} { synthesize_plain {*}$$args -stages $$::env(BUILD_DIR)/stages }' \
@@ -110,3 +110,8 @@ eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 	{ echo "eqcheck: $(EQCHECK_BAD_RECIPE) did not change exactly one line of $(EQCHECK_NETLIST)"; exit 1; }
 	$(call eqcheck_run,bad,$(EQCHECK_NETLIST) with $(EQCHECK_BAD_RECIPE),\
 	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' bad/run.log && grep -q 'Found difference for PO: east0_valid' bad/run.log)
+
+# the names that the project's make targets use
+.PHONY: equivalence equivalence-bad
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
