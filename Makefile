@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
 include flow/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include model/murphi/model.mk
 
 # function checks on the sources
@@ -42,7 +42,7 @@ layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad \
-	final layout-check eqcheck eqcheck-bad scan-check-final scan-check-bad check-clocks check-clocks-bad \
+	final layout-check equivalence equivalence-bad scan-check-final scan-check-bad check-clocks check-clocks-bad \
 	check-cells check-cells-bad
 
 ci:
@@ -54,7 +54,7 @@ scan-check-final: $(BUILD)/6_final.odb
 
 # every level from its sources to GDS, the whole sign-off run, then the
 # project's own checks of what the command does not measure
-SIGNOFF_STEPS := gds signoff-run check-clocks check-cells scan-check-final xcheck eqcheck
+SIGNOFF_STEPS := gds signoff-run check-clocks check-cells scan-check-final xcheck equivalence
 
 signoff-run: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
