@@ -109,6 +109,11 @@ Static IR drop                    24.2% VDD, 23.8% VSS
 
 The project's clock check on the same layout (``make check-clocks``) passes in both modes at SS and FF: the core tree's insertion delay is 352.3 ps at SS and 222.6 ps at FF, skew among registers without an offset 21.3 ps and 15.9 ps, and every offset lies within 15 ps of its plan (runs/skew_table.rst). The scan shift check passes on all 16 chains of the routed netlist, and the routed netlist is proved equal to the RTL with scan_en held at 0. The clock-pin slew is not checked by a script of the project's own, because the SDC sets no limit on clock paths; sign-off's clock check holds it at 60 ps at typical.
 
+Sixth run
+---------
+
+``make signoff`` at commit 3f2cb2c rebuilt the layout from the tree step on (the same 102,111 cells and slacks), made the whole run and then the project's own checks. Every sign-off check passed but the two open ones (ir, mutants) and record, whose figure of exceptions fell from 22 to 20 with the two scan output exceptions; the figures were recorded again with ``--record`` for that check. The clock, cell, scan shift, reset and equivalence checks passed. The whole command took 28 minutes.
+
 RTL freeze
 ----------
 

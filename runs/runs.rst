@@ -14,6 +14,7 @@ first_signoff.rst, second run       GDS, sign-off   met       0           −22.
 first_signoff.rst, third run        GDS, sign-off   −6.0      −10.8       −30.0 sh  0          0 / 0      17,814
 first_signoff.rst, fourth run       GDS, sign-off   +10.2     0           −0.1 sh   0          0 / 0      17,882
 first_signoff.rst, fifth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
+first_signoff.rst, sixth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode. The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.

@@ -5,7 +5,7 @@ bawku_tg,cell_area_um2,13227.5
 bawku_tg,core_area_um2,25985.5
 bawku_tg,die_area_um2,25985.5
 bawku_tg,excepted_endpoints,1448
-bawku_tg,exceptions,22
+bawku_tg,exceptions,20
 bawku_tg,hold_slack_ns,0.010073
 bawku_tg,max_delays_ns,10.8
 bawku_tg,period_ns,0.8
