@@ -32,7 +32,8 @@ FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x
 # the tree and later stages repair at both corners
 TREE_ENV = $(PNR_ENV) CORNERS="slow fast" CLOCK_TREE_BUILT=1
 
-.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad flow-force \
+	bump-sources check-bump-sources check-bump-sources-bad
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -153,3 +154,24 @@ check-floorplan-bad:
 	tests/cases/floorplan_bad/bad.v > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(FLOW_BUILD)/check_floorplan_bad.log; \
 	test $$status -eq 1 && grep -q '^floorplan check: [0-9]* checks failed' $(FLOW_BUILD)/check_floorplan_bad.log
+
+# Sign-off feeds the grid at the bumps of the specification's power grid
+# section: VSS bumps from (BUMP_ORIGIN, BUMP_ORIGIN) every BUMP_PITCH, VDD
+# half a pitch further, each pad landing on the M9 straps under it.
+BUMP_PITCH := 25.92
+BUMP_PAD := 10
+BUMP_ORIGIN := 6.48
+BUMP_SOURCES := signoff/bawku_tg.bumps.toml
+
+bump-sources: $(FLOW_BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/2_floorplan.def $(BUMP_PITCH) $(BUMP_PAD) $(BUMP_ORIGIN) $(BUMP_SOURCES)
+
+# the committed sources must be those of the grid that the flow builds
+check-bump-sources: $(FLOW_BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/2_floorplan.def $(BUMP_PITCH) $(BUMP_PAD) $(BUMP_ORIGIN) $(FLOW_BUILD)/bumps.toml
+	cmp $(FLOW_BUILD)/bumps.toml $(BUMP_SOURCES) && echo "bump sources: $(BUMP_SOURCES) matches the grid"
+
+# must fail: sources of a bump array moved by one strap pitch
+check-bump-sources-bad: $(FLOW_BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/2_floorplan.def $(BUMP_PITCH) $(BUMP_PAD) 12.96 $(FLOW_BUILD)/bumps_bad.toml
+	! cmp -s $(FLOW_BUILD)/bumps_bad.toml $(BUMP_SOURCES) && echo "bump sources: a moved bump array is caught"

@@ -1,4 +1,4 @@
-include = "signoff/bawku_tg.limits.toml"
+include = ["signoff/bawku_tg.limits.toml", "signoff/bawku_tg.bumps.toml"]
 design = "design.json"
 patience = 3
 
