@@ -158,7 +158,30 @@ The grant arbiter, the link-credit trackers and the congestion logic take the ce
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, macro grids to the macros' M4 supply pins, and a mesh of 1.6 um stripes every 12.96 um on M8 and M9. The block's power is estimated at 75 mW: 20.8 mW of macros (ten two-clock macros at 1.6 mW and four single-port macros at 1.2 mW), 37.8 mW of logic at TT with an activity of 0.1, and 30% more for the clock tree and repair. That is 107 mA at 0.7 V. Static drop is held within 2% of the supply (14 mV), of which the mesh gets 1%. With M7's sheet resistance assumed for M8 and M9, which the kit leaves without one, a resistive model of the mesh gives 4.5 mV at a bump pitch of 25.92 um in both directions, 14.6 mV at 38.88 um and 24.3 mV at 51.84 um. The bump pitch is therefore 25.92 um, with the VDD bumps offset by half a pitch from the VSS bumps. The drop below the mesh is not yet within its share: over the macros the grid has no via from M5 and M6 up to the mesh, which must be added before the bumps are given to sign-off (runs/placement.rst). Sign-off, feeding each rail over all its M9 straps, reads 24.2% on VDD and 23.8% on VSS at the port 1 skid macro (runs/first_signoff.rst), so the macros and the rows between the skid stacks reach the mesh only through the M6 straps that end at the macro halos.
+The chip feeds the block through a bump array over it, with a pitch of 25.92 um in both directions. The VSS bumps stand at (6.48 + 25.92 i, 6.48 + 25.92 j) um from the block's origin and the VDD bumps half a pitch further in x and in y, so that each rail has 40 bumps (8 × 5). Chip integration places the block so that these sites fall on its bump grid. A bump's pad is 10 um square and lands on every M9 strap of its net under it. The M9 straps are the block's supply pins.
+
+The grid is sized for the power that sign-off measured on the sustained workload at TT (0.7 V): 128.9 mW, of which 103.4 mW are the macros and 25.5 mW the standard cells (runs/first_signoff.rst, sixth run). Sign-off takes each macro's power as its view's clock-pin energy at 1.25 GHz plus the macro figure of the specification, which gives 8.46 mW for a two-clock macro and 4.70 mW for a single-port macro, against the 1.6 and 1.2 mW stated. The grid is sized for the larger figures. That is 184 mA per rail, 4.6 mA per bump on average, and 12.1 mA for a 64 × 64 register file on its 8.4 × 28 um footprint. The four skid macros stand side by side on the east edge, so the bumps near them carry several times the average.
+
+Static drop is held within 2% of the supply, 14 mV, from the bump pads to the pins of the cells and macros. Package and bump resistance are the chip's. Of the 14 mV, 5 mV are given to the mesh (pad, M9 and M8), 6 mV to the straps and vias below it, and 3 mV are kept for the change of placement between runs.
+
+====== =========== ======== =============== ==============================================
+Layer  Direction   Width    Pitch per net   Role
+====== =========== ======== =============== ==============================================
+M1, M2 horizontal  0.018 um 0.54 um         Rails along the rows
+M5     vertical    0.12 um  2.7 um          Straps over the rows
+M6     horizontal  0.288 um 5.4 um          Straps, also over the macros
+M7     vertical    0.544 um 6.48 um         Straps under the M9 strap of the same net
+M8     horizontal  2.0 um   6.48 um         Mesh
+M9     vertical    2.0 um   6.48 um         Mesh, bump landing and supply pins
+====== =========== ======== =============== ==============================================
+
+M8 and M9 are at the kit's largest width, with 1.24 um between the VDD and the VSS strap, above the 1 um that wide metal needs, so each net covers 31% of each layer. With the sheet resistance of 0.4 ohm per square that sign-off assigns to both, each net's mesh acts as a sheet of 1.3 ohm per square in each direction. A bump feeding its 25.92 um cell of such a sheet through a 10 um pad drops about 1 mV at the average current and 3 mV where the skid macros raise it. Each crossing of M8 and M9 of one net has 17 × 18 cuts, 0.02 ohm.
+
+Each M7 strap lies under the M9 strap of its net, so that M7, M8 and M9 meet in one stack at every M8 crossing, with 26 × 7 V7 cuts (0.05 ohm). M7 joins every M6 strap it crosses with 4 × 7 V6 cuts. The straps of M7 take about 21% of its tracks, which the signals can spare, because they use 17% of M7. M5 at 2.7 um brings every point of a rail within 1.35 um of a stack of V2 to V4 cuts, which halves the rail's share of the drop against 5.4 um.
+
+Every macro has its own grid of M5 straps every 1.08 um over its M4 supply pins, joined to the M6 straps that cross it. The 64 × 64 register files, which draw the most current for their size, also get M6 straps every 1.536 um, joined to the M7 straps above. The core straps end at a macro's edge, except on its pin edge, where a 1 um halo keeps M5 clear of the pins' wires. M6 at that density over every macro blocked the wires that leave the pin channels over the macros: global routing then found 1,267 gcell edges over capacity in the column of the state, CCT and skid macros, against 305 with the register files alone.
+
+The router's static drop analysis of this grid, on the sixth run's placement with the instance powers of sign-off's power check, gives 6.6 mV (0.94%) on VDD and 7.3 mV (1.04%) on VSS, worst at the port 1 skid macros. Fed over every M9 strap instead of the bumps, it gives 0.58% and 0.52%, so the mesh takes a little under half of the drop (runs/power_grid.rst). Sign-off is fed at the same bump pads (signoff/bawku_tg.bumps.toml, written by scripts/bump_sources.py from the floorplan's M9 straps).
 
 Clocks and resets
 -----------------
