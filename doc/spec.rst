@@ -237,6 +237,8 @@ The tree is built in these steps:
 4. The ring tree gets delay buffers at its root until its registers arrive at the core tree's nominal latency, because in shift scan_clk drives both trees and the crossings between them are then timed on one clock.
 5. Every group is tuned once more against the nominal latency as it then stands, and the offset buffers are marked dont_touch.
 
+Routing moves the offsets away from the tree step's placement estimates, so the ECO stage trims each offset chain on the extracted parasitics before its repair rounds. A chain's buffers take other sizes and thresholds until its mean late arrival lies nearest its plan at both corners, against the nominal latency as the clock check measures it, and a chain within 3 ps at both corners is left as it is. A first buffer on a net that also drives buffers of the tree changes only its threshold, so that the tree keeps its wires. No change may raise a chain's slew above the worst clock-pin slew of the tree, or take the setup slack of the paths that its sinks launch or capture below the ECO's setup margin of 5 ps, or below where it stood if that was less. The trim adds and removes no buffers, so a chain that hangs on the clock mux's net cannot be made earlier than the tree step left it.
+
 The offsets are measured again on the routed and extracted layout at SS and FF by ``make check-clocks``, which writes the skew table.
 
 Timing budget at SS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_offsets.tcl]
 set eco_rounds 3
 
 # Each round times the extracted routes, repairs slew, hold at both corners
