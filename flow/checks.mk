@@ -4,6 +4,8 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/synth.v
 CLOCK_REPORTS := $(FLOW_BUILD)/clocks
 CLOCKS_BAD := $(FLOW_BUILD)/clocks_bad
 CELLS_BAD := $(FLOW_BUILD)/cells_bad
+CELLS_BAD_CASES := tests/cases/cells_bad
+HOLD_RECORDS ?= $(FLOW_BUILD)
 
 .PHONY: check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -25,8 +27,9 @@ check-clocks: $(CHECK_DEF)
 	python3 scripts/skew_table.py $(CLOCK_REPORTS) $(FLOW_BUILD)/skew_table.rst || status=1; \
 	exit $$status
 
+# hold cells are counted from the records that the stages write
 check-cells: $(CHECK_DEF)
-	$(FLOW_TCL) scripts/cell_report.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(FLOW_BUILD)/cells.txt > $(FLOW_BUILD)/cells.log 2>&1; \
+	$(FLOW_TCL) scripts/cell_report.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(HOLD_RECORDS) $(FLOW_BUILD)/cells.txt > $(FLOW_BUILD)/cells.log 2>&1; \
 	status=$$?; grep '^figure\|%\|^PASS\|^FAIL\|^    \|^cell report\|^Error' $(FLOW_BUILD)/cells.log; exit $$status
 
 # The bad layouts are made from the good one by the recipes in tests/cases.
@@ -42,13 +45,29 @@ check-clocks-bad: $(CHECK_DEF)
 	status=$$?; grep '^FAIL\|^clock report: [0-9]' $(CLOCKS_BAD)/func_SS.log; \
 	test $$status -eq 1 && grep -q '^FAIL cand offset' $(CLOCKS_BAD)/func_SS.txt && grep -q '^clock report: [0-9]* checks failed' $(CLOCKS_BAD)/func_SS.txt
 
-# the cell check must fail on the hold-buffer share
+# $(1) case, with its records in a folder of that name, $(2) DEF, $(3) the
+# check that must fail
+define cells_bad_run
+	@rm -f $(CELLS_BAD)/$(1)/cells.txt; \
+	$(FLOW_TCL) scripts/cell_report.tcl $(2) $(CHECK_NETLIST) $(CELLS_BAD)/$(1) $(CELLS_BAD)/$(1)/cells.txt > $(CELLS_BAD)/$(1)/cells.log 2>&1; \
+	status=$$?; echo "$(1):"; grep '^FAIL\|^cell report: [0-9]' $(CELLS_BAD)/$(1)/cells.log; \
+	test $$status -eq 1 && grep -q '^FAIL $(3)' $(CELLS_BAD)/$(1)/cells.txt && grep -q '^cell report: [0-9]* checks failed' $(CELLS_BAD)/$(1)/cells.txt
+endef
+
+# The cell check must fail on the share when a late ECO round's delay cells
+# push it over the limit, on the names when a record leaves cells out, and
+# on the records when one is missing.
 check-cells-bad: $(CHECK_DEF)
-	@mkdir -p $(CELLS_BAD)
-	$(FLOW_TCL) tests/cases/cells_bad/hold_share.tcl $(CHECK_DEF) $(CELLS_BAD)/bad.def > $(CELLS_BAD)/recipe.log 2>&1 \
-	    || { tail -3 $(CELLS_BAD)/recipe.log; exit 1; }
-	@grep '^hold_share:' $(CELLS_BAD)/recipe.log
-	@rm -f $(CELLS_BAD)/cells.txt; \
-	$(FLOW_TCL) scripts/cell_report.tcl $(CELLS_BAD)/bad.def $(CHECK_NETLIST) $(CELLS_BAD)/cells.txt > $(CELLS_BAD)/cells.log 2>&1; \
-	status=$$?; grep '^FAIL\|^cell report: [0-9]' $(CELLS_BAD)/cells.log; \
-	test $$status -eq 1 && grep -q '^FAIL hold-buffer area' $(CELLS_BAD)/cells.txt && grep -q '^cell report: [0-9]* checks failed' $(CELLS_BAD)/cells.txt
+	@rm -rf $(CELLS_BAD); mkdir -p $(CELLS_BAD)
+	$(FLOW_TCL) $(CELLS_BAD_CASES)/late_delay_cells.tcl $(CHECK_DEF) $(HOLD_RECORDS) $(CELLS_BAD)/bad.def $(CELLS_BAD)/late_delay_cells \
+	    > $(CELLS_BAD)/recipe.log 2>&1 || { tail -3 $(CELLS_BAD)/recipe.log; exit 1; }
+	@grep '^late_delay_cells:' $(CELLS_BAD)/recipe.log
+	$(call cells_bad_run,late_delay_cells,$(CELLS_BAD)/bad.def,hold-cell area)
+	@mkdir -p $(CELLS_BAD)/cts_shift_short; cp $(HOLD_RECORDS)/hold_cells_*.txt $(CELLS_BAD)/cts_shift_short/
+	@sed -f $(CELLS_BAD_CASES)/cts_shift_short.sed $(HOLD_RECORDS)/hold_cells_cts_shift.txt > $(CELLS_BAD)/cts_shift_short/hold_cells_cts_shift.txt
+	@left=$$(( $$(wc -l < $(HOLD_RECORDS)/hold_cells_cts_shift.txt) - $$(wc -l < $(CELLS_BAD)/cts_shift_short/hold_cells_cts_shift.txt) )); \
+	echo "cts_shift_short: $$left cells left out of the record"; test $$left -gt 0
+	$(call cells_bad_run,cts_shift_short,$(CHECK_DEF),cells named as hold cells but in no record)
+	@mkdir -p $(CELLS_BAD)/eco_missing; cp $(HOLD_RECORDS)/hold_cells_*.txt $(CELLS_BAD)/eco_missing/
+	@rm $(CELLS_BAD)/eco_missing/hold_cells_eco.txt
+	$(call cells_bad_run,eco_missing,$(CHECK_DEF),hold-cell records)

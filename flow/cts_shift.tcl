@@ -15,13 +15,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_timing -hold -hold_margin $shift_hold_margin -copy_registers off
 
 # the new hold cells time only in shift, and later repairs time the
-# functional mode alone, so they are kept as placed
+# functional mode alone, so they are kept as placed; they are listed for
+# the cell report
 set kept 0
+set record [open $build_dir/hold_cells_cts_shift.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
+    puts $record [$inst getName]
     incr kept
 }
+close $record
 puts "shift hold: $kept cells added and kept"
 detailed_placement
 check_placement

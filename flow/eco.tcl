@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] eco_offsets.tcl]
 set eco_rounds 3
+set hold_record [open $build_dir/hold_cells_eco.txt w]
 
 # Each round times the extracted routes, repairs slew, hold at both corners
 # and then setup, and routes again the nets of new, resized or moved cells.
@@ -25,10 +26,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -case_ports
     set_case_analysis 0 [get_ports scan_en]
+    set before_hold [footprints]
     repair_timing -hold -hold_margin $hold_margin -copy_registers off
+    set hold_cells [inserted $before_hold]
+    set before_setup [footprints]
     repair_timing -setup -setup_margin 5 -copy_registers off -skip_gate_cloning -skip_buffer_removal
+    # setup repair inserts hold cells of its own, told from its other buffers
+    # by their hold<n> names alone
+    foreach name [concat $hold_cells [lsearch -all -inline -regexp [inserted $before_setup] {^hold\d+$}]] {
+        puts $hold_record $name
+    }
     detailed_placement
     check_placement
     reroute_changes $before "eco: round $round"
 }
+close $hold_record
 write_db $build_dir/5_3_eco.odb

@@ -34,5 +34,16 @@ proc reroute_changes {before label} {
     detailed_route -output_drc $::build_dir/5_3_eco_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M7
 }
 
+# The cells that a repair inserted, by the names present before it (a
+# dict such as footprints gives). The hold cells go to the stage's record
+# for the cell report.
+proc inserted {before} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} { lappend names [$inst getName] }
+    }
+    return $names
+}
+
 # hold cells: the platform bars the delay cells with the other *xp* cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -151,11 +151,17 @@ proc stitch {chain index} {
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
     }
+    foreach inst $chain {
+        puts $::chain_list "$index [string map {\\ {}} [$inst getName]]"
+    }
     set groups [lmap inst $chain { offset_group $inst }]
     puts [format "scan stitch: chain %2d, %5d flops, %d cand, ends at %s" $index $count \
         [llength [lsearch -all $groups cand]] [[lindex $chain end] getName]]
 }
 
+# the stitched order for the scan check, a line per flop after its chain's
+# index, with the names unescaped
+set chain_list [open $build_dir/scan_chains.txt w]
 set index 0
 foreach chain [split_chains $core_flops $scan_chains_core] {
     stitch $chain $index
@@ -165,3 +171,4 @@ foreach chain [split_chains $ring_flops $scan_chains_ring] {
     stitch $chain $index
     incr index
 }
+close $chain_list

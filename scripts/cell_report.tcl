@@ -1,13 +1,16 @@
 # usage, from the repository's root, with the words in SCRIPT_ARGS:
-#   SCRIPT_ARGS="build/bawku_tg/6_final.def build/bawku_tg/synth.v REPORT" \
+#   SCRIPT_ARGS="build/bawku_tg/6_final.def build/bawku_tg/synth.v build/bawku_tg REPORT" \
 #       openroad -no_splash -exit scripts/cell_report.tcl
-# (make check-cells does this). It exits 0 when every target is met and 1
+# (make check-cells does this). The third word is the folder that holds the
+# hold-cell records of the stages. It exits 0 when every target is met and 1
 # otherwise.
 
 source flow/config.tcl
 set arguments [expr {[info exists ::env(SCRIPT_ARGS)] ? $::env(SCRIPT_ARGS) : {}}]
-if {[llength $arguments] != 3} { error "cell_report: SCRIPT_ARGS must give the DEF, the synthesized netlist and the report" }
-lassign $arguments def_file netlist_file report_file
+if {[llength $arguments] != 4} {
+    error "cell_report: SCRIPT_ARGS must give the DEF, the synthesized netlist, the folder of the hold-cell records and the report"
+}
+lassign $arguments def_file netlist_file record_dir report_file
 foreach file [list $def_file $netlist_file] {
     if {![file exists $file]} { error "cell_report: $file is missing" }
 }
@@ -15,6 +18,9 @@ foreach file [list $def_file $netlist_file] {
 # limits
 set hold_share_limit 7.0
 set slvt_share_limit 28.0
+
+# stages that repair hold, each with its record
+set hold_stages {cts cts_shift grt eco eco_shift}
 
 read_lef $tech_lef
 foreach flavour $vt_flavours {
@@ -30,10 +36,34 @@ set block [ord::get_db_block]
 proc um {value} { ord::dbu_to_microns $value }
 proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 
+# Hold cells are the instances that a stage's hold repair inserted, as its
+# record lists them. A missing record or a line that is not one instance name
+# fails the check, since the share would then be too low.
+set recorded {}
+set record_problems {}
+foreach stage $hold_stages {
+    set path [file join $record_dir hold_cells_$stage.txt]
+    if {![file exists $path]} {
+        lappend record_problems "$path is missing"
+        continue
+    }
+    set record [open $path]
+    set line_number 0
+    while {[gets $record name] >= 0} {
+        incr line_number
+        if {![regexp {^\S+$} $name]} {
+            lappend record_problems "$path line $line_number: '$name'"
+            continue
+        }
+        if {![dict exists $recorded $name]} { dict set recorded $name $stage }
+    }
+    close $record
+}
+
 # cells by kind; taps, fillers, decaps and macros are counted apart
-# Hold repair names its buffers hold<n>. A cell with that name that is not a
-# buffer means the naming has changed, so it fails the check instead of
-# being counted either way.
+# A recorded cell that is not a buffer or delay cell means a record lists
+# more than its repair inserted, and a cell named hold<n>, as hold repair
+# names them, that is in no record means a record left cells out; both fail.
 set left_out {taps 0 fillers 0 decaps 0 macros 0}
 set macro_area 0.0
 set cells 0
@@ -41,7 +71,10 @@ set cell_area 0.0
 set slvt_cells 0
 set hold_cells 0
 set hold_area 0.0
+set hold_by_stage {}
+foreach stage $hold_stages { dict set hold_by_stage $stage 0 }
 set hold_strangers {}
+set unrecorded {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -57,16 +90,18 @@ foreach inst [$block getInsts] {
     incr cells
     set cell_area [expr {$cell_area + [area $master]}]
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt_cells }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-        if {[regexp {^(BUF|HB)} $name]} {
-            incr hold_cells
-            set hold_area [expr {$hold_area + [area $master]}]
-        } else {
-            lappend hold_strangers "[$inst getName] ($name)"
-        }
+    set inst_name [$inst getName]
+    if {[dict exists $recorded $inst_name]} {
+        incr hold_cells
+        dict incr hold_by_stage [dict get $recorded $inst_name]
+        set hold_area [expr {$hold_area + [area $master]}]
+        if {![regexp {^(BUF|HB)} $name]} { lappend hold_strangers "$inst_name ($name)" }
+    } elseif {[regexp {^hold\d+$} $inst_name]} {
+        lappend unrecorded "$inst_name ($name)"
     }
 }
 if {!$cells} { error "cell_report: no standard cells in $def_file" }
+set hold_gone [expr {[dict size $recorded] - $hold_cells}]
 
 # utilization at start: synthesized cells and macros over the die, as the
 # floorplan check counts them; at the end: placed cells and macros, with
@@ -108,16 +143,20 @@ say [format "standard cells %d, %.1f um2; left out: %d taps, %d fillers, %d deca
     {*}[dict values $left_out]]
 say ""
 say [format "%-34s %10s %10s" figure value limit]
-say [format "%-34s %9.2f%% %9.1f%%" "hold-buffer area share" $hold_share $hold_share_limit]
+say [format "%-34s %9.2f%% %9.1f%%" "hold-cell area share" $hold_share $hold_share_limit]
 say [format "%-34s %9.2f%% %9.1f%%" "SLVT share of cells" $slvt_share $slvt_share_limit]
 say [format "%-34s %9.1f%% %10s" "utilization, planned start" [expr {100.0 * $utilization}] -]
 say [format "%-34s %9.1f%% %10s" "utilization at start" $start -]
 say [format "%-34s %9.1f%% %10s" "utilization, final" $final -]
 say ""
+verdict [expr {![llength $record_problems]}] \
+    "hold-cell records of [join $hold_stages {, }] in $record_dir: [llength $record_problems] problems" $record_problems
 verdict [expr {$hold_cells > 0 && ![llength $hold_strangers]}] \
-    [format "hold buffers found: %d, %.1f um2 (%d cells named as hold buffers but not buffers)" $hold_cells $hold_area [llength $hold_strangers]] \
-    $hold_strangers
-verdict [expr {$hold_share < $hold_share_limit}] [format "hold-buffer area %.2f%% of standard-cell area, limit under %.0f%%" $hold_share $hold_share_limit]
+    [format "hold cells recorded and placed: %d, %.1f um2 (%s); %d recorded cells since removed, %d neither buffers nor delay cells" \
+    $hold_cells $hold_area [join [lmap {stage count} $hold_by_stage { list $stage $count }] {, }] $hold_gone \
+    [llength $hold_strangers]] $hold_strangers
+verdict [expr {![llength $unrecorded]}] "cells named as hold cells but in no record: [llength $unrecorded]" $unrecorded
+verdict [expr {$hold_share < $hold_share_limit}] [format "hold-cell area %.2f%% of standard-cell area, limit under %.0f%%" $hold_share $hold_share_limit]
 verdict [expr {$slvt_share <= $slvt_share_limit}] [format "SLVT cells %d of %d, %.2f%%, limit %.0f%%" $slvt_cells $cells $slvt_share $slvt_share_limit]
 verdict [expr {![dict size $unknown]}] "netlist cells without a LEF view: [dict size $unknown] kinds" [dict keys $unknown]
 if {$failures} {

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-# usage: scripts/scan_chains.py NETLIST.v INCLUDE.svh
+# usage: scripts/scan_chains.py NETLIST.v CHAINS.txt INCLUDE.svh
 # Each chain is traced from scan_in[k] through buffers, inverters and the SI to
-# QN path of every scan flop to scan_out[k]. The lengths and polarities go into
-# INCLUDE.svh for the shift testbench. It exits 1 on a chain that breaks,
-# forks, loops or ends at another chain's output, and on a scan flop that no
-# chain passes.
+# QN path of every scan flop to scan_out[k], and compared flop by flop with
+# CHAINS.txt, the order that the stitching stage wrote (a line per flop, its
+# chain's index and its name). The stitched lengths and the traced polarities
+# go into INCLUDE.svh for the shift testbench. It exits 1 on a chain that
+# breaks, forks, loops, ends at another chain's output or leaves the stitched
+# order, and on a scan flop that no chain passes.
 
 import re
 import sys
@@ -28,6 +30,10 @@ TOKEN = re.compile(r"""
 
 
 class NetlistError(Exception):
+    pass
+
+
+class ChainListError(Exception):
     pass
 
 
@@ -237,8 +243,10 @@ def trace(path):
 
     owner = {}
     chains = []
+    orders = []
     for index in range(chain_count):
         net = f'scan_in[{index}]'
+        order = []
         length = 0
         inverters = 0
         buffers = 0
@@ -263,6 +271,7 @@ def trace(path):
                 problems.append(f'chain {index} runs into {plain(name)}, already on chain {owner[name]}')
                 break
             owner[name] = index
+            order.append(plain(name))
             length += 1
             last = plain(name)
             net = instances[name][1].get('QN')
@@ -270,11 +279,45 @@ def trace(path):
                 problems.append(f'chain {index} breaks at {plain(name)}: QN is open')
                 break
         chains.append((length, (length + inverters) % 2, buffers, inverters))
+        orders.append(order)
 
     unchained = sorted(flops - owner.keys())
     if unchained:
         problems.append(f'{len(unchained)} scan flops on no chain, first {plain(unchained[0])}')
-    return chains, len(flops), problems
+    return chains, orders, len(flops), problems
+
+
+def read_stitched(path):
+    stitched = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if len(words) != 2 or not words[0].isdigit():
+                raise ChainListError(f'{path} line {number} unread: {line.strip()!r}')
+            index = int(words[0])
+            if index == len(stitched):
+                stitched.append([])
+            elif index != len(stitched) - 1:
+                raise ChainListError(f'{path} line {number}: chain {index} out of turn')
+            stitched[index].append(words[1])
+    if not stitched:
+        raise ChainListError(f'{path} lists no chain')
+    return stitched
+
+
+def compare(orders, stitched):
+    problems = []
+    if len(orders) != len(stitched):
+        problems.append(f'{len(orders)} chains in the netlist, {len(stitched)} stitched')
+    for index, (found, planned) in enumerate(zip(orders, stitched)):
+        for position, (name, expected) in enumerate(zip(found, planned)):
+            if name != expected:
+                problems.append(f'chain {index} leaves the stitched order at flop {position}: {name} where {expected} was stitched')
+                break
+        else:
+            if len(found) != len(planned):
+                problems.append(f'chain {index} has {len(found)} flops, {len(planned)} stitched')
+    return problems
 
 
 def write_include(path, chains):
@@ -289,25 +332,28 @@ def write_include(path, chains):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit('usage: scan_chains.py NETLIST.v INCLUDE.svh')
-    netlist, include = sys.argv[1:]
+    if len(sys.argv) != 4:
+        sys.exit('usage: scan_chains.py NETLIST.v CHAINS.txt INCLUDE.svh')
+    netlist, chain_list, include = sys.argv[1:]
     try:
-        chains, flop_count, problems = trace(netlist)
-    except (OSError, NetlistError) as error:
+        stitched = read_stitched(chain_list)
+        chains, orders, flop_count, problems = trace(netlist)
+    except (OSError, NetlistError, ChainListError) as error:
         print(f'SCAN FAIL trace: {error}')
         return 1
+    problems += compare(orders, stitched)
 
     for index, (length, inverted, buffers, inverters) in enumerate(chains):
         print(f'scan chain {index:2d}: {length:4d} flops, {buffers:3d} buffers, {inverters} inverters, '
               f'{"inverting" if inverted else "non-inverting"}')
     print(f'scan chains: {len(chains)} chains, {sum(chain[0] for chain in chains)} of {flop_count} scan flops')
+    print(f'stitched order: {len(stitched)} chains, {sum(len(planned) for planned in stitched)} flops in {chain_list}')
     if problems:
         for problem in problems[:10]:
             print(f'scan trace: {problem}')
         print(f'SCAN FAIL trace: {len(problems)} problems, first: {problems[0]}')
         return 1
-    write_include(include, chains)
+    write_include(include, [(len(planned),) + chain[1:] for planned, chain in zip(stitched, chains)])
     return 0
 
 
