@@ -17,7 +17,7 @@ endif
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET ?= 1200
 EQCHECK_TIMEOUT ?= 1500
-EQCHECK_BAD_RECIPE := tests/cases/equivalence_bad/east0_valid_inverted.sed
+EQCHECK_BAD_CASES := tests/cases/equivalence_bad
 
 # the libraries of synthesis, LVT first for the units, macros last
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -102,14 +102,29 @@ eqcheck: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/netlist/net.v)
 	$(call eqcheck_run,netlist,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' netlist/run.log)
 
-# passes only when the check finds the inverted output, exit 1 by its verdict
+# $(1) case, its sed recipe and run folder, $(2) the number of lines that the
+# recipe must add or change
+define eqcheck_bad_netlist
+	@mkdir -p $(EQCHECK_BUILD)/$(1)
+	@sed -f $(EQCHECK_BAD_CASES)/$(1).sed $(EQCHECK_BUILD)/bad/clean.v > $(EQCHECK_BUILD)/$(1)/net.v
+	@test "$$(diff $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/$(1)/net.v | grep -c '^>')" -eq $(2) || \
+	{ echo "eqcheck: $(EQCHECK_BAD_CASES)/$(1).sed did not change exactly $(2) lines of $(EQCHECK_NETLIST)"; exit 1; }
+endef
+
+# Passes only when the check proves each bad copy different, exit 1 by its
+# verdict: the inverted east0_valid output, and the inverted D input of the
+# ring strobe register, whose cone is one gate. The strobe's difference shows
+# at a ring output, through the frame register, after a few dozen cycles.
 eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/bad/clean.v)
-	@sed -f $(EQCHECK_BAD_RECIPE) $(EQCHECK_BUILD)/bad/clean.v > $(EQCHECK_BUILD)/bad/net.v
-	@test "$$(diff $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/bad/net.v | grep -c '^>')" -eq 1 || \
-	{ echo "eqcheck: $(EQCHECK_BAD_RECIPE) did not change exactly one line of $(EQCHECK_NETLIST)"; exit 1; }
-	$(call eqcheck_run,bad,$(EQCHECK_NETLIST) with $(EQCHECK_BAD_RECIPE),\
-	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' bad/run.log && grep -q 'Found difference for PO: east0_valid' bad/run.log)
+	$(call eqcheck_bad_netlist,east0_valid_inverted,1)
+	$(call eqcheck_run,east0_valid_inverted,$(EQCHECK_NETLIST) with east0_valid_inverted.sed,\
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' east0_valid_inverted/run.log && \
+	grep -q 'Found difference for PO: east0_valid' east0_valid_inverted/run.log)
+	$(call eqcheck_bad_netlist,strobe_input_inverted,3)
+	$(call eqcheck_run,strobe_input_inverted,$(EQCHECK_NETLIST) with strobe_input_inverted.sed,\
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' strobe_input_inverted/run.log && \
+	grep -q 'Found difference for PO: ring_out_' strobe_input_inverted/run.log)
 
 # the names that the project's make targets use
 .PHONY: equivalence equivalence-bad

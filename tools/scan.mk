@@ -2,6 +2,7 @@
 SCAN_BUILD := build/scan
 SCAN_TIMEOUT ?= 120
 SCAN_PLACED_DB ?= $(FLOW_BUILD)/3_place.odb
+SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_PNR = laypnr -threads 4 -no_splash -exit
 SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS := $(addprefix $(SCAN_CELL_DIR)/,$(addprefix asap7sc7p5t_,SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v \
@@ -26,17 +27,20 @@ $(SCAN_BUILD)/3_place.v: scan-force
 # The kit models the RVT cells only. Every LVT and SLVT cell has the function
 # of its RVT twin, so the simulated copy takes the RVT names.
 #
+# The chains are traced in the netlist and compared with the order that the
+# stitching stage wrote, and the testbench shifts the stitched lengths.
+#
 # $(1) run name, $(2) netlist, $(3) pass test on $$status and the logs
 define scan_run
 	@mkdir -p $(SCAN_BUILD)/$(1)
 	@start=$$(date +%s); \
-	python3 scripts/scan_chains.py $(2) $(SCAN_BUILD)/$(1)/scan_chains.svh > $(SCAN_BUILD)/$(1)/trace.log 2>&1; \
+	python3 scripts/scan_chains.py $(2) $(SCAN_CHAIN_LIST) $(SCAN_BUILD)/$(1)/scan_chains.svh > $(SCAN_BUILD)/$(1)/trace.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ]; then \
 		cat $(SCAN_BUILD)/$(1)/trace.log; \
 		grep -q '^SCAN FAIL' $(SCAN_BUILD)/$(1)/trace.log || echo "SCAN FAIL trace: exit $$status"; \
 	else \
-		grep '^scan chains:' $(SCAN_BUILD)/$(1)/trace.log; \
+		grep '^scan chains:\|^stitched order:' $(SCAN_BUILD)/$(1)/trace.log; \
 		sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(2) > $(SCAN_BUILD)/$(1)/netlist.v; \
 		{ printf '%s\n' $(SCAN_BUILD)/$(1)/netlist.v $(SCAN_BENCH) +incdir+$(SCAN_BUILD)/$(1); \
 		  printf -- '-v %s\n' $(SCAN_CELLS); } > $(SCAN_BUILD)/$(1)/sim.f; \
@@ -62,12 +66,15 @@ define scan_bad_netlist
 	echo "$(1): $$changed netlist lines changed"; test $$changed -gt 0
 endef
 
-# passes only when the trace fails on the swapped outputs and the simulation
-# fails on the ring chain alone
+# passes only when the trace fails on the swapped outputs and on the swapped
+# ring flops, and the simulation fails on the ring chain alone
 scan-check-bad: $(SCAN_BAD_BASE)
 	$(call scan_bad_netlist,scan_out_swap)
 	$(call scan_run,scan_out_swap,$(SCAN_BUILD)/scan_out_swap/bad.v,\
 	test $$status -ne 0 && grep -q '^SCAN FAIL trace: .*chain 3 ends at scan_out\[4\]' $(SCAN_BUILD)/scan_out_swap/trace.log)
+	$(call scan_bad_netlist,ring_flops_swapped)
+	$(call scan_run,ring_flops_swapped,$(SCAN_BUILD)/ring_flops_swapped/bad.v,\
+	test $$status -ne 0 && grep -q '^SCAN FAIL trace: .*chain 15 leaves the stitched order' $(SCAN_BUILD)/ring_flops_swapped/trace.log)
 	$(call scan_bad_netlist,scan_enable)
 	$(call scan_run,scan_enable,$(SCAN_BUILD)/scan_enable/bad.v,\
 	test $$status -ne 0 && grep -qx 'SCAN FAIL chains 15 of 16' $(SCAN_BUILD)/scan_enable/sim.log)
