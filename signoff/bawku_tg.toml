@@ -2,10 +2,14 @@ include = ["signoff/bawku_tg.limits.toml", "signoff/bawku_tg.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# the flow's build folder; a trial layout is judged with -D build=NAME
+[vars]
+build = "bawku_tg"
+
 [files]
-synth = "build/bawku_tg/synth.v"
-def = "build/bawku_tg/6_final.def"
-gds = "build/bawku_tg/6_final.gds"
+synth = "build/$build/synth.v"
+def = "build/$build/6_final.def"
+gds = "build/$build/6_final.gds"
 
 [[mode]]
 name = "func"
