@@ -92,7 +92,7 @@ BECN
 Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
 Blocks-sent totals
-   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 3 at the latest. A core reset sets the totals to 0.
+   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0.
 
    The totals count descriptors accepted by the packet builder, not blocks on the wire. The receive MAC forms FCTBS for each VL by subtracting the blocks that the packet builder still holds for that VL.
 
@@ -117,10 +117,35 @@ Bounds
    A round robin among banks and a round robin within each bank choose the QP. A QP that stays ready is granted within 512 × ``NUM_BANKS`` cycles. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. These are the only cycles in which a ready QP can go ungranted.
 
 Memory halves
-   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 0 and 5), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
+   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
 
 Enable
    Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
+
+Cycle timing
+~~~~~~~~~~~~
+
+The grant cycles follow exactly from the rules below while no ring command reaches a bank or port register, no east port is stalled, every ``ccti_timer`` is 0, the classes hold link credit beyond the reservations, no two ready QPs share a bank, and no BECN meets a grant of a QP with zero delay. Cycle R is the cycle at whose end ``core_rst_n`` is first sampled high. QP q has the timer word w = (q mod 256) div 4, and cycle x lies in visit V(x) = ⌊(x − R − 3) / 64⌋. A QP is dry while its credit is 0.
+
+=========================================== ==========================================================================
+Event                                       Rule
+=========================================== ==========================================================================
+Withheld cycles                             An even QP is never granted in a cycle g with (g − R) mod 11 = 4, an odd QP never in one with (g − R) mod 11 = 9
+Timer compares                              The timer of QP q is compared with visit k in cycle R + 4 + w + 64k
+Grant g with the zero-delay flag set        The QP stays ready for cycle g + 1 if it has credit left
+Grant g without the zero-delay flag         The expiry becomes V(g + 5) + D, D the CCT entry at the index. The compares in cycles g to g + 6 leave the QP waiting, and the first later compare whose visit has reached the expiry ends the wait
+Compare in cycle c that ends the wait       The QP can be granted from cycle c + 3
+Drain in cycle d of credit for a dry QP     The QP can be granted from cycle d + 5
+Ready QP in a withheld cycle                It is granted in the next cycle
+Ready QPs of two banks                      The first bank after the one granted last, counting cyclically, is granted
+Grant g                                     The descriptor appears in cycle g + 8
+=========================================== ==========================================================================
+
+A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
+
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 to no effect and reaches the next entry in cycle d + 2. A half also withholds grant cycle x when in cycle x − 2 a drain of the half has waited four cycles, or its bank's credit or BECN table holds five entries or more with one for a QP of the half.
+
+A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
 Register ring
 -------------
