@@ -265,6 +265,22 @@ foreach buffer $ring_buffers {
 }
 puts [format "clock tree: ring_clk registers at %.1f ps after %d delay buffers" [mean_arrival $ring_pins] [llength $ring_buffers]]
 
+# a leaf buffer whose registers have all joined a group drives nothing, and
+# is removed
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    puts "clock tree: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+        set tree_nets [lsearch -all -inline -not -exact $tree_nets $output]
+        odb::dbNet_destroy $output
+    }
+}
+
 # later groups load the nets of earlier ones, so every group is tuned once
 # more against the nominal latency as it now stands
 set nominal [mean_arrival $nominal_pins]

@@ -11,6 +11,19 @@ write_def $build_dir/3_2_stitched.def
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 buffer_ports
+# A scan input's buffer is moved to its pin. The placer puts it beside the
+# first flop of the chain, and the block's timing view then carries a bare
+# wire of up to 17 fF behind the pin as capacitance alone, 7 ps off the
+# block's own timing at SS.
+foreach port [get_ports scan_in*] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set pin_box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set buffer [$iterm getInst]
+        $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [[$buffer getMaster] getHeight]}]
+    }
+}
 # the wire from each data port to its buffer stays bare, so that no later
 # repair puts a hold or delay cell in front of the port buffer; scan_en and
 # test_mode get their trees from repair_design below
