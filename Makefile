@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test bench coverage mutants early layout-check model signoff signoff-run clean
+.PHONY: all ci test bench coverage mutants early layout-check model signoff signoff-run clean handoff handoff-check handoff-check-bad floorplan-image
 
 all: gds
 
@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/scan.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 -include model/murphi/model.mk
 
@@ -42,8 +43,8 @@ layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad \
-	final layout-check equivalence equivalence-bad scan-check-final scan-check-bad check-clocks check-clocks-bad \
-	check-cells check-cells-bad
+	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
+	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -52,12 +53,16 @@ ci:
 scan-check-final: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/6_final.v
 
-# every level from its sources to GDS, the whole sign-off run, then the
-# project's own checks of what the command does not measure
-SIGNOFF_STEPS := gds signoff-run check-clocks check-cells scan-check-final xcheck equivalence
+# every level from its sources to GDS, the whole sign-off run, the project's
+# own checks of what the command does not measure, and the hand-off views
+SIGNOFF_STEPS := gds check-bump-sources signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
+	handoff handoff-check handoff-check-bad floorplan-image
+
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 signoff-run: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
