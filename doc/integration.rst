@@ -3,7 +3,7 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the build in build/bawku_tg, the layout of the flow at commit 95745b7 that the sixth whole sign-off run judged, and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the closure layout, the layout that the closure run of make signoff builds (runs/closure.rst) from the flow at commit 70f7926, and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
 
 Views
 -----
@@ -43,7 +43,7 @@ Views
    * - ``abstract.txt``
      - Check of the abstract
    * - ``skew_table.rst``, ``cells.txt``
-     - Skew table and cell figures, the hold-buffer share among them, of the project's clock and cell checks
+     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.54%)
    * - ``view_check.txt``
      - Report of ``make handoff-check``
    * - ``MANIFEST``
@@ -88,7 +88,7 @@ Positions are the pin centres along the edge, in um from the south-west corner (
      - east
      - M4
      - 1
-     - 94.668
+     - 94.764
      -
    * - ``east0_stall``
      - in
@@ -109,7 +109,7 @@ Positions are the pin centres along the edge, in um from the south-west corner (
      - east
      - M4
      - 1
-     - 33.420
+     - 33.516
      -
    * - ``east1_stall``
      - in
@@ -123,112 +123,112 @@ Positions are the pin centres along the edge, in um from the south-west corner (
      - west
      - M4
      - 64
-     - 39.564 to 45.228, unread bits at 2.028 to 6.924 and 124.332 to 125.388
+     - 38.508 to 45.036, bits 13 to 15 at 2.028 to 2.220, unread bits at 5.388 to 6.924 and 124.332 to 125.388
      - 0.096
    * - ``west0_event_valid``
      - in
      - west
      - M4
      - 1
-     - 39.468
+     - 40.620
      -
    * - ``west1_event``
      - in
      - west
      - M4
      - 64
-     - 37.836 to 43.404, unread bits at 2.316 to 5.292
+     - 37.548 to 41.388, bits 12, 13 and 15 at 2.316 to 2.508, unread bits at 2.604 to 5.292
      - 0.096
    * - ``west1_event_valid``
      - in
      - west
      - M4
      - 1
-     - 37.740
+     - 37.452
      -
    * - ``west0_blocks_sent``
      - out
      - west
      - M4
      - 96
-     - 52.812 to 62.892
+     - 52.524 to 62.604
      - 0.096
    * - ``west1_blocks_sent``
      - out
      - west
      - M4
      - 96
-     - 42.636 to 55.692
+     - 41.484 to 58.572
      - 0.096
    * - ``ring_in_data``
      - in
      - south
      - M5
      - 8
-     - 127.308 to 133.644
+     - 127.020 to 129.228 and 133.356 to 134.700
      - 0.096
    * - ``ring_in_strobe``
      - in
      - south
      - M5
      - 1
-     - 135.660
+     - 134.796
      -
    * - ``ring_out_data``
      - out
      - south
      - M5
      - 8
-     - 134.028 to 135.564
+     - 133.260 to 134.604
      - 0.096
    * - ``ring_out_strobe``
      - out
      - south
      - M5
      - 1
-     - 134.508
+     - 133.644
      -
    * - ``core_clk``
      - in
      - south
      - M5
      - 1
-     - 128.844
+     - 128.748
      -
    * - ``ring_clk``
      - in
      - south
      - M5
      - 1
-     - 128.940
+     - 128.844
      -
    * - ``test_mode``
      - in
      - south
      - M5
      - 1
-     - 129.036
+     - 128.940
      -
    * - ``scan_clk``
      - in
      - south
      - M5
      - 1
-     - 129.132
+     - 129.036
      -
    * - ``core_rst_n``
      - in
      - south
      - M5
      - 1
-     - 132.204
+     - 131.436
      -
    * - ``ring_rst_n``
      - in
      - south
      - M5
      - 1
-     - 134.700
+     - 134.028
      -
    * - ``scan_en``
      - in
@@ -242,17 +242,17 @@ Positions are the pin centres along the edge, in um from the south-west corner (
      - south
      - M5
      - 16
-     - 42.636 to 42.732 and 160.044 to 161.292
+     - 74.508 to 76.140
      - 0.096
    * - ``scan_out``
      - out
      - south
      - M5
      - 16
-     - 131.724 to 134.604
+     - 129.516 to 131.820
      - 0.096
 
-The west ports of both MACs interleave on the west edge (west1_blocks_sent and the event pins share 42.6 to 45.2 um). The unread event bits (59, 55:44 and 31:16, ignored by the Bawku-TG interface manual, West event ports) have no load inside the block and lie at the corners of the west edge. The chip may tie them or leave them open.
+The west ports of both MACs interleave on the west edge (west1_blocks_sent and west0_event share 41.5 to 45.0 um, and the two blocks_sent ports share 52.5 to 58.6 um). The unread event bits (59, 55:44 and 31:16, ignored by the Bawku-TG interface manual, West event ports) have no load inside the block and lie at the corners of the west edge. The chip may tie them or leave them open. Three read bits of each event port also stand at the south-west corner, about 35 um from the rest of their port, and their input buffers are placed there.
 
 Supply
 ------
@@ -261,7 +261,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained workload's power at TT: 0.92% on VDD and 0.92% on VSS against the specification's 2%, on the trial layout of the flow at a5d9275 (runs/closure.rst). The drop in the package and in the bumps is the chip's and comes on top. The block draws 128.4 mW, 183 mA a rail, of which the 14 macros take 103 mW as sign-off counts them (the kit's macro views give their clock pins an energy that adds 6.7 mW to each two-clock macro).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained workload's power at TT: 0.92% on VDD and 0.92% on VSS against the specification's 2%, on the trial layout of the flow at a5d9275 (runs/closure.rst). The whole sign-off run on the closure layout reads 0.92% (6.41 mV) on VDD and 0.92% (6.45 mV) on VSS. The drop in the package and in the bumps is the chip's and comes on top. The block draws 128.0 mW, 183 mA a rail, of which the 14 macros take 103 mW as sign-off counts them (the kit's macro views give their clock pins an energy that adds 6.9 mW to each two-clock macro).
 
 Clocks
 ------
@@ -279,30 +279,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 252.9 / 194.0 / 162.6 ps
-     - 352.3 / 222.6 ps (a ``cand`` register)
-     - 21.3 / 15.9 ps
+     - 265.6 / 204.3 / 171.4 ps
+     - 353.6 / 228.1 ps (a ``cand`` register)
+     - 25.7 / 22.3 ps
    * - ``ring_clk``
      - 8 ns
-     - 234.4 / 177.0 / 144.1 ps
-     - 260.6 / 158.9 ps
-     - 1.8 / 2.8 ps
+     - 255.7 / 193.1 / 157.1 ps
+     - 282.3 / 172.0 ps
+     - 2.3 / 2.9 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 230.9 / 175.5 / 145.9 ps
-     - not measured
-     - not measured
+     - 249.4 / 190.9 / 159.5 ps
+     - 335.7 / 215.3 ps (a ``cand`` register)
+     - 25.7 / 22.3 ps over the core tree, 2.3 / 2.9 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (252.9 ps at SS, 162.6 ps at FF), and ring_clk earlier than to the ring's registers by 234.4 ps at SS and 144.1 ps at FF. The integration constraints state this as virtual clocks at those latencies.
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (265.6 ps at SS, 171.4 ps at FF), and ring_clk earlier than to the ring's registers by 255.7 ps at SS and 157.1 ps at FF. The integration constraints state this as virtual clocks at those latencies.
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +65.4 ps    +33.0 ps +39.6 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −68.6 ps    −33.0 ps −40.7 ps
-``state_read`` state read, charge, write-back −60.0 ps −74.5 ps    −33.0 ps −46.1 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +56.2 ps    +33.0 ps +37.1 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −57.4 ps    −33.0 ps −34.7 ps
+``state_read`` state read, charge, write-back −60.0 ps −61.9 ps    −33.0 ps −36.4 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -357,37 +357,37 @@ The worst slack at the pins under these budgets, from the netlist timing of the 
      - Setup FF
      - Hold FF
    * - East inputs
-     - +38.9 ps
-     - +107.8 ps
-     - +155.4 ps
-     - +38.9 ps
+     - +41.1 ps
+     - +107.6 ps
+     - +149.1 ps
+     - +40.2 ps
    * - East outputs
-     - +57.0 ps
-     - +83.0 ps
-     - +159.9 ps
-     - +33.9 ps
+     - +50.5 ps
+     - +86.9 ps
+     - +159.7 ps
+     - +32.9 ps
    * - West inputs
-     - +136.5 ps
-     - +88.9 ps
-     - +290.8 ps
-     - +34.6 ps
+     - +159.4 ps
+     - +96.7 ps
+     - +298.8 ps
+     - +31.3 ps
    * - West outputs
-     - +227.5 ps
-     - +103.3 ps
-     - +348.2 ps
-     - +43.9 ps
+     - +230.1 ps
+     - +105.8 ps
+     - +346.4 ps
+     - +46.6 ps
    * - Ring inputs
-     - +4,623.4 ps
-     - +59.9 ps
-     - +4,704.4 ps
-     - +20.3 ps
+     - +4,600.3 ps
+     - +66.0 ps
+     - +4,690.3 ps
+     - +24.0 ps
    * - Ring outputs
-     - +4,594.8 ps
-     - +102.5 ps
-     - +4,691.1 ps
-     - +42.9 ps
+     - +4,595.1 ps
+     - +102.7 ps
+     - +4,691.3 ps
+     - +42.8 ps
 
-The figures are from build/bawku_tg and are to be refreshed. The shift budgets are not in the view check. The scan ports were timed once by hand on the netlist at SS under the shift constraints of the integration constraints, with 5.6 ns of setup slack.
+The shift budgets are not in the view check. Sign-off times the scan ports in shift mode on the netlist under the same budgets, and its worst shift setup slack is +728.4 ps at SS and +765.0 ps at FF.
 
 Modes
 -----
@@ -452,7 +452,7 @@ It differs from the block's own constraints where the views could not otherwise 
 * The views hold the block's derate in their setup and hold arcs but not in their clock-to-output arcs. The integration constraints set the block's cell and net derate (0.95 early, 1.05 late) without objects, which gives those arcs the block's derate and the chip's own cells the same. The chip must keep that derate on the view's cell, and must not derate the view's setup and hold checks.
 * The resets and the static ``scan_in`` are bounded by one core period after the clock edge at the receiving registers. The block's own constraints leave the clock latency out of that bound, which a view can't do, since its arcs hold the block's insertion. The chip's bound is therefore looser by about the insertion, and the block itself met the tighter one.
 
-The views leave out the block's exceptions that name ``-to`` (the ring crossing inside the block), which the writer reports. No port path passes the crossing. The views also give the block's own worst internal path as the clock pin's minimum period (791.6 ps for core_clk at SS).
+The views leave out the block's exceptions that name ``-to`` (the ring crossing inside the block), which the writer reports. No port path passes the crossing. The views also give the block's own worst internal path as the clock pin's minimum period (794.6 ps for core_clk at SS).
 
 Macros
 ------
@@ -476,40 +476,42 @@ Checks
      - FF
    * - East inputs
      - setup / hold slack
-     - −0.24 / +0.60
-     - −0.10 / +0.19
+     - −0.19 / +0.64
+     - −0.15 / +0.31
    * - East outputs
      - clock to output, late / early
-     - −0.24 / −0.41
-     - +0.14 / −0.21
+     - −0.31 / −0.41
+     - −0.15 / −0.23
    * - West inputs
      - setup / hold slack
-     - −0.73 / +1.01
-     - −0.49 / +0.52
+     - −0.79 / +1.24
+     - −0.68 / +0.76
    * - West outputs
      - clock to output, late / early
-     - +0.17 / −0.22
-     - +0.18 / −0.22
+     - −0.20 / −0.10
+     - +0.12 / −0.26
    * - Ring inputs
      - setup / hold slack
-     - +0.17 / +0.57
-     - +0.02 / +0.20
+     - +0.06 / +0.98
+     - +0.01 / +0.36
    * - Ring outputs
      - clock to output, late / early
-     - −0.24 / +0.16
-     - −0.08 / −0.08
+     - −0.69 / +0.09
+     - −0.25 / −0.12
    * - Resets
      - setup slack
-     - +0.10
+     - +0.04
      - +0.02
    * - ``scan_in`` (functional, static)
      - setup slack
-     - −6.75 (FAIL)
-     - −4.95
+     - −0.32
+     - −0.15
 
-The check fails at SS on three pins, ``scan_in[1]``, ``scan_in[7]`` and ``scan_in[12]``, whose views are 6.0 to 6.8 ps pessimistic. Each of these pins reaches its input buffer over a long wire (16.7 fF at ``scan_in[1]``). The view gives that wire as the pin's capacitance alone, without its resistance, so the chip's driver is timed slower into it than into the real net (25.7 ps against about 19 ps from the same driver). Every other figure lies within 1.1 ps. The failure stands as an open item. It costs nothing in functional mode, where ``scan_in`` is static, and the shift mode has no views.
+The check passes on the closure layout at both corners, with 1,102 figures compared at each. Every figure lies within 1.24 ps, the largest being the hold slack of ``west0_event[40]`` at SS, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check at ``scan_in`` by up to 6.8 ps at SS (runs/closure.rst). The scan pins now stand over rows that reach the south edge, so their buffers are placed at the pins, and the largest ``scan_in`` difference is 0.32 ps.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs. On build/bawku_tg it fails as it must, for example at ``east0_desc[0]``, whose clock to output reads 243.3 ps late in the FF view against 422.5 ps in the netlist at SS.
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs. On the closure layout it fails as it must, for example at ``east0_desc[0]``, whose clock to output reads 249.1 ps late in the FF view against 432.6 ps in the netlist at SS.
+
+The static drop and the mutant check, the last sign-off items left open, are now met. The drop is 0.92% per rail on a trial layout of the same grid (Supply, and runs/closure.rst), and the bench catches 30 of 30 mutants over all modules and 20 of 20 in control logic (runs/mutants.rst).
 
 Not checked
 -----------
@@ -517,14 +519,11 @@ Not checked
 * The TT view, and any view in shift mode, which is not written. The chip times shift from the netlist and SPEF.
 * Routing into the abstract at chip level. The layout tool's abstract covered the pins with the obstructions, which a router cannot reach, so the obstructions are cut one track pitch around each pin when the abstract is written. No chip was routed with them.
 * The abstract against the GDS. The abstract carries no antenna figures, so nets across a copy's edge may break the antenna rule in the chip's GDS while the chip's router passes them.
-* The halo and the pin channels (Outline and placement), the supply connection and its drop (Supply).
+* The halo and the pin channels (Outline and placement), the chip's supply connection, and the drop of an MX copy (Supply).
 * The macros' real timing (Macros).
 
 Open items
 ----------
 
-* Supply connection, bump positions and static drop, with the grid now being redesigned (Supply).
-* The views of ``scan_in`` are up to 6.8 ps pessimistic at SS (Checks), and the check fails there.
 * Views for shift mode.
 * Antenna figures in the abstract.
-* The figures of this manual, from build/bawku_tg, are to be refreshed from the layout that is finally signed off.

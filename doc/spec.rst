@@ -181,7 +181,7 @@ Each M7 strap lies under the M9 strap of its net, so that M7, M8 and M9 meet in 
 
 Every macro has its own grid of M5 straps every 1.08 um over its M4 supply pins, joined to the M6 straps that cross it. The 64 × 64 register files, which draw the most current for their size, also get M6 straps every 1.536 um, joined to the M7 straps above. The core straps end at a macro's edge, except on its pin edge, where a 1 um halo keeps M5 clear of the pins' wires. M6 at that density over every macro blocked the wires that leave the pin channels over the macros: global routing then found 1,267 gcell edges over capacity in the column of the state, CCT and skid macros, against 305 with the register files alone.
 
-The router's static drop analysis of this grid, on the sixth run's placement with the instance powers of sign-off's power check, gives 6.6 mV (0.94%) on VDD and 7.3 mV (1.04%) on VSS, worst at the port 1 skid macros. Fed over every M9 strap instead of the bumps, it gives 0.58% and 0.52%, so the mesh takes a little under half of the drop (runs/power_grid.rst). Sign-off is fed at the same bump pads (signoff/bawku_tg.bumps.toml, written by scripts/bump_sources.py from the floorplan's M9 straps).
+The router's static drop analysis of this grid, on the sixth run's placement with the instance powers of sign-off's power check, gives 6.6 mV (0.94%) on VDD and 7.3 mV (1.04%) on VSS, worst at the port 1 skid macros. Fed over every M9 strap instead of the bumps, it gives 0.58% and 0.52%, so the mesh takes a little under half of the drop (runs/power_grid.rst). Sign-off is fed at the same bump pads (signoff/bawku_tg.bumps.toml, written by scripts/bump_sources.py from the floorplan's M9 straps), and reads 0.92% on VDD and on VSS on the closure layout (runs/closure.rst).
 
 Clocks and resets
 -----------------

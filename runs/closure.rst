@@ -38,3 +38,92 @@ Trial (flow a5d9275)           0.92%          0.92%          128.4 mW       the 
 ============================== ============== ============== ============== ==================
 
 The deck ran on 55 of the die's 273 windows, as before, and found no judged marker on the new via arrays of V6 to V8. The router left no violation.
+
+Mutants
+-------
+
+The sixth run's draw: 24 of 30 over all modules (26 needed) and 15 of 20 in control logic (14 needed). The survivors each moved a grant by a timer visit, or a drain or a reload by a cycle, and the bench compared only bounds on such timing (runs/mutants.rst, second run).
+
+Fix: the interface manual now fixes the cycle timing of grants, drains and reloads (Bawku-TG interface manual, Scheduling, Cycle timing), the model follows it cycle by cycle, and the bench compares the east ports, the descriptors and the blocks-sent totals with the model in every cycle of exact windows (commit 73ec118). The design was not changed. The pending row was removed.
+
+============= ======== ======== ==========
+Draw          Before   After    Needed
+============= ======== ======== ==========
+All modules   24 of 30 30 of 30 26 of 30
+Control logic 15 of 20 20 of 20 14 of 20
+============= ======== ======== ==========
+
+The twelve bench runs take 29.6 s together, against 27.5 s before, and coverage stays at 99.7% of lines and 99.0% of branches.
+
+Scheduled offsets
+-----------------
+
+On the sixth run's layout every group lay off its plan in the same direction, ``state_read`` by 14.5 ps at SS and 13.1 ps at FF. The ECO stage now trims the offset chains on the extracted parasitics before its repair rounds (commit f73867c, runs/offset_trim.rst).
+
+On the new grid's first routed layout the trim left ``state_read`` 7.9 ps off at FF, and one leaf buffer of the tree drove nothing, because every register of its leaf had joined the ``cand`` group. The clock check failed on that driver, which had no parasitics:
+
+.. code-block:: text
+
+   FAIL clock tree drivers without parasitics: 1 (all nets: 10 unannotated, 0 partially annotated)
+       clkbuf_leaf_55__012926_/Y
+
+The tree step now removes a clock buffer left without loads (commit 95de6b4). The closure layout's skew table, SS / FF:
+
+============== =============== =============== ===============
+Group          Plan            Sixth run       Closure layout
+============== =============== =============== ===============
+``cand``       +60.0 / +33.0   +65.4 / +39.6   +56.2 / +37.1
+``timer_read`` −60.0 / −33.0   −68.6 / −40.7   −57.4 / −34.7
+``state_read`` −60.0 / −33.0   −74.5 / −46.1   −61.9 / −36.4
+============== =============== =============== ===============
+
+Every group lies within 4.1 ps of its plan at both corners. Insertion delay is 353.6 ps at SS and 228.1 ps at FF, and the skew among registers without an offset 25.7 and 22.3 ps.
+
+Views
+-----
+
+The first check of the hand-off views failed at three scan inputs by up to 6.8 ps at SS. Each scan pin stood over a pin channel of the south macros, where no row reaches the edge, so its port buffer was placed beside the first flop of its chain, up to 17 fF of wire away. The view gives that wire as capacitance alone. Moving the buffers to the pins left scan_in[9] 7.2 ps off, because the nearest row was 10 um from the pin. The scan pins now stand over the longest stretch of rows on the south edge (commit 781ba2d), and every port lies within 1.3 ps of the block's own timing at SS and FF.
+
+Closure run
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` ran from a clean clone of commit 70f7926, with an empty build folder, in 1,985 s. Its layout is byte for byte the one that the flow had built in a trial folder from the same scripts at 8 threads (same DEF checksum), on which the integration notes' figures were read.
+
+.. code-block:: text
+
+   step gds passed in 172 s
+   step check-bump-sources passed in 1 s
+   SIGNOFF PASS bawku_tg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   step signoff-run passed in 1460 s
+   step check-clocks passed in 82 s
+   step check-cells passed in 9 s
+   step scan-check-final passed in 6 s
+   step xcheck passed in 1 s
+   step equivalence passed in 32 s
+   step handoff passed in 21 s
+   step handoff-check passed in 187 s
+   step handoff-check-bad passed in 2 s
+   step floorplan-image passed in 11 s
+   steps: 12 passed, 0 failed and listed as open, 0 failed
+
+=========================== =============================== ===============================
+Figure                      Sixth run (flow 95745b7)        Closure run (70f7926)
+=========================== =============================== ===============================
+Verdict                     open: ir, mutants; record fail  SIGNOFF PASS
+Setup, func, SS / TT / FF   +10.2 / +99.1 / +141.6 ps       +7.8 / +97.6 / +135.7 ps
+Hold, func, SS / TT / FF    +41.4 / +19.3 / +10.1 ps        +47.2 / +25.4 / +13.6 ps
+Setup, shift, SS / TT / FF  +728.5 / +753.7 / +765.1 ps     +728.4 / +753.7 / +765.0 ps
+Hold, shift, SS / TT / FF   +39.6 / +25.9 / +17.5 ps        +54.9 / +38.8 / +20.7 ps
+Static drop, VDD / VSS      24.2% / 23.8% (M9 straps)       0.92% / 0.92% (bumps)
+Power on the workload       128.9 mW                        128.0 mW
+Mutants, all / control      24 of 30 / 15 of 20             30 of 30 / 20 of 20
+Insertion, SS / FF          352.3 / 222.6 ps                353.6 / 228.1 ps
+Skew, SS / FF               21.3 / 15.9 ps                  25.7 / 22.3 ps
+Hold cells                  3.31% (by name)                 3.54% (from the stages' records)
+SLVT share                  21.6%                           21.65%
+Router violations, DRC      0, 0 judged                     0, 0 judged
+Wire length                 774,089 um                      767,080 um
+Cells placed                102,111                         102,841
+=========================== =============================== ===============================
+
+The functional setup margin fell by 2.4 ps, to +7.8 ps on the QP-state memory's read-modify-write loop, because the trim now holds the read clocks nearer their plan, and the repair rounds keep their 5 ps margin. The hold-cell share rose with the new layout's 7,589 hold cells, against 7,176. On the sixth run's layout the stages' records gave the same 3.31% as the count by name. Nothing was checked by hand in place of a sign-off check. Not run: the kit's DRC deck on the 218 windows that sign-off's sampling left out, and a check of the abstract by a chip-level router.

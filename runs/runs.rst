@@ -15,6 +15,8 @@ first_signoff.rst, third run        GDS, sign-off   −6.0      −10.8       �
 first_signoff.rst, fourth run       GDS, sign-off   +10.2     0           −0.1 sh   0          0 / 0      17,882
 first_signoff.rst, fifth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
 first_signoff.rst, sixth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
+closure.rst, grid trial             GDS, ir only    +11.3 fl  0           +13.5 fl  0          0 / 0      17,955
+closure.rst, closure run            GDS, sign-off   +7.8      0           +13.6     0          0 / 0      17,898
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
-"sh" marks a hold figure from the shift mode. The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
+"sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.

@@ -33,15 +33,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# pin groups, beside their markers; scan_in has a group at each end
+# pin groups, beside their markers
 foreach {pattern text anchor place} {
     east0_desc* east0 {left center} middle
     east1_desc* east1 {left center} middle
     west0_event_valid "west events" {right center} middle
     west0_blocks_sent* "west blocks sent" {right center} middle
     ring_in_data* "ring, clocks, resets, test" {top center} middle
-    scan_in* "scan in" {top center} first
-    scan_in* "scan in" {top center} last
+    scan_in* "scan in" {top center} middle
 } {
     set along {}
     foreach bterm [$block getBTerms] {
