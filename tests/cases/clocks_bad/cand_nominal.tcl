@@ -22,15 +22,31 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     if {[string match cand_* $register]} {
         dict lappend cand $pick [$inst findITerm CLK]
-    } elseif {![dict exists $nominal $pick]} {
-        dict set nominal $pick [[$inst findITerm CLK] getNet]
+    } else {
+        dict set nominal $pick [[$inst findITerm CLK] getNet] 1
     }
 }
 if {![dict size $cand]} { error "cand_nominal: no cand registers in $good_def" }
 
+# The net is the nominal leaf whose driver stands nearest the cand registers,
+# so that no long wire gives back the offset that the chain gave.
+proc distance {net x y} {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    expr {abs($driver_x - $x) + abs($driver_y - $y)}
+}
 dict for {pick pins} $cand {
     if {![dict exists $nominal $pick]} { error "cand_nominal: $pick has no nominal register" }
-    set net [dict get $nominal $pick]
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set net ""
+    foreach candidate [dict keys [dict get $nominal $pick]] {
+        if {$net eq "" || [distance $candidate $x $y] < [distance $net $x $y]} { set net $candidate }
+    }
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
