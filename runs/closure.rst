@@ -127,3 +127,16 @@ Cells placed                102,111                         102,841
 =========================== =============================== ===============================
 
 The functional setup margin fell by 2.4 ps, to +7.8 ps on the QP-state memory's read-modify-write loop, because the trim now holds the read clocks nearer their plan, and the repair rounds keep their 5 ps margin. The hold-cell share rose with the new layout's 7,589 hold cells, against 7,176. On the sixth run's layout the stages' records gave the same 3.31% as the count by name. Nothing was checked by hand in place of a sign-off check. Not run: the kit's DRC deck on the 218 windows that sign-off's sampling left out, and a check of the abstract by a chip-level router.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 94181ce, which records the closure run. ``make signoff`` ran once more from a clean clone of it, with an empty build folder, and rebuilt the same layout: 12 of 12 steps passed in 1,890 s, and sign-off gave SIGNOFF PASS with 29 checks passed, the record among them, since every main figure lay within 2% of runs/signoff.csv. Then ``signoff run signoff/bawku_tg.toml --release`` on the same build:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bawku_tg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff release exit 0 after 1443 s
+
+A first attempt at the release run was ended by the machine's memory limit while a trial of CI ran beside it, and was made again alone. The trial of CI on the release commit then failed one step, the clock check's bad case: the recipe had moved the ``cand`` registers onto a leaf whose long wire gave back +59.1 ps of offset, so the check passed on the bad layout. The recipe now takes the nominal leaf nearest the registers, and the check fails on it as it must, at +18.0 ps (commit 7ae0fa8).
