@@ -15,7 +15,7 @@ Sixth whole run, on the layout of the flow at 95745b7, each rail fed over its M9
 
 Diagnosis: the stacks from M5 to the M8 mesh had one V5 and one V6 cut each, about 20 ohm, and the macros had none at all (runs/power_grid.rst). The sign-off power on the workload was 128.9 mW, of which 103.4 mW are the macros, because sign-off adds the specification's macro figure to the clock-pin energy of the kit's macro views.
 
-Fix: the grid of the specification's power grid section (commit 1d6c513), with M7 straps under M8 and M9 meshes of 2 um straps, M5 every 2.7 um, the macros' M5 grids joined to the M6 and M7 straps, and M6 of their own over the 64 × 64 register files. The supply now comes from the bump array of that section, and sign-off is fed at the same pads (signoff/bawku_tg.bumps.toml). The pending row for the drop was removed.
+Fix: the grid of the specification's power grid section (commit 5245b6a), with M7 straps under M8 and M9 meshes of 2 um straps, M5 every 2.7 um, the macros' M5 grids joined to the M6 and M7 straps, and M6 of their own over the 64 × 64 register files. The supply now comes from the bump array of that section, and sign-off is fed at the same pads (signoff/bawku_tg.bumps.toml). The pending row for the drop was removed.
 
 Trial run: the flow of commit a5d9275 built the layout in a trial folder, and ``signoff run signoff/bawku_tg.toml --only power,ir,grid,drc,routing -D build=next`` judged it:
 
