@@ -113,6 +113,46 @@ Findings
      - Whenever a grant has cleared ``tz``, the timer lane is written, with the current visit for a zero delay.
      - ``becn`` (QP_TIMER after a zero-delay grant holds the current visit). The 1 ms wait itself is too long for a bench run and is not simulated.
 
+Pin plan
+--------
+
+The pin plan (Bawku-TG specification, Floorplan, Pins) was reviewed in the same way after it was written, by a reader who had no part in it and had only the requirements and the specification. Every group fits where the plan puts it at two banks, and every port budget holds. The reader's faults follow, with the fixes now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - At eight banks the packed south row leaves 47 um stretches of rows at the two ends only. The clock window, taken within the longest stretch, lands next to the first bank, and the groups three windows from it fall under the timer macro. The core tree's root moves about 136 um off the centre line, and its farthest sink, 544 um away, takes 370 to 381 ps of wire against the 380 ps insertion limit.
+     - medium
+     - The clock window is the window over rows nearest the centre line at every bank count, and the pin script stops when that window lies more than one strap pitch from the line. At eight and ten banks the floorplan must split the south row at the centre, which is not built, since the block is built with two banks. The trunk's reason is now stated in the Pins subsection itself.
+     - Floorplan check, pin plan (windows counted from the clock window). Only two banks are placed, so the stop is not exercised.
+   * - Q2
+     - The shielded clock route was derived at 0.048 um width and 0.048 um spacing on M5, which the kit does not allow: the widths step from 0.024 to 0.12 um, and beside a wire wider than 0.025 um the spacing is 0.072 um.
+     - low
+     - Restated at 0.12 um width and 0.072 um spacing: the shield stands on the third track and the next wire on the fourth, so 3 free tracks a side still hold.
+     - Floorplan check, pin plan (free tracks beside each clock pin)
+   * - Q3
+     - Pins kept 0.048 um from the 0.12 um M5 straps, below the 0.072 um that M5 needs, and a window was said to hold 24 places where it holds 23. With 0.048 um the gap across a strap pair comes to 9 tracks, not the stated 10.
+     - low
+     - Pins keep 0.072 um from a strap, a window holds 23 places, and the 10-track gap follows from the strap pair with that clearance.
+     - Floorplan check, pin plan (no strap inside a run); router DRC on the routed layout
+   * - Q4
+     - The strip beside a west group was said to be 60% filled. With scan flops, their buffers and one hold cell on each input it is about 80%, so at the placement density the registers spread about 4 um beyond the group's ends.
+     - low
+     - The specification states 80% and the spread. The budgets still hold with it.
+     - Floorplan check, port registers at their edges; west port slack in the run record Pin plan
+   * - Q5
+     - The skid macros' read data pins lie in their lowest 6 um. Port 1's read data is next to its group, but port 0's crosses 22 to 35 um north to its strip box above the pair, about 15 to 25 ps, through a busy channel.
+     - medium
+     - None. Moving port 0's group between the pairs would reopen the east floorplan. The specification budgets the crossing, and the east output slack of port 0 at placement leaves more than 80 ps.
+     - East port slack in the run record Pin plan
+
 Findings of the project's own
 -----------------------------
 

@@ -155,6 +155,43 @@ Banks 0 to ⌈NB/2⌉ − 1 lie along the north edge and the rest along the sout
 
 The grant arbiter, the link-credit trackers and the congestion logic take the centre band. Each port's skid pair stands on the east edge with its port's pins beside it, and the CCTs lie between the skid pairs and the centre. The event receivers and blocks-sent registers lie on the west edge, and the ring node, clocks, resets and test pins on the south edge. Every port register is held to a 6 um strip along its edge, so that the wire to its pin stays out of the port budget. Macros are R0 or MY only, and signals route on M1 to M7.
 
+Pins
+~~~~
+
+Every signal pin has a fixed place, set by ``flow/pins.tcl`` from the floorplan and held there by the floorplan check. The chip connects four copies to their packet builders and receive MACs over buses routed as ordered runs, and plans its channels against these positions, so they must not move from one build to the next.
+
+Pins on the east and west edges are on M4 and those on the south edge on M5, the lowest horizontal and vertical layers above the macros' pin layer that the chip can route to the edge of every copy. Each pin is 0.024 um wide and 0.084 um deep and stands on a routing track (0.048 um pitch on both layers). Within a group the pins stand every second track, 0.096 um apart, so that a wire of minimum width and spacing reaches each pin on its own layer with a free track beside it.
+
+A group is the set of signals of one port, in the order of the table below: from south to north on the east and west edges and from west to east on the south edge. Each bus is one unbroken run in bit order with bit 0 first, and the single-bit pins stand at the north or east end of their group, after the buses. The unread bits of ``west*_event`` keep their places in the run. Neighbouring groups stand at least 10 tracks (0.48 um) apart, from pin centre to pin centre. That is the least gap that a pair of M5 supply straps leaves between pins on the south edge: the pair is 0.312 um wide, and each pin keeps 0.072 um from a strap, the spacing that M5 needs beside a wire wider than 0.025 um. The east and west edges keep the same gap, so that a group boundary reads alike on every edge.
+
+============ ============================================================ ====== ===============================================
+Edge         Group, in order                                              Pins   Placed
+============ ============================================================ ====== ===============================================
+east         ``east1_desc[0:127]``, ``east1_valid``, ``east1_stall``       130    ending at the last track that is 1 um below the port 1 skid pair
+east         ``east0_desc[0:127]``, ``east0_valid``, ``east0_stall``       130    starting at the first track that is 1 um above the port 0 skid pair
+west         ``west1_blocks_sent[0:95]``, ``west1_event[0:63]``,           161    ending 5 tracks below the M4 track nearest the die's centre line
+             ``west1_event_valid``
+west         ``west0_blocks_sent[0:95]``, ``west0_event[0:63]``,           161    starting 5 tracks above that track
+             ``west0_event_valid``
+south        ``scan_in[0:15]``                                            16     3 windows west of the clock window
+south        ``scan_out[0:15]``                                           16     2 windows west of the clock window
+south        ``test_mode``, ``scan_en``                                   2      1 window west of the clock window
+south        ``core_clk``, ``scan_clk``, ``ring_clk``, each a group         3      the clock window, ``scan_clk`` at its centre
+south        ``core_rst_n``, ``ring_rst_n``                               2      1 window east of the clock window
+south        ``ring_in_data[0:7]``, ``ring_in_strobe``                     9      2 windows east of the clock window
+south        ``ring_out_data[0:7]``, ``ring_out_strobe``                   9      3 windows east of the clock window
+============ ============================================================ ====== ===============================================
+
+East. The descriptor leaves its skid pair through the channel between the two macros and reaches the port registers, which are held to the 6 um strip on the east edge outside the skid pairs. Each port's group stands beside its own skid pair, on the side away from the other port, so that the registers of one port stay in one strip box: port 0 from 93.708 to 106.092 um, port 1 from 21.276 to 33.660 um at two banks. Each group takes 12.4 um of the 33.7 um strip box on its side. The skid macros' read data pins lie in the lowest 6 um of each macro, so port 1's read data is next to its box, while port 0's runs 22 to 35 um north through the channel to reach its own. That costs port 0 about 20 ps of the east output budget, which has more than 80 ps to spare at placement (run record Pin plan).
+
+West. The event records go from the west input registers to the pending tables of every bank and to the port's link-credit tracker, and the blocks-sent totals come from the tracker. The trackers lie in the centre band, and the banks north and south of it, so the west groups stand about the die's centre line, port 0 north of port 1 as on the east edge. At two banks they take 48.108 to 63.468 um (port 1) and 63.948 to 79.308 um (port 0), all inside the 70 um stretch between the timer macros at the west end of the bank rows. Each port's 161 scan flops, their input or output buffers and a hold cell on each input fill about 80% of the 92 um2 of strip beside its group, so at the placement density some registers stand up to about 4 um beyond the ends of their group.
+
+South. The M5 straps of the core grid stand in VDD and VSS pairs every 2.7 um, one of each pair reaching the south edge and the other stopping 0.25 um from it, so that edge is divided into windows of about 2.4 um between pairs, each holding 23 pin places at 0.072 um from the straps. Every south group lies inside one window, so that no strap breaks a run, and over rows, so that its buffers and registers can stand behind it. The clock window is the window over rows nearest the die's vertical centre line, because the core tree spreads from there to every quadrant alike. At two banks the rows along the south edge run between the bank 1 template and state macros (72.5 to 138.9 um), and the clock window is 100.45 to 102.84 um. At eight and ten banks the packed south row leaves no rows at the centre line, and the floorplan would have to split that row there, leaving at least 21.3 um for the seven south windows. That is not built, and the pin script stops when the nearest window lies more than one strap pitch from the centre line. The ring node and the reset synchronizers are placed by their pins into the band north of these windows.
+
+Clocks. Each clock pin is a group of its own and stands where its tree's root is: ``core_clk`` and ``ring_clk`` beside their clock muxes, ``scan_clk`` between them, because it feeds both muxes. Each clock's input buffer stands at its pin and each mux two rows above its buffers, and both are held there while the trees are built, so the tree starts at the pin. The chip routes a 1.25 GHz clock shielded, at twice the minimum width and spacing. On M5 the next width that the kit allows above 0.024 um is 0.12 um, and beside it the spacing is 0.072 um. With the clock's edge 0.06 um from its centre, the shield of minimum width stands on the third track (0.144 um), and the nearest other wire, at minimum spacing beyond the shield, on the fourth. Each clock pin therefore keeps at least 3 free tracks on each side. The clock pins keep 9, since they stand 10 tracks apart and 10 tracks from any other group.
+
+Mirrored copies. A copy placed MX has its east and west runs reading from north to south, bit 0 at the north end and the single-bit pins at the south end of each group, and its south groups on the north edge in the same west to east order. The chip connects an MX copy to partners whose own pins are mirrored the same way, so that each bus runs straight without crossing itself. A copy in R0 and a copy in MX never share a partner's bus.
+
 Power grid
 ----------
 
