@@ -27,7 +27,11 @@ set skid_gap 2.0
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set south_pin_span 120.0
+# pins of a group every second track, groups 10 tracks apart, and at least
+# 3 free tracks beside a clock pin for the chip's shielded route
+set pin_track_step 2
+set pin_group_gap 10
+set clock_pin_free_tracks 3
 set port_strip 6.0
 
 # placement
