@@ -42,7 +42,7 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
-CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad \
+CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 

@@ -32,7 +32,7 @@ FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x
 # the tree and later stages repair at both corners
 TREE_ENV = $(PNR_ENV) CORNERS="slow fast" CLOCK_TREE_BUILT=1
 
-.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad flow-force \
+.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad check-floorplan-pins-bad flow-force \
 	bump-sources check-bump-sources check-bump-sources-bad
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -154,6 +154,19 @@ check-floorplan-bad:
 	tests/cases/floorplan_bad/bad.v > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(FLOW_BUILD)/check_floorplan_bad.log; \
 	test $$status -eq 1 && grep -q '^floorplan check: [0-9]* checks failed' $(FLOW_BUILD)/check_floorplan_bad.log
+
+# the pin plan check must fail, naming the bus, on the placed design with
+# two of its bits exchanged
+PINS_BAD_BUS := east0_desc
+PINS_BAD_DEF = $(FLOW_BUILD)/pins_bad.def
+check-floorplan-pins-bad: $(FLOW_BUILD)/3_place.odb
+	awk -v first='$(PINS_BAD_BUS)[5]' -v second='$(PINS_BAD_BUS)[6]' -f tests/cases/pins_bad/swap_pins.awk \
+	    $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.def > $(PINS_BAD_DEF)
+	@$(FLOW_TCL) scripts/check_floorplan.tcl $(PINS_BAD_DEF) $(FLOW_BUILD)/synth.v > $(FLOW_BUILD)/check_floorplan_pins_bad.log 2>&1; \
+	status=$$?; grep '^PASS\|^FAIL\|^    \|^floorplan check' $(FLOW_BUILD)/check_floorplan_pins_bad.log; \
+	test $$status -eq 1 && grep -q '^floorplan check: [0-9]* checks failed' $(FLOW_BUILD)/check_floorplan_pins_bad.log && \
+	awk '/^FAIL pin plan/ { plan = 1; next } /^[^ ]/ { plan = 0 } plan && index($$0, "$(PINS_BAD_BUS)[") { found = 1 } \
+	    END { exit !found }' $(FLOW_BUILD)/check_floorplan_pins_bad.log
 
 # Sign-off feeds the grid at the bumps of the specification's power grid
 # section: VSS bumps from (BUMP_ORIGIN, BUMP_ORIGIN) every BUMP_PITCH, VDD
