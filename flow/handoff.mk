@@ -4,19 +4,25 @@ HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_CHECK_BAD := $(HANDOFF)/check_bad
 HANDOFF_SDC := constraints/bawku_tg_integration.sdc
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_SHIFT_CORNERS := SS FF
+HANDOFF_CHECK_RUNS := func_SS func_TT func_FF shift_SS shift_FF
 # the flow's extraction corners; the kit has one set of rules, so both
 # files hold the same extraction, and TT is read with the slow one
 HANDOFF_SPEF_CORNERS := slow fast
 handoff_spef = $(HANDOFF)/$(FLOW_DESIGN).$(if $(filter FF,$(1)),fast,slow).spef
+handoff_lib = $(HANDOFF)/$(FLOW_DESIGN)$(if $(filter shift,$(1)),_shift)_$(2).lib
+handoff_model_sdc = $(HANDOFF)/$(FLOW_DESIGN)_model$(if $(filter shift,$(1)),_shift).sdc
 HANDOFF_STA = sh -c 'SCRIPT_ARGS="$$*" exec timeout 1800 sta -threads $(TOOL_THREADS) -no_splash -exit "$$0"'
+HANDOFF_PNR = sh -c 'SCRIPT_ARGS="$$*" exec timeout 1800 $(PNR) "$$0"'
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,6_final.gds 6_final.odb 6_final.def \
 	$(FLOW_DESIGN).lef $(FLOW_DESIGN).v $(FLOW_DESIGN)_physical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DESIGN)_$(corner).lib clocks_func_$(corner).txt clocks_shift_$(corner).txt) \
+	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(FLOW_DESIGN)_shift_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(FLOW_DESIGN).$(corner).spef) \
 	$(FLOW_DESIGN)_model.sdc $(FLOW_DESIGN)_model_shift.sdc $(FLOW_DESIGN)_integration.sdc skew_table.rst cells.txt)
 
-.PHONY: handoff handoff-check handoff-check-bad floorplan-image
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-bad-shift floorplan-image
 
 handoff: $(HANDOFF)/MANIFEST
 	@tail -1 $(HANDOFF)/abstract.txt
@@ -82,62 +88,77 @@ $(HANDOFF)/$(FLOW_DESIGN)_model_shift.sdc: $(FLOW_SHIFT_SDC) scripts/handoff_sdc
 	@mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py $< $@
 
-# One session for each corner, with that corner alone loaded. Each view
-# session also measures the mean clock arrival in functional mode, and a
-# shift session measures it for scan_clk.
+# One session for each corner and mode, with that corner alone loaded. A
+# session writes the view, where there is one (shift has none at TT), and
+# measures the mean clock arrival at the registers in that mode.
 define handoff_view
-$(HANDOFF)/$(FLOW_DESIGN)_$(1).lib $(HANDOFF)/clocks_func_$(1).txt &: $(FLOW_BUILD)/6_final.odb \
-		$(HANDOFF)/$(FLOW_DESIGN)_model.sdc $(call handoff_spef,$(1)) flow/handoff_model.tcl
+$(if $(3),$(call handoff_lib,$(2),$(1))) $(HANDOFF)/clocks_$(2)_$(1).txt &: $(FLOW_BUILD)/6_final.odb \
+		$(call handoff_model_sdc,$(2)) $(call handoff_spef,$(1)) flow/handoff_model.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF) START_DB=$(FLOW_BUILD)/6_final.odb CORNER=$(1) SDC_FILE=$(HANDOFF)/$(FLOW_DESIGN)_model.sdc \
-	SPEF_FILE=$(call handoff_spef,$(1)) timeout 900 $(PNR) flow/handoff_model.tcl > $(HANDOFF_LOGS)/view_$(1).log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/view_$(1).log; exit 1; }
-	@cat $(HANDOFF)/clocks_func_$(1).txt
-
-$(HANDOFF)/clocks_shift_$(1).txt: $(FLOW_BUILD)/6_final.odb $(HANDOFF)/$(FLOW_DESIGN)_model_shift.sdc \
-		$(call handoff_spef,$(1)) flow/handoff_model.tcl
-	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DIR=$(HANDOFF) START_DB=$(FLOW_BUILD)/6_final.odb CORNER=$(1) SHIFT_SDC_FILE=$(HANDOFF)/$(FLOW_DESIGN)_model_shift.sdc \
-	SPEF_FILE=$(call handoff_spef,$(1)) timeout 900 $(PNR) flow/handoff_model.tcl > $(HANDOFF_LOGS)/clocks_shift_$(1).log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/clocks_shift_$(1).log; exit 1; }
-	@cat $$@
+	HANDOFF_DIR=$(HANDOFF) START_DB=$(FLOW_BUILD)/6_final.odb CORNER=$(1) MODE=$(2) SDC_FILE=$(call handoff_model_sdc,$(2)) \
+	SPEF_FILE=$(call handoff_spef,$(1)) $(if $(3),VIEW_FILE=$(call handoff_lib,$(2),$(1))) \
+	timeout 900 $(PNR) flow/handoff_model.tcl > $(HANDOFF_LOGS)/view_$(2)_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/view_$(2)_$(1).log; exit 1; }
+	@cat $(HANDOFF)/clocks_$(2)_$(1).txt
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner),func,view)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner),shift,$(filter $(corner),$(HANDOFF_SHIFT_CORNERS)))))
 
 # The check times each view on a top with one instance and the routed
-# netlist on its SPEF, under the integration constraints, at SS and FF.
+# netlist on its SPEF, under the integration constraints, for each mode and
+# corner of HANDOFF_CHECK_RUNS. OpenSTA takes an open clock gate's output for
+# a constant under the shift case values and so drops every gated register,
+# among them the first flops of four chains. The netlist is therefore timed
+# in shift by the router's timer, which keeps those clocks.
 HANDOFF_NETLIST_VIEWS := $(HANDOFF)/$(FLOW_DESIGN).v $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc scripts/handoff_check.tcl
+handoff_run = $(subst _, ,$(1))
 
-$(HANDOFF_CHECK)/block_%.txt: $(HANDOFF_NETLIST_VIEWS) $(HANDOFF)/$(FLOW_DESIGN)_model.sdc \
-		$(addprefix $(HANDOFF)/$(FLOW_DESIGN).,$(addsuffix .spef,$(HANDOFF_SPEF_CORNERS)))
-	@mkdir -p $(@D)
-	$(HANDOFF_STA) scripts/handoff_check.tcl block $* $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $@ \
-	    > $(@D)/block_$*.log 2>&1 || { tail -20 $(@D)/block_$*.log; exit 1; }
+define handoff_check_run
+$(HANDOFF_CHECK)/block_$(1).txt: $(HANDOFF_NETLIST_VIEWS) $(call handoff_spef,$(lastword $(call handoff_run,$(1))))
+	@mkdir -p $$(@D)
+	$(if $(filter shift_%,$(1)),$$(HANDOFF_PNR),$$(HANDOFF_STA)) scripts/handoff_check.tcl block $(call handoff_run,$(1)) $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $$@ \
+	    > $$(@D)/block_$(1).log 2>&1 || { tail -20 $$(@D)/block_$(1).log; exit 1; }
 
-$(HANDOFF_CHECK)/model_%.txt: $(HANDOFF_NETLIST_VIEWS) $(HANDOFF)/$(FLOW_DESIGN)_%.lib
-	@mkdir -p $(@D)
-	$(HANDOFF_STA) scripts/handoff_check.tcl model $* $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $@ \
-	    > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+$(HANDOFF_CHECK)/model_$(1).txt: $(HANDOFF_NETLIST_VIEWS) $(call handoff_lib,$(firstword $(call handoff_run,$(1))),$(lastword $(call handoff_run,$(1))))
+	@mkdir -p $$(@D)
+	$$(HANDOFF_STA) scripts/handoff_check.tcl model $(call handoff_run,$(1)) $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $$@ \
+	    > $$(@D)/model_$(1).log 2>&1 || { tail -20 $$(@D)/model_$(1).log; exit 1; }
+endef
+$(foreach run,$(HANDOFF_CHECK_RUNS),$(eval $(call handoff_check_run,$(run))))
 
-handoff-check: $(foreach corner,SS FF,$(HANDOFF_CHECK)/block_$(corner).txt $(HANDOFF_CHECK)/model_$(corner).txt) \
+handoff-check: $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK)/block_$(run).txt $(HANDOFF_CHECK)/model_$(run).txt) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/clocks_func_$(corner).txt $(HANDOFF)/clocks_shift_$(corner).txt) \
 		scripts/handoff_compare.py
 	@python3 scripts/handoff_compare.py $(HANDOFF)/view_check.txt $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $(HANDOFF) \
-	    $(foreach corner,SS FF,$(corner) $(HANDOFF_CHECK)/block_$(corner).txt $(HANDOFF_CHECK)/model_$(corner).txt)
+	    $(foreach run,$(HANDOFF_CHECK_RUNS),$(call handoff_run,$(run)) $(HANDOFF_CHECK)/block_$(run).txt $(HANDOFF_CHECK)/model_$(run).txt)
 
 # The check must fail, by its own verdict, on the FF view timed as SS, at
 # the east descriptor outputs, which the SS view matches.
-handoff-check-bad: $(HANDOFF_CHECK)/block_SS.txt $(HANDOFF_NETLIST_VIEWS) $(HANDOFF)/$(FLOW_DESIGN)_FF.lib \
+handoff-check-bad: $(HANDOFF_CHECK)/block_func_SS.txt $(HANDOFF_NETLIST_VIEWS) $(HANDOFF)/$(FLOW_DESIGN)_FF.lib \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/clocks_func_$(corner).txt) scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_CHECK_BAD)
-	$(HANDOFF_STA) scripts/handoff_check.tcl model SS $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc \
-	    $(HANDOFF_CHECK_BAD)/model_SS.txt FF > $(HANDOFF_CHECK_BAD)/model_SS.log 2>&1 \
-	    || { tail -20 $(HANDOFF_CHECK_BAD)/model_SS.log; exit 1; }
+	$(HANDOFF_STA) scripts/handoff_check.tcl model func SS $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc \
+	    $(HANDOFF_CHECK_BAD)/model_func_SS.txt FF > $(HANDOFF_CHECK_BAD)/model_func_SS.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_BAD)/model_func_SS.log; exit 1; }
 	@python3 scripts/handoff_compare.py $(HANDOFF_CHECK_BAD)/view_check.txt $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $(HANDOFF) \
-	    SS $(HANDOFF_CHECK)/block_SS.txt $(HANDOFF_CHECK_BAD)/model_SS.txt > $(HANDOFF_CHECK_BAD)/compare.log 2>&1; \
+	    func SS $(HANDOFF_CHECK)/block_func_SS.txt $(HANDOFF_CHECK_BAD)/model_func_SS.txt > $(HANDOFF_CHECK_BAD)/compare.log 2>&1; \
 	status=$$?; grep '^FAIL\|^view check' $(HANDOFF_CHECK_BAD)/compare.log | head -5; \
-	test $$status -eq 1 && grep -q '^FAIL SS east0_desc.* ps apart$$' $(HANDOFF_CHECK_BAD)/view_check.txt \
+	test $$status -eq 1 && grep -q '^FAIL func SS east0_desc.* ps apart$$' $(HANDOFF_CHECK_BAD)/view_check.txt \
 	    && grep -q '^view check: [0-9]* checks failed' $(HANDOFF_CHECK_BAD)/view_check.txt
+
+# The same in shift: the FF shift view timed as SS must fail at the scan
+# inputs.
+handoff-check-bad-shift: $(HANDOFF_CHECK)/block_shift_SS.txt $(HANDOFF_NETLIST_VIEWS) $(HANDOFF)/$(FLOW_DESIGN)_shift_FF.lib \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/clocks_shift_$(corner).txt) scripts/handoff_compare.py
+	@mkdir -p $(HANDOFF_CHECK_BAD)
+	$(HANDOFF_STA) scripts/handoff_check.tcl model shift SS $(HANDOFF) $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc \
+	    $(HANDOFF_CHECK_BAD)/model_shift_SS.txt FF > $(HANDOFF_CHECK_BAD)/model_shift_SS.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_BAD)/model_shift_SS.log; exit 1; }
+	@python3 scripts/handoff_compare.py $(HANDOFF_CHECK_BAD)/view_check_shift.txt $(HANDOFF)/$(FLOW_DESIGN)_integration.sdc $(HANDOFF) \
+	    shift SS $(HANDOFF_CHECK)/block_shift_SS.txt $(HANDOFF_CHECK_BAD)/model_shift_SS.txt > $(HANDOFF_CHECK_BAD)/compare_shift.log 2>&1; \
+	status=$$?; grep '^FAIL\|^view check' $(HANDOFF_CHECK_BAD)/compare_shift.log | head -5; \
+	test $$status -eq 1 && grep -q '^FAIL shift SS scan_in.* ps apart$$' $(HANDOFF_CHECK_BAD)/view_check_shift.txt \
+	    && grep -q '^view check: [0-9]* checks failed' $(HANDOFF_CHECK_BAD)/view_check_shift.txt
 
 # the README picture: macros by name, pin edges and the density of the
 # placed cells, without routing

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] config.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+if {$mode ni {func shift}} { error "handoff_model: MODE is func or shift, not $mode" }
 
 # The kit at this corner alone: with several corners loaded, every view got
 # the slow corner's clock to output. The macros' one typical view serves
@@ -16,24 +18,20 @@ foreach master $macro_masters {
 read_db $::env(START_DB)
 set ::clock_tree_built 1
 
-# mean clock arrival at the registers in shift, for the scan port budgets
-if {[info exists ::env(SHIFT_SDC_FILE)]} {
-    read_sdc $::env(SHIFT_SDC_FILE)
-    read_spef $::env(SPEF_FILE)
-    set file [open $handoff_dir/clocks_shift_$corner.txt w]
-    puts $file [format "%s shift scan_clk %.1f" $corner [mean_clock_arrival scan_clk]]
-    close $file
-    exit
-}
-
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib.part
-file rename -force $handoff_dir/${top}_$corner.lib.part $handoff_dir/${top}_$corner.lib
+
+# timing view
+if {[info exists ::env(VIEW_FILE)]} {
+    set view $::env(VIEW_FILE)
+    write_timing_model -library_name [file rootname [file tail $view]] -cell_name $top $view.part
+    file rename -force $view.part $view
+}
 
 # mean clock arrival at the registers, against which the port budgets count
-set file [open $handoff_dir/clocks_func_$corner.txt w]
-foreach clock {core_clk ring_clk} {
-    puts $file [format "%s func %s %.1f" $corner $clock [mean_clock_arrival $clock]]
+set file [open $handoff_dir/clocks_${mode}_$corner.txt.part w]
+foreach clock [dict get {func {core_clk ring_clk} shift scan_clk} $mode] {
+    puts $file [format "%s %s %s %.1f" $corner $mode $clock [mean_clock_arrival $clock]]
 }
 close $file
+file rename -force $handoff_dir/clocks_${mode}_$corner.txt.part $handoff_dir/clocks_${mode}_$corner.txt

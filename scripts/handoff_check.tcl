@@ -1,20 +1,22 @@
 # usage, from the repository's root, with the words in SCRIPT_ARGS:
-#   SCRIPT_ARGS="model|block SS|FF HANDOFF_DIR INTEGRATION_SDC FIGURES [VIEW_CORNER]" sta -no_splash -exit scripts/handoff_check.tcl
-# model times the view of VIEW_CORNER (default: the corner) as the one
-# instance of a top, block the final netlist on its SPEF (make handoff-check).
+#   SCRIPT_ARGS="model|block func|shift SS|TT|FF HANDOFF_DIR INTEGRATION_SDC FIGURES [VIEW_CORNER]" sta -no_splash -exit scripts/handoff_check.tcl
+# model times the view of the mode at VIEW_CORNER (default: the corner) as
+# the one instance of a top, block the final netlist on its SPEF. make
+# handoff-check runs the block in shift with the router's timer.
 
 source flow/config.tcl
 set arguments [expr {[info exists ::env(SCRIPT_ARGS)] ? $::env(SCRIPT_ARGS) : {}}]
-if {[llength $arguments] ni {5 6}} {
-    error "handoff_check: SCRIPT_ARGS must give model or block, the corner, the handoff folder, the integration SDC and the figures file"
+if {[llength $arguments] ni {6 7}} {
+    error "handoff_check: SCRIPT_ARGS must give model or block, the mode, the corner, the handoff folder, the integration SDC and the figures file"
 }
-lassign $arguments kind corner handoff_dir integration_sdc figures_file view_corner
+lassign $arguments kind mode corner handoff_dir integration_sdc figures_file view_corner
 if {$view_corner eq ""} { set view_corner $corner }
 if {$kind ni {model block}} { error "handoff_check: $kind is neither model nor block" }
-if {$corner ni {SS FF}} { error "handoff_check: corner $corner is neither SS nor FF" }
+if {$mode ni {func shift}} { error "handoff_check: mode $mode is neither func nor shift" }
+if {$corner ni {SS TT FF}} { error "handoff_check: corner $corner is not SS, TT or FF" }
 set spef_corner [dict get {SS slow TT slow FF fast} $corner]
 set netlist $handoff_dir/$top.v
-set liberty $handoff_dir/${top}_$view_corner.lib
+set liberty $handoff_dir/$top[expr {$mode eq "shift" ? "_shift" : ""}]_$view_corner.lib
 set spef_file $handoff_dir/$top.$spef_corner.spef
 set needed [list $netlist $integration_sdc]
 if {$kind eq "model"} { lappend needed $liberty } else { lappend needed $spef_file }
@@ -71,6 +73,7 @@ if {$kind eq "model"} {
 }
 
 set ::block_corner $corner
+set ::block_mode $mode
 read_sdc $integration_sdc
 
 # figures, in ps: inputs one by one, outputs in one search a side
@@ -100,7 +103,7 @@ set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-set lines [list "# $kind $corner view $view_corner"]
+set lines [list "# $kind $mode $corner view $view_corner"]
 foreach entry [lsort -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]] {
     lassign $entry name port
     if {[get_property $port direction] eq "input"} {
@@ -117,4 +120,4 @@ set file [open $figures_file.part w]
 puts $file [join $lines \n]
 close $file
 file rename -force $figures_file.part $figures_file
-puts "handoff check: $kind at $corner, [expr {[llength $lines] - 1}] ports, figures in $figures_file"
+puts "handoff check: $kind in $mode at $corner, [expr {[llength $lines] - 1}] ports, figures in $figures_file"
