@@ -56,7 +56,7 @@ scan-check-final: $(BUILD)/6_final.odb
 # every level from its sources to GDS, the whole sign-off run, the project's
 # own checks of what the command does not measure, and the hand-off views
 SIGNOFF_STEPS := gds check-bump-sources signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
-	handoff handoff-check handoff-check-bad floorplan-image
+	handoff check-pin-table handoff-check handoff-check-bad handoff-check-bad-shift floorplan-image
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
@@ -66,6 +66,20 @@ signoff-run: $(BUILD)/6_final.gds
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+# the integration notes' pin table, from the hand-off's pin list of the
+# routed layout
+PIN_TABLE := doc/integration_pins.rst
+
+.PHONY: pin-table check-pin-table
+
+pin-table: $(HANDOFF)/MANIFEST
+	python3 scripts/pin_table.py $(HANDOFF)/pins.txt $(PIN_TABLE)
+
+# the committed table must be that of the layout just built
+check-pin-table: $(HANDOFF)/MANIFEST
+	python3 scripts/pin_table.py $(HANDOFF)/pins.txt $(HANDOFF)/integration_pins.rst
+	cmp $(HANDOFF)/integration_pins.rst $(PIN_TABLE) && echo "pin table: $(PIN_TABLE) matches the layout"
 
 clean:
 	rm -rf build/$(TOP) build/signoff

@@ -11,12 +11,12 @@ if {$block_mode ni {func shift}} {
 
 # Mean clock arrival at the block's registers, in ps, from an ideal edge at
 # the clock pin, against which the port budgets count. The figures are those
-# of the views of the closure layout (runs/closure.rst), and the view
-# check fails once they lie more than 5 ps from a new layout's.
+# of the views of the release 1.1 layout, and the view check fails once they
+# lie more than 5 ps from a new layout's.
 set insertion [dict get {
-    SS {core_clk 265.6 ring_clk 255.7 scan_clk 249.4}
-    TT {core_clk 204.3 ring_clk 193.1 scan_clk 190.9}
-    FF {core_clk 171.4 ring_clk 157.1 scan_clk 159.5}
+    SS {core_clk 263.5 ring_clk 246.4 scan_clk 240.7}
+    TT {core_clk 202.5 ring_clk 185.5 scan_clk 184.3}
+    FF {core_clk 170.3 ring_clk 151.0 scan_clk 154.5}
 } $::block_corner]
 
 # on-chip variation

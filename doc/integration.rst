@@ -3,7 +3,7 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the closure layout, the layout that the closure run of make signoff builds (runs/closure.rst) from the flow at commit 70f7926, and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 1.1 layout, the layout that make signoff builds from the flow at commit 7d5cc17 (run record Release 1.1), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
 
 Views
 -----
@@ -24,6 +24,8 @@ Views
      - Abstract: outline, site, signal pins, supply pins on M9, obstructions
    * - ``bawku_tg_SS.lib``, ``bawku_tg_TT.lib``, ``bawku_tg_FF.lib``
      - Timing views at SS (0.63 V, 100 C), TT and FF, functional mode
+   * - ``bawku_tg_shift_SS.lib``, ``bawku_tg_shift_FF.lib``
+     - Timing views at SS and FF, scan shift mode
    * - ``bawku_tg.v``
      - Final netlist without fillers and taps
    * - ``bawku_tg_physical.v``
@@ -35,7 +37,7 @@ Views
    * - ``bawku_tg_model.sdc``
      - The constraints the views were written from
    * - ``bawku_tg_model_shift.sdc``
-     - The shift constraints the scan_clk arrival was measured with
+     - The shift constraints the shift views were written from
    * - ``clocks_func_*.txt``, ``clocks_shift_*.txt``
      - Mean clock arrival at the registers, by mode and corner
    * - ``pins.txt``
@@ -49,7 +51,7 @@ Views
    * - ``MANIFEST``
      - Source build, repository commit and the checksum of every file
 
-The kit has one set of extraction rules, so the two SPEF files hold the same extraction. The TT view is read with the slow one. Each timing view is written in a session with that corner's libraries alone, because a session with several corners gave every view the slow corner's clock to output. The views are written from the block's own functional constraints with no driving cell on the clock ports, because the writer counts that cell's delay into every arc and the chip's tree drives the clock pins with its own.
+The kit has one set of extraction rules, so the two SPEF files hold the same extraction. The TT view is read with the slow one. Each timing view is written in a session with that corner's libraries alone, because a session with several corners gave every view the slow corner's clock to output. The views are written from the block's own constraints of their mode with no driving cell on the clock ports, because the writer counts that cell's delay into every arc and the chip's tree drives the clock pins with its own.
 
 Outline and placement
 ---------------------
@@ -63,196 +65,17 @@ The abstract obstructs M1 to M9 and the implant layers over the whole outline, e
 Pins
 ----
 
-Positions are the pin centres along the edge, in um from the south-west corner (y on the east and west edges, x on the south edge). The pitch is the least distance between neighbouring pins of a port. Every signal pin is 0.024 um wide and 0.084 um deep.
+Every signal pin stands where the pin plan of the specification puts it (Bawku-TG specification, Floorplan, Pins), and the floorplan check holds each build to the plan, so the positions below stay put from one build of the block to the next as long as the outline and the power grid do. Each port is one group on its edge. Each bus is one unbroken run in bit order, every second track (0.096 um), with bit 0 at its south end on the east and west edges and at its west end on the south edge, and the unread bits of ``west*_event`` in their places. The single-bit pins of a group stand at its north or east end, after its buses. Neighbouring groups stand at least 10 tracks (0.48 um) apart, and each clock pin has at least 3 free tracks on each side, room for a shielded route at 0.12 um width and 0.072 um spacing with the shield on the third track. Every signal pin is 0.024 um wide and 0.084 um deep, on M4 on the east and west edges and on M5 on the south edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 6 7 7 6 40 10
+The table gives the pin centres along the edge, in um from the south-west corner. It is generated from the hand-off's pin list of the layout, and make signoff checks that it matches the layout it builds.
 
-   * - Port
-     - Dir
-     - Edge
-     - Layer
-     - Pins
-     - Position (um)
-     - Pitch (um)
-   * - ``east0_desc``
-     - out
-     - east
-     - M4
-     - 128
-     - 93.708 to 105.996
-     - 0.096
-   * - ``east0_valid``
-     - out
-     - east
-     - M4
-     - 1
-     - 94.764
-     -
-   * - ``east0_stall``
-     - in
-     - east
-     - M4
-     - 1
-     - 106.092
-     -
-   * - ``east1_desc``
-     - out
-     - east
-     - M4
-     - 128
-     - 21.324 to 33.612
-     - 0.096
-   * - ``east1_valid``
-     - out
-     - east
-     - M4
-     - 1
-     - 33.516
-     -
-   * - ``east1_stall``
-     - in
-     - east
-     - M4
-     - 1
-     - 21.228
-     -
-   * - ``west0_event``
-     - in
-     - west
-     - M4
-     - 64
-     - 38.508 to 45.036, bits 13 to 15 at 2.028 to 2.220, unread bits at 5.388 to 6.924 and 124.332 to 125.388
-     - 0.096
-   * - ``west0_event_valid``
-     - in
-     - west
-     - M4
-     - 1
-     - 40.620
-     -
-   * - ``west1_event``
-     - in
-     - west
-     - M4
-     - 64
-     - 37.548 to 41.388, bits 12, 13 and 15 at 2.316 to 2.508, unread bits at 2.604 to 5.292
-     - 0.096
-   * - ``west1_event_valid``
-     - in
-     - west
-     - M4
-     - 1
-     - 37.452
-     -
-   * - ``west0_blocks_sent``
-     - out
-     - west
-     - M4
-     - 96
-     - 52.524 to 62.604
-     - 0.096
-   * - ``west1_blocks_sent``
-     - out
-     - west
-     - M4
-     - 96
-     - 41.484 to 58.572
-     - 0.096
-   * - ``ring_in_data``
-     - in
-     - south
-     - M5
-     - 8
-     - 127.020 to 129.228 and 133.356 to 134.700
-     - 0.096
-   * - ``ring_in_strobe``
-     - in
-     - south
-     - M5
-     - 1
-     - 134.796
-     -
-   * - ``ring_out_data``
-     - out
-     - south
-     - M5
-     - 8
-     - 133.260 to 134.604
-     - 0.096
-   * - ``ring_out_strobe``
-     - out
-     - south
-     - M5
-     - 1
-     - 133.644
-     -
-   * - ``core_clk``
-     - in
-     - south
-     - M5
-     - 1
-     - 128.748
-     -
-   * - ``ring_clk``
-     - in
-     - south
-     - M5
-     - 1
-     - 128.844
-     -
-   * - ``test_mode``
-     - in
-     - south
-     - M5
-     - 1
-     - 128.940
-     -
-   * - ``scan_clk``
-     - in
-     - south
-     - M5
-     - 1
-     - 129.036
-     -
-   * - ``core_rst_n``
-     - in
-     - south
-     - M5
-     - 1
-     - 131.436
-     -
-   * - ``ring_rst_n``
-     - in
-     - south
-     - M5
-     - 1
-     - 134.028
-     -
-   * - ``scan_en``
-     - in
-     - south
-     - M5
-     - 1
-     - 113.868
-     -
-   * - ``scan_in``
-     - in
-     - south
-     - M5
-     - 16
-     - 74.508 to 76.140
-     - 0.096
-   * - ``scan_out``
-     - out
-     - south
-     - M5
-     - 16
-     - 129.516 to 131.820
-     - 0.096
+.. include:: integration_pins.rst
 
-The west ports of both MACs interleave on the west edge (west1_blocks_sent and west0_event share 41.5 to 45.0 um, and the two blocks_sent ports share 52.5 to 58.6 um). The unread event bits (59, 55:44 and 31:16, ignored by the Bawku-TG interface manual, West event ports) have no load inside the block and lie at the corners of the west edge. The chip may tie them or leave them open. Three read bits of each event port also stand at the south-west corner, about 35 um from the rest of their port, and their input buffers are placed there.
+The east groups stand beside their ports' skid pairs, port 0 above and port 1 below, and the west groups on either side of the die's centre line, port 0 north of port 1. The south groups each lie between two pairs of the block's M5 supply straps. The clocks stand together near the middle of the south edge with ``scan_clk`` between ``core_clk`` and ``ring_clk``, and each clock's input buffer and mux are held at the pins, so the block's trees start there. The unread event bits (59, 55:44 and 31:16, ignored by the Bawku-TG interface manual, West event ports) have no load inside the block, and the chip may tie them or leave them open.
+
+The chip should route each group as one bus to its partner, and each clock shielded up to its pin. The partners of one copy should be laid out in the same order, bit 0 to the south, so that no bus crosses itself.
+
+A copy placed MX reads its east and west runs from north to south: bit 0 stands at the north end of each bus and the single-bit pins at the south end of each group, and the groups themselves swap places along the edge (port 0's groups below port 1's). Its south groups move to the north edge in the same west to east order. The chip connects an MX copy to partners whose pins are mirrored the same way, so that its buses also run straight. A partner laid out for an R0 copy would need every bus reversed across its full width, and no R0 and MX copy should share a partner's bus.
 
 Supply
 ------
@@ -279,30 +102,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 265.6 / 204.3 / 171.4 ps
-     - 353.6 / 228.1 ps (a ``cand`` register)
-     - 25.7 / 22.3 ps
+     - 263.5 / 202.5 / 170.3 ps
+     - 355.2 / 222.2 ps (a ``cand`` register)
+     - 22.5 / 18.8 ps
    * - ``ring_clk``
      - 8 ns
-     - 255.7 / 193.1 / 157.1 ps
-     - 282.3 / 172.0 ps
-     - 2.3 / 2.9 ps
+     - 246.4 / 185.5 / 151.0 ps
+     - 271.6 / 165.8 ps
+     - 2.4 / 3.1 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 249.4 / 190.9 / 159.5 ps
-     - 335.7 / 215.3 ps (a ``cand`` register)
-     - 25.7 / 22.3 ps over the core tree, 2.3 / 2.9 ps over the ring tree
+     - 240.7 / 184.3 / 154.5 ps
+     - 331.6 / 205.9 ps (a ``cand`` register)
+     - 22.5 / 18.8 ps over the core tree, 2.4 / 3.1 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (265.6 ps at SS, 171.4 ps at FF), and ring_clk earlier than to the ring's registers by 255.7 ps at SS and 157.1 ps at FF. The integration constraints state this as virtual clocks at those latencies.
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (263.5 ps at SS, 170.3 ps at FF), and ring_clk earlier than to the ring's registers by 246.4 ps at SS and 151.0 ps at FF. The integration constraints state this as virtual clocks at those latencies.
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +56.2 ps    +33.0 ps +37.1 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −57.4 ps    −33.0 ps −34.7 ps
-``state_read`` state read, charge, write-back −60.0 ps −61.9 ps    −33.0 ps −36.4 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +60.1 ps    +33.0 ps +33.8 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −53.8 ps    −33.0 ps −34.0 ps
+``state_read`` state read, charge, write-back −60.0 ps −58.2 ps    −33.0 ps −36.3 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -357,37 +180,37 @@ The worst slack at the pins under these budgets, from the netlist timing of the 
      - Setup FF
      - Hold FF
    * - East inputs
-     - +41.1 ps
-     - +107.6 ps
-     - +149.1 ps
-     - +40.2 ps
+     - +34.6 ps
+     - +114.8 ps
+     - +150.1 ps
+     - +42.4 ps
    * - East outputs
-     - +50.5 ps
-     - +86.9 ps
-     - +159.7 ps
-     - +32.9 ps
+     - +54.3 ps
+     - +91.0 ps
+     - +155.9 ps
+     - +36.2 ps
    * - West inputs
-     - +159.4 ps
-     - +96.7 ps
-     - +298.8 ps
-     - +31.3 ps
+     - +166.5 ps
+     - +95.0 ps
+     - +295.0 ps
+     - +38.6 ps
    * - West outputs
-     - +230.1 ps
-     - +105.8 ps
-     - +346.4 ps
-     - +46.6 ps
+     - +245.6 ps
+     - +98.8 ps
+     - +354.6 ps
+     - +41.9 ps
    * - Ring inputs
-     - +4,600.3 ps
-     - +66.0 ps
-     - +4,690.3 ps
-     - +24.0 ps
+     - +4,593.2 ps
+     - +62.1 ps
+     - +4,691.2 ps
+     - +20.9 ps
    * - Ring outputs
-     - +4,595.1 ps
-     - +102.7 ps
-     - +4,691.3 ps
-     - +42.8 ps
+     - +4,589.2 ps
+     - +111.7 ps
+     - +4,689.0 ps
+     - +47.4 ps
 
-The shift budgets are not in the view check. Sign-off times the scan ports in shift mode on the netlist under the same budgets, and its worst shift setup slack is +728.4 ps at SS and +765.0 ps at FF.
+The scan ports in shift are timed by the view check too (Checks). Sign-off times them in shift mode on the netlist under the same budgets, and its worst shift setup slack is +723.6 ps at SS and +762.8 ps at FF.
 
 Modes
 -----
@@ -415,7 +238,7 @@ The block is signed off in two modes. The case values are part of the integratio
      - 1
      - running, 100 MHz
      - held low
-     - netlist and SPEF only
+     - Liberty views at SS and FF
 
 In functional mode ``scan_out`` is 0 and ``scan_in`` is static, bounded by one core period. In shift mode the functional inputs are held and the functional outputs are not read, so both are only bounded. Capture (``test_mode`` 1 with ``scan_en`` 0) is not constrained and was not timed.
 
@@ -452,7 +275,7 @@ It differs from the block's own constraints where the views could not otherwise 
 * The views hold the block's derate in their setup and hold arcs but not in their clock-to-output arcs. The integration constraints set the block's cell and net derate (0.95 early, 1.05 late) without objects, which gives those arcs the block's derate and the chip's own cells the same. The chip must keep that derate on the view's cell, and must not derate the view's setup and hold checks.
 * The resets and the static ``scan_in`` are bounded by one core period after the clock edge at the receiving registers. The block's own constraints leave the clock latency out of that bound, which a view can't do, since its arcs hold the block's insertion. The chip's bound is therefore looser by about the insertion, and the block itself met the tighter one.
 
-The views leave out the block's exceptions that name ``-to`` (the ring crossing inside the block), which the writer reports. No port path passes the crossing. The views also give the block's own worst internal path as the clock pin's minimum period (794.6 ps for core_clk at SS).
+The views leave out the block's exceptions that name ``-to`` (the ring crossing inside the block), which the writer reports. No port path passes the crossing. The views also give the block's own worst internal path as the clock pin's minimum period (796.0 ps for core_clk at SS).
 
 Macros
 ------
@@ -464,60 +287,86 @@ Checks
 
 ``make handoff`` checks the abstract. Every metal layer M1 to M9 must carry an obstruction, no pin may lie under the obstruction of its layer, the supply pins must stand on one layer, and the outline must be a whole number of sites.
 
-``make handoff-check`` reads each of the SS and FF views into static timing (OpenSTA) as the one instance of a top, under the integration constraints, and times the routed netlist on its SPEF under the same constraints. It compares every port's setup and hold slack (inputs) and latest and earliest clock to output (outputs), and fails where one figure lies more than 5 ps off, where a port is timed on one side only, and where the mean arrivals in the integration constraints lie more than 5 ps from those measured with the views. The differences, model less netlist, are the largest over the pins of each port.
+``make handoff-check`` reads each view into static timing (OpenSTA) as the one instance of a top, under the integration constraints of its mode, and times the routed netlist on its SPEF under the same constraints: the functional views at SS, TT and FF, and the shift views at SS and FF. It compares every port's setup and hold slack (inputs) and latest and earliest clock to output (outputs), and fails where one figure lies more than 5 ps off, where a figure is timed on one side only, where a figure that the constraints time is untimed on both, and where the mean arrivals in the integration constraints lie more than 5 ps from those measured with the views.
+
+In shift only the scan ports carry budgets, so the check compares the setup and hold slack of ``scan_in``, the clock to output of ``scan_out`` and the reset bounds. The functional ports are bounded in shift without the clock latency, which a view can't hold since its arcs carry the insertion, so through a view the bound on the data inputs is looser than on the netlist by about one insertion (209 to 223 ps at SS and 100 to 144 ps at FF). These figures are listed in the report and not compared. OpenSTA takes an open clock gate's output for a constant under the shift case values and drops the registers behind it, among them the first flops of four chains, so the check times the netlist in shift with the router's timer. A chip that times the netlist in shift with OpenSTA will meet the same gap.
+
+The differences, model less netlist, are the largest over the pins of each port, in ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 14 14
+   :widths: 24 28 12 12 12
 
    * - Ports
      - Figure
      - SS
+     - TT
      - FF
    * - East inputs
      - setup / hold slack
-     - −0.19 / +0.64
-     - −0.15 / +0.31
+     - −0.25 / +0.49
+     - −0.19 / +0.24
+     - −0.13 / +0.18
    * - East outputs
      - clock to output, late / early
-     - −0.31 / −0.41
-     - −0.15 / −0.23
+     - +0.43 / −0.31
+     - +0.27 / −0.21
+     - +0.28 / −0.10
    * - West inputs
      - setup / hold slack
-     - −0.79 / +1.24
-     - −0.68 / +0.76
+     - −0.27 / +0.45
+     - −0.24 / +0.31
+     - −0.18 / +0.25
    * - West outputs
      - clock to output, late / early
-     - −0.20 / −0.10
-     - +0.12 / −0.26
+     - +0.37 / +0.08
+     - +0.26 / −0.23
+     - +0.22 / −0.20
    * - Ring inputs
      - setup / hold slack
-     - +0.06 / +0.98
-     - +0.01 / +0.36
+     - +0.14 / +0.16
+     - +0.09 / +0.13
+     - +0.07 / +0.10
    * - Ring outputs
      - clock to output, late / early
-     - −0.69 / +0.09
-     - −0.25 / −0.12
+     - +0.12 / +0.18
+     - +0.04 / −0.10
+     - −0.01 / +0.08
    * - Resets
      - setup slack
-     - +0.04
-     - +0.02
+     - +0.14
+     - +0.08
+     - +0.05
    * - ``scan_in`` (functional, static)
      - setup slack
-     - −0.32
-     - −0.15
+     - −0.27
+     - +0.08
+     - −0.06
+   * - ``scan_in``, shift
+     - setup / hold slack
+     - −0.06 / +0.03
+     - not written
+     - −0.05 / +0.03
+   * - ``scan_out``, shift
+     - clock to output, late / early
+     - −0.90 / −0.64
+     - not written
+     - +0.32 / −0.31
+   * - Resets, shift
+     - setup slack
+     - −0.04
+     - not written
+     - −0.03
 
-The check passes on the closure layout at both corners, with 1,102 figures compared at each. Every figure lies within 1.24 ps, the largest being the hold slack of ``west0_event[40]`` at SS, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check at ``scan_in`` by up to 6.8 ps at SS (runs/closure.rst). The scan pins now stand over rows that reach the south edge, so their buffers are placed at the pins, and the largest ``scan_in`` difference is 0.32 ps.
+The check passes on the release 1.1 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.49 ps in functional mode (the hold slack of ``east1_stall`` at SS) and 0.90 ps in shift (the late clock to output of ``scan_out[2]`` at SS), and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs. On the closure layout it fails as it must, for example at ``east0_desc[0]``, whose clock to output reads 249.1 ps late in the FF view against 432.6 ps in the netlist at SS.
-
-The static drop and the mutant check, the last sign-off items left open, are now met. The drop is 0.92% per rail on a trial layout of the same grid (Supply, and runs/closure.rst), and the bench catches 30 of 30 mutants over all modules and 20 of 20 in control logic (runs/mutants.rst).
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 1.1 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 219.1 ps in the FF view against 371.6 ps in the netlist at SS.
 
 Not checked
 -----------
 
-* The TT view, and any view in shift mode, which is not written. The chip times shift from the netlist and SPEF.
-* Routing into the abstract at chip level. The layout tool's abstract covered the pins with the obstructions, which a router cannot reach, so the obstructions are cut one track pitch around each pin when the abstract is written. No chip was routed with them.
+* The shift mode at TT, for which no view is written, and the functional ports in shift, whose bounds a view can't hold (Checks).
+* Routing into the abstract at chip level. The router's abstract covered the pins with the obstructions, which a router cannot reach, so the obstructions are cut one track pitch around each pin when the abstract is written. No chip was routed with them.
 * The abstract against the GDS. The abstract carries no antenna figures, so nets across a copy's edge may break the antenna rule in the chip's GDS while the chip's router passes them.
 * The halo and the pin channels (Outline and placement), the chip's supply connection, and the drop of an MX copy (Supply).
 * The macros' real timing (Macros).
@@ -525,5 +374,5 @@ Not checked
 Open items
 ----------
 
-* Views for shift mode.
 * Antenna figures in the abstract.
+* A floorplan for eight and ten banks that keeps rows at the south edge's centre for the pin plan (Bawku-TG specification, Floorplan, Pins).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something. Slacks are at SS in the functional mode unless marked. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Routed runs are timed by the whole sign-off run on its own extraction, and their hold figure is the worst over both modes and all corners. Overflow counts tracks over the real capacity after global routing (the router's 75% adjusted capacity is exceeded on 139 to 315 gcell edges, all with free tracks). The DRC count is the router's, then the kit deck's judged markers. Area is that of the cells and macros.
+One line for each run that decided something. Slacks are at SS in the functional mode unless marked. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Routed runs are timed by the whole sign-off run on its own extraction, and their hold figure is the worst over both modes and all corners. Overflow counts tracks over the real capacity after global routing (the router's 75% adjusted capacity is exceeded on 139 to 437 gcell edges, all with free tracks). The DRC count is the router's, then the kit deck's judged markers. Area is that of the cells and macros.
 
 =================================== =============== ========= =========== ========= ========== ========== ===========
 Run                                 Stage reached   WNS (ps)  TNS (ps)    Hold (ps) Overflow   DRC count  Area (um²)
@@ -17,6 +17,8 @@ first_signoff.rst, fifth run        GDS, sign-off   +10.2     0           +10.1 
 first_signoff.rst, sixth run        GDS, sign-off   +10.2     0           +10.1     0          0 / 0      17,882
 closure.rst, grid trial             GDS, ir only    +11.3 fl  0           +13.5 fl  0          0 / 0      17,955
 closure.rst, closure run            GDS, sign-off   +7.8      0           +13.6     0          0 / 0      17,898
+pin_plan.rst, first run             GDS, flow only  +5.0 fl   0           +10.5 fl  0          0 / -      17,989 fl
+pin_plan.rst, second run            GDS, slack only +4.9      0           +10.6     0          0 / -      18,007 fl
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
-"sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
+"sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
