@@ -55,7 +55,7 @@ scan-check-final: $(BUILD)/6_final.odb
 
 # every level from its sources to GDS, the whole sign-off run, the project's
 # own checks of what the command does not measure, and the hand-off views
-SIGNOFF_STEPS := gds check-bump-sources signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
+SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
 	handoff check-pin-table handoff-check handoff-check-bad handoff-check-bad-shift floorplan-image
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv

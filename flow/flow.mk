@@ -32,7 +32,7 @@ FLOW_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_128x
 # the tree and later stages repair at both corners
 TREE_ENV = $(PNR_ENV) CORNERS="slow fast" CLOCK_TREE_BUILT=1
 
-.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-bad check-floorplan-pins-bad flow-force \
+.PHONY: synth floorplan place cts grt route eco final gds place-image final-image check-floorplan check-floorplan-final check-floorplan-bad check-floorplan-pins-bad flow-force \
 	bump-sources check-bump-sources check-bump-sources-bad
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -147,6 +147,12 @@ place-image: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_TCL) scripts/check_floorplan.tcl $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/synth.v > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	status=$$?; grep '^PASS\|^FAIL\|^    \|^floorplan check' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+# the same check on the routed layout, where the pins and the routing layers
+# must still hold
+check-floorplan-final: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_TCL) scripts/check_floorplan.tcl $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/synth.v > $(FLOW_BUILD)/check_floorplan_final.log 2>&1; \
+	status=$$?; grep '^PASS\|^FAIL\|^    \|^floorplan check' $(FLOW_BUILD)/check_floorplan_final.log; exit $$status
 
 # the check must fail, by its own verdict, on the bad floorplan case
 check-floorplan-bad:

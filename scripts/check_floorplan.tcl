@@ -572,13 +572,17 @@ foreach port [$block getBTerms] {
         }
     }
 }
+# routed signal nets, where the DEF has routing
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set layer [[$shape getTechLayer] getName]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step ni $segments} continue
+        set layer [[$decoder getLayer] getName]
         if {[layer_number $layer] > 7} { lappend problems "[plain [$net getName]] is routed on $layer"; break }
     }
 }

@@ -34,6 +34,7 @@ NETS 4 ;
     - scan_in[0] ( PIN scan_in[0] ) ( g_bank\[0\].u_bank.u_pick.cand_first\[0\] D ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( g_bank\[0\].u_bank.u_pick.cand_first\[0\] CLK ) + USE SIGNAL ;
     - east0_valid ( PIN east0_valid ) ( g_bank\[0\].u_bank.u_pick.cand_first\[0\] QN ) ( scan_out_buffer_0 A ) + USE SIGNAL ;
-    - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 Y ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 Y ) + USE SIGNAL
+      + ROUTED M8 ( 32000 40458 ) ( 32000 30000 ) ;
 END NETS
 END DESIGN
