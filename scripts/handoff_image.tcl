@@ -37,10 +37,9 @@ foreach inst [$block getInsts] {
 foreach {pattern text anchor place} {
     east0_desc* east0 {left center} middle
     east1_desc* east1 {left center} middle
-    west0_event_valid "west events" {right center} middle
-    west0_blocks_sent* "west blocks sent" {right center} middle
-    ring_in_data* "ring, clocks, resets, test" {top center} middle
-    scan_in* "scan in" {top center} middle
+    west0_* west0 {right center} middle
+    west1_* west1 {right center} middle
+    *_clk "scan, test, clocks, resets, ring" {top center} middle
 } {
     set along {}
     foreach bterm [$block getBTerms] {
