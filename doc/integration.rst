@@ -84,7 +84,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained workload's power at TT: 0.92% on VDD and 0.92% on VSS against the specification's 2%, on the trial layout of the flow at a5d9275 (runs/closure.rst). The whole sign-off run on the closure layout reads 0.92% (6.41 mV) on VDD and 0.92% (6.45 mV) on VSS. The drop in the package and in the bumps is the chip's and comes on top. The block draws 128.0 mW, 183 mA a rail, of which the 14 macros take 103 mW as sign-off counts them (the kit's macro views give their clock pins an energy that adds 6.9 mW to each two-clock macro).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained workload's power at TT: 0.92% (6.41 mV) on VDD and 0.92% (6.46 mV) on VSS against the specification's 2%, on the release 1.1 layout. The drop in the package and in the bumps is the chip's and comes on top. The block draws 129.1 mW, 184 mA a rail, of which the 14 macros take 103 mW as sign-off counts them (the kit's macro views give their clock pins an energy that adds 6.9 mW to each two-clock macro).
 
 Clocks
 ------

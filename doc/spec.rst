@@ -186,7 +186,7 @@ East. The descriptor leaves its skid pair through the channel between the two ma
 
 West. The event records go from the west input registers to the pending tables of every bank and to the port's link-credit tracker, and the blocks-sent totals come from the tracker. The trackers lie in the centre band, and the banks north and south of it, so the west groups stand about the die's centre line, port 0 north of port 1 as on the east edge. At two banks they take 48.108 to 63.468 um (port 1) and 63.948 to 79.308 um (port 0), all inside the 70 um stretch between the timer macros at the west end of the bank rows. Each port's 161 scan flops, their input or output buffers and a hold cell on each input fill about 80% of the 92 um2 of strip beside its group, so at the placement density some registers stand up to about 4 um beyond the ends of their group.
 
-South. The M5 straps of the core grid stand in VDD and VSS pairs every 2.7 um, one of each pair reaching the south edge and the other stopping 0.25 um from it, so that edge is divided into windows of about 2.4 um between pairs, each holding 23 pin places at 0.072 um from the straps. Every south group lies inside one window, so that no strap breaks a run, and over rows, so that its buffers and registers can stand behind it. The clock window is the window over rows nearest the die's vertical centre line, because the core tree spreads from there to every quadrant alike. At two banks the rows along the south edge run between the bank 1 template and state macros (72.5 to 138.9 um), and the clock window is 100.45 to 102.84 um. At eight and ten banks the packed south row leaves no rows at the centre line, and the floorplan would have to split that row there, leaving at least 21.3 um for the seven south windows. That is not built, and the pin script stops when the nearest window lies more than one strap pitch from the centre line. The ring node and the reset synchronizers are placed by their pins into the band north of these windows.
+South. The M5 straps of the core grid stand in VDD and VSS pairs every 2.7 um, one of each pair reaching the south edge and the other stopping 0.25 um from it, so that edge is divided into windows of about 2.4 um between pairs, each holding 23 pin places at 0.072 um from the straps. Every south group lies inside one window, so that no strap breaks a run, and over rows, so that its buffers and registers can stand behind it. The clock window is the window over rows nearest the die's vertical centre line, because the core tree spreads from there to every quadrant alike. At two banks the rows along the south edge run between the bank 1 template and state macros (72.5 to 138.9 um), and the clock window is 100.45 to 102.84 um. At eight and ten banks the packed south row leaves no rows at the centre line, and the floorplan would have to split that row there, leaving at least 21.3 um for the seven south windows. That is not built, and the pin script stops when the nearest window lies more than one strap pitch from the centre line. The placer puts the ring node east of the clock window, between the ring groups and the bank 1 state macros (105 to 135 um at two banks).
 
 Clocks. Each clock pin is a group of its own and stands where its tree's root is: ``core_clk`` and ``ring_clk`` beside their clock muxes, ``scan_clk`` between them, because it feeds both muxes. Each clock's input buffer stands at its pin and each mux two rows above its buffers, and both are held there while the trees are built, so the tree starts at the pin. The chip routes a 1.25 GHz clock shielded, at twice the minimum width and spacing. On M5 the next width that the kit allows above 0.024 um is 0.12 um, and beside it the spacing is 0.072 um. With the clock's edge 0.06 um from its centre, the shield of minimum width stands on the third track (0.144 um), and the nearest other wire, at minimum spacing beyond the shield, on the fourth. Each clock pin therefore keeps at least 3 free tracks on each side. The clock pins keep 9, since they stand 10 tracks apart and 10 tracks from any other group.
 
@@ -218,7 +218,7 @@ Each M7 strap lies under the M9 strap of its net, so that M7, M8 and M9 meet in 
 
 Every macro has its own grid of M5 straps every 1.08 um over its M4 supply pins, joined to the M6 straps that cross it. The 64 × 64 register files, which draw the most current for their size, also get M6 straps every 1.536 um, joined to the M7 straps above. The core straps end at a macro's edge, except on its pin edge, where a 1 um halo keeps M5 clear of the pins' wires. M6 at that density over every macro blocked the wires that leave the pin channels over the macros: global routing then found 1,267 gcell edges over capacity in the column of the state, CCT and skid macros, against 305 with the register files alone.
 
-The router's static drop analysis of this grid, on the sixth run's placement with the instance powers of sign-off's power check, gives 6.6 mV (0.94%) on VDD and 7.3 mV (1.04%) on VSS, worst at the port 1 skid macros. Fed over every M9 strap instead of the bumps, it gives 0.58% and 0.52%, so the mesh takes a little under half of the drop (runs/power_grid.rst). Sign-off is fed at the same bump pads (signoff/bawku_tg.bumps.toml, written by scripts/bump_sources.py from the floorplan's M9 straps), and reads 0.92% on VDD and on VSS on the closure layout (runs/closure.rst).
+The router's static drop analysis of this grid, on the sixth run's placement with the instance powers of sign-off's power check, gives 6.6 mV (0.94%) on VDD and 7.3 mV (1.04%) on VSS, worst at the port 1 skid macros. Fed over every M9 strap instead of the bumps, it gives 0.58% and 0.52%, so the mesh takes a little under half of the drop (runs/power_grid.rst). Sign-off is fed at the same bump pads (signoff/bawku_tg.bumps.toml, written by scripts/bump_sources.py from the floorplan's M9 straps), and reads 0.92% on VDD and on VSS on the closure layout and on the release 1.1 layout (run record Release 1.1).
 
 Clocks and resets
 -----------------
