@@ -33,7 +33,47 @@ Its routed DEF is byte for byte that of the second pin-plan run (run record Pin 
    pin table: doc/integration_pins.rst matches the layout
    view check: all passed, limit 5 ps
 
-The project's own checks in the run: the clock check at SS and FF in both modes with the skew table, the cell check, the scan shift simulation through all 16 chains (12,028 flops, in the stitched order), the four-state check after reset, the equivalence of the routed netlist with the RTL, the abstract check, the pin table against the layout, the view check in func at SS, TT and FF and in shift at SS and FF, and both of its bad cases, which failed as they must. The floorplan check on the routed layout was added to make signoff after this run (commit 5b46c02); on the same layout, built in a trial folder, all nine of its checks passed, the pin plan among them.
+The project's own checks in the run: the clock check at SS and FF in both modes with the skew table, the cell check, the scan shift simulation through all 16 chains (12,028 flops, in the stitched order), the four-state check after reset, the equivalence of the routed netlist with the RTL, the abstract check, the pin table against the layout, the view check in func at SS, TT and FF and in shift at SS and FF, and both of its bad cases, which failed as they must. The floorplan check on the routed layout was added to make signoff after this run (commit 5b46c02), and the run of the release commit below made it.
+
+The release commit
+------------------
+
+Release 1.1 is commit 3a06410, tagged v1.1 in the repository. After bd34ee4 it adds the floorplan check on the routed layout to make signoff (5b46c02), the pin-group labels of the floorplan picture (7ff38f0), and the documents and records of the 1.1 run. None of these changes the layout.
+
+``make signoff`` ran on a clean clone of 3a06410 with an empty build folder, in the same way. All 15 steps passed in 2,323 s (38.7 min). The sign-off step gave SIGNOFF PASS with 29 checks passed, the record among them, because the run's figures equal those of runs/signoff.csv. The routed DEF is byte for byte the 1.1 run's, and so is the floorplan picture.
+
+.. code-block:: text
+
+   step check-floorplan-final passed in 38 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bawku_tg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   step signoff-run passed in 1496 s
+   steps: 15 passed, 0 failed and listed as open, 0 failed
+
+Step times: gds 185 s, check-bump-sources 1 s, check-floorplan-final 38 s, signoff-run 1,496 s, check-clocks 93 s, check-cells 14 s, scan-check-final 10 s, xcheck 1 s, equivalence 46 s, handoff 33 s, check-pin-table 1 s, handoff-check 383 s, handoff-check-bad 3 s, handoff-check-bad-shift 3 s, floorplan-image 16 s. On the routed layout the floorplan check passed all nine of its checks, the pin plan with 639 pins and the signal layers among them.
+
+Then ``signoff run signoff/bawku_tg.toml --release`` ran on that build:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bawku_tg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1,563 s.
+
+The release commit's CI
+-----------------------
+
+``.ci/run`` ran on a clean clone of 3a06410 with an empty build folder and an empty home folder, on cores 0 to 13, as CI runs it. All 22 steps of ``make ci`` passed in 1,620 s (27 min), the pin plan's bad case (two bits of ``east0_desc`` swapped) and the clock check's bad case, which had failed on release 1.0's commit, among them.
+
+.. code-block:: text
+
+   step check-floorplan-pins-bad passed in 12 s
+   step layout-check passed in 403 s
+   step check-clocks-bad passed in 71 s
+   steps: 22 passed, 0 failed and listed as open, 0 failed
+
+Step times: bench 37 s, xcheck 1 s, xcheck-bad 1 s, coverage 49 s, mutants 226 s, place 38 s, early 205 s, check-floorplan 13 s, check-floorplan-bad 1 s, check-floorplan-pins-bad 12 s, check-bump-sources 0 s, check-bump-sources-bad 1 s, final 173 s, layout-check 403 s, equivalence 38 s, equivalence-bad 193 s, scan-check-final 7 s, scan-check-bad 11 s, check-clocks 96 s, check-clocks-bad 71 s, check-cells 8 s, check-cells-bad 36 s.
 
 1.0 against 1.1
 ---------------

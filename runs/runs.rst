@@ -20,6 +20,7 @@ closure.rst, closure run            GDS, sign-off   +7.8      0           +13.6 
 pin_plan.rst, first run             GDS, flow only  +5.0 fl   0           +10.5 fl  0          0 / -      17,989 fl
 pin_plan.rst, second run            GDS, slack only +4.9      0           +10.6     0          0 / -      18,007 fl
 release_1_1.rst, 1.1 run            GDS, sign-off   +4.9      0           +10.6     0          0 / 0      18,007 fl
+release_1_1.rst, release commit     GDS, sign-off   +4.9      0           +10.6     0          0 / 0      18,007 fl
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
