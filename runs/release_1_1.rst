@@ -28,7 +28,7 @@ Its routed DEF is byte for byte that of the second pin-plan run (run record Pin 
    PASS core_clk insertion delay 355.2 ps, limit 380 ps, at g_bank[1].u_bank.u_pick.cand_second_class[2]$_DFF_P_/CLK
    PASS hold-cell area 3.46% of standard-cell area, limit under 7%
    PASS SLVT cells 23113 of 102594, 22.53%, limit 28%
-   eqcheck netlist: Verdict: EQUIVALENT
+   step equivalence passed in 36 s
    XCHECK PASS
    pin table: doc/integration_pins.rst matches the layout
    view check: all passed, limit 5 ps
