@@ -153,6 +153,76 @@ The pin plan (Bawku-TG specification, Floorplan, Pins) was reviewed in the same 
      - None. Moving port 0's group between the pairs would reopen the east floorplan. The specification budgets the crossing, and the east output slack of port 0 at placement leaves more than 80 ps.
      - East port slack in the run record Pin plan
 
+Credit clip change
+------------------
+
+The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku-TG specification, Change record) and its ECO method were reviewed before the ECO was run, by a reader who had no part in them and had only the requirements, the specification and the change plan. The flag's logic held in every case worked, among them a merge into an entry that a read consumes in the same cycle, two records of one cycle for one QP, a sum of exactly 65,535, a set and a clear one cycle apart, and both resets. The faults follow, with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Credit 1 and a record of 65,535 pending at a grant's slot: 65,534 is written and the bit is set, while the same record one cycle later gives 65,535 and no bit. The manual said that a record and a grant give their sum and that 65,535 sets nothing.
+     - high
+     - The interface manual states the order at a grant's slot (pending credit added and saturated before the charge) and gives both outcomes.
+     - None: the bench does not aim a record at a grant's slot at the ceiling. Listed as a weakness.
+   * - E2
+     - Two records of one cycle share a new entry of 70,000, and a QP_STATE write's slot discards it: the merge has set the bit, while the manual's rule for the write said that no bit is set.
+     - high
+     - The rule now says that the discarded credit sets no bit at the slot, and that a clip in an earlier merge has set it already.
+     - Bench ``clip`` (records drained before the write set the bit, records taken by the write's slot set none)
+   * - E3
+     - A memory slot's clip was given as "two cycles after the slot", with no slot cycle defined at the pins: a drain's clip is in ERRORS from d + 3, not d + 2.
+     - high
+     - The manual gives g + 4 for a grant in cycle g, and two cycles after G2 for other slots.
+     - Model window t + 5 to t + 133 for a record's clip, since slots are not seen at the pins
+   * - E4
+     - The core cycle in which a ring command reads or clears ERRORS was not defined, so neither the latencies nor the clear rule could be checked at the ports.
+     - high
+     - The manual states that a write acts in one core cycle between the last byte of its frame and the first byte of its response, and that the order of a clip and the write is free within that window.
+     - Bench ``clip`` (a sweep of record arrival across a clearing write), and the RTL assertion ``clip_wins_clear``, which checks the same-cycle case in every run
+   * - E5
+     - The half's flag is a carry of the loop's own operands, so no cut avoids the loop's nets; copying back to the registers duplicates an adder and loads the memory read data.
+     - high
+     - The ECO copies the flag's cone from its own gates and reuses only registers, memory outputs and nets with 15 ps of setup slack or more, each proved equal. The loop keeps its gates, its sources gain loads, and its slack before and after is in the run record.
+     - Run record ECO: credit_clipped (loop slack before and after)
+   * - E6
+     - A new register on the leaf of a gated register group loads only when that gate opens: a flag can stick at 1, or a lone clip can be missed.
+     - high
+     - The ECO clocks each new register from the leaf of a register that shares its clock net in the new synthesis (the plain core clock, no gate), never one with an offset, and lists the leaves.
+     - Equivalence (clocks compared by source), sign-off equiv, ECO log
+   * - E7
+     - The slots that raise the half's flag were not named. Read literally the reset sweep counts, and X from the memories gives an unknown carry in four-state simulation.
+     - low
+     - The specification names the slots, and the flag needs a valid access with pending credit, so a slot without pending credit never raises it.
+     - Four-state check on the patched copy
+   * - E8
+     - Two records of one cycle that create an entry above 65,535 were not "a merge" in the specification's words.
+     - low
+     - Reworded.
+     - Bench ``clip`` (two records of one cycle, both ports)
+   * - E9
+     - A new register stitched between two ``cand`` registers makes a shift hop from a nominal clock into one 60 ps late.
+     - low
+     - The ECO inserts each new register after a register without an offset whose next register has none either.
+     - Scan shift check on the ECO layout; shift hold in sign-off
+   * - E10
+     - The clock tree does not stay literally unchanged: seven sinks join leaf nets, which are routed again.
+     - low
+     - The change record says that the buffers, gates and offset leaves stay and the skew table is measured again. The frozen check lists the seven registers.
+     - Clock check and skew table on the ECO layout; sign-off frozen
+   * - E11
+     - A ring reset alone was not said to keep ERRORS, and the forwarded word was given for grants and drains only, while the flag needs the word of any access.
+     - low
+     - Both stated; the RTL forwards the word of every access.
+     - Equivalence (the forwarded word). A ring reset alone with bit 5 set is not aimed at by the bench.
+
 Findings of the project's own
 -----------------------------
 

@@ -84,7 +84,11 @@ Link credit
    The record sets the class's FCCL. After a core reset every class is masked. Link-credit records of port p are ignored until ``holdoff`` cycles of PORT_HOLDOFF p have passed since ``core_rst_n`` rose, and the first record after that initializes the class.
 
 End-to-end credit
-   The increment is added to the QP's credit, which saturates at 65,535.
+   The increment is added to the QP's credit, which saturates at 65,535. From version 2, credit lost to that ceiling sets ``credit_clipped`` in ERRORS. It is lost in two places. The first is a pending entry: a record merges into the QP's entry, or two records of one cycle for the QP share one, and the entry's sum passes 65,535. The second is a memory slot of the QP (a grant, a timer reload, a drain, a CCTI sweep step, a ring read of QP_STATE or a port change) that adds the pending credit to the stored credit, where the sum passes 65,535. A sum of exactly 65,535 sets nothing.
+
+   At a grant's slot the pending credit is added, and saturated, before the grant's charge. So a record and a grant that meet at the ceiling can lose one credit. With credit 1 and a record of 65,535 pending at the grant's slot, 65,534 is written and the bit is set. The same record arriving after the slot gives 65,535 and no bit. The slot of a QP_STATE write replaces the credit, so the credit pending at that slot is discarded and sets no bit there, though a clip in an earlier merge into the same entry has set it already.
+
+   A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 4, and at any other slot from two cycles after its state read (G2 in the Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
    The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
@@ -181,7 +185,7 @@ Every address holds one 64-bit word.
 =============================== ============== ===== =====================================================
 Address                         Name           Acc   Content
 =============================== ============== ===== =====================================================
-0x000000                        ID             R     Bits 7:0 ``NUM_BANKS``, bits 15:8 version 1
+0x000000                        ID             R     Bits 7:0 ``NUM_BANKS``, bits 15:8 version 2
 0x000001                        STATUS         R     Bit 0 ready, bit 1 ``ring_overrun`` (sticky, cleared by a read)
 0x000002                        ERRORS         R/W1C Sticky error bits (below); writing 1 clears a bit
 0x000010 + p                    PORT_CONFIG p  R/W   Bit 0 enable, bits 15:8 ``max_blocks``
@@ -203,7 +207,10 @@ ERRORS bit       Set by
 0, 1             ``record_dropped[p]``: a record of west port p found its pending table full
 2, 3             ``unknown_record[p]``: a record of unknown type on west port p
 4                ``length_over_max``: a picked QP's packet needed more than its port's ``max_blocks``
+5                ``credit_clipped``: end-to-end credit was lost to the 65,535 ceiling (from version 2)
 ================ ============================================================
+
+Version 1 (release 1.1 and earlier) has bits 4:0 only, and bit 5 reads 0.
 
 Field notes
    QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
@@ -227,6 +234,8 @@ PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A
 CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait up to one visit before its next grant, until its state is next read
 Two records for one QP in one cycle          Both take effect, port 0 first
 Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
+Credit clip and an ERRORS write              The write acts in one core cycle between the last byte of its frame and the first byte of its response. A clip in that cycle leaves bit 5 set, and the order of a clip and the write is otherwise free within that window
+Credit clip and a QP_STATE write             The write replaces the credit pending at its slot, which sets no bit there. A clip in an earlier merge into that entry has set it already
 BECN and a grant of the same QP              As under BECN above
 CCTI timer tick and a BECN                   Both take effect. The index stays within ``ccti_min`` and ``ccti_limit``
 Two banks ready in one cycle                 Round robin among banks

@@ -100,7 +100,11 @@ The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (
 
 A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Eleven shares no factor with any bank count up to 10, so the withheld cycle cannot fall on the same bank turn for ever. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle.
 
-Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The charged word of a grant or of a drain in G2 is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
+Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
+
+Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each bank registers one flag for its pending credit table and one for each memory half. The table's flag is set at the end of t + 3 when a record merges into an entry, or two records share a new one, and the entry's sum passes 65,535. A half's flag is set at the end of G2 when the access carries pending credit and the add of that credit to the stored or forwarded credit carries out of 16 bits. Every access of a half counts but a ring write of QP_STATE, which replaces the credit; the reset sweep writes without a read and so has no G2 add. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 4. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
+
+In the ECO the half's flag is built from gates of its own, which load the loop's sources (the memories' read data, the forward and last-word registers and the pending table) and none of the loop's gates. The loop keeps its gates, and its slack before and after the ECO is given in the run record (Bawku-TG runs, ECO: credit_clipped).
 
 BECN timing
 ~~~~~~~~~~~
@@ -303,3 +307,16 @@ Verification
 ------------
 
 The reference model in ``model/`` gives the block's behaviour at its ports. The self-checking testbench in ``tb/`` is written from the interface manual. Two Murphi models check the link-credit exchange and the pick and grant pipeline (Bawku-TG protocol models).
+
+Change record
+-------------
+
+========= ========= ==============================================================================
+Version   Release   Change
+========= ========= ==============================================================================
+1         1.0, 1.1  First version
+2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
+========= ========= ==============================================================================
+
+Version 2 is made as an ECO on the routed layout of release 1.1, so that the floorplan, pins, clock tree and timing views stay as the chip integrated them. The tree's buffers, clock gates and offset leaves stay, and the seven new registers join leaves without an offset, so the skew table is measured again on the ECO layout. The RTL of release 1.1 stays as it is, and the change is a patch to a copy of it (Bawku-TG integration notes, Release 1.2). A clip is in ERRORS from two cycles after the memory slot that made it, and from cycle t + 5 for a record that reached the pins in cycle t and clipped in its merge.
+
