@@ -65,7 +65,7 @@ define eqcheck_copy
 endef
 
 # $(1) run folder, $(2) netlist named in the verdict, $(3) pass test on
-# $$status and the log
+# $$status and the log, $(4) further job lines, each quoted
 #
 # eqcheck refuses a path through the build link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level below.
@@ -78,6 +78,7 @@ define eqcheck_run
 	"verilog_design2_top: '$(FLOW_DESIGN)'" \
 	"liberty_files: [$(EQCHECK_LIB_LIST)]" \
 	"mode: replace" \
+	$(4) \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: ['core_clk', 'ring_clk', 'scan_clk']" \
@@ -126,7 +127,30 @@ eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' strobe_input_inverted/run.log && \
 	grep -q 'Found difference for PO: ring_out_' strobe_input_inverted/run.log)
 
+# Passes only when the check proves different a copy of the ECO netlist in
+# which the credit_clipped flags no longer reach ERRORS bit 5, exit 1 by its
+# verdict. With free registers the cut shows at the ports only after a clip
+# and a ring read of ERRORS, deeper than the search reaches in its budget
+# (no verdict after 872 s), so this case pairs the registers by name, as the
+# good ECO netlist is also proved (eco-equivalence-paired).
+EQCHECK_CLIP_CASE := $(EQCHECK_BAD_CASES)/clip_set_cut.awk
+
+eqcheck-bad-eco: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
+	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/bad/clean.v)
+	@mkdir -p $(EQCHECK_BUILD)/clip_set_cut
+	@awk -f $(EQCHECK_CLIP_CASE) $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/bad/clean.v > $(EQCHECK_BUILD)/clip_set_cut/net.v
+	@echo "eqcheck: $(EQCHECK_CLIP_CASE) changed $$(diff $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/clip_set_cut/net.v | grep -c '^>') lines"
+	$(call eqcheck_run,clip_set_cut,$(EQCHECK_NETLIST) with clip_set_cut.awk,\
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' clip_set_cut/run.log,"registers: paired")
+
+# the good ECO netlist under the same pairing
+eqcheck-paired: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
+	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/paired/net.v)
+	$(call eqcheck_run,paired,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' paired/run.log,"registers: paired")
+
 # the names that the project's make targets use
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad equivalence-bad-eco equivalence-paired eqcheck-bad-eco eqcheck-paired
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
+equivalence-bad-eco: eqcheck-bad-eco
+equivalence-paired: eqcheck-paired
