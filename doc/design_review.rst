@@ -180,7 +180,7 @@ The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku
    * - E3
      - A memory slot's clip was given as "two cycles after the slot", with no slot cycle defined at the pins: a drain's clip is in ERRORS from d + 3, not d + 2.
      - high
-     - The manual gives g + 4 for a grant in cycle g, and two cycles after G2 for other slots.
+     - The manual gives g + 5 for a grant in cycle g, and three cycles after G2 for other slots, since the carry is registered at G2 and qualified at G3.
      - Model window t + 5 to t + 133 for a record's clip, since slots are not seen at the pins
    * - E4
      - The core cycle in which a ring command reads or clears ERRORS was not defined, so neither the latencies nor the clear rule could be checked at the ports.
@@ -190,7 +190,7 @@ The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku
    * - E5
      - The half's flag is a carry of the loop's own operands, so no cut avoids the loop's nets; copying back to the registers duplicates an adder and loads the memory read data.
      - high
-     - The ECO copies the flag's cone from its own gates and reuses only registers, memory outputs and nets with 15 ps of setup slack or more, each proved equal. The loop keeps its gates, its sources gain loads, and its slack before and after is in the run record.
+     - The RTL keeps the carry as a net of its own, registers it as it is at the end of G2 and qualifies it at G3. The ECO takes that net with one flop load, proved equal to it, and reuses other nets only where they have 30 ps of setup slack or more. The loop keeps its gates, and its slack before and after is in the run record.
      - Run record ECO: credit_clipped (loop slack before and after)
    * - E6
      - A new register on the leaf of a gated register group loads only when that gate opens: a flag can stick at 1, or a lone clip can be missed.
@@ -200,7 +200,7 @@ The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku
    * - E7
      - The slots that raise the half's flag were not named. Read literally the reset sweep counts, and X from the memories gives an unknown carry in four-state simulation.
      - low
-     - The specification names the slots, and the flag needs a valid access with pending credit, so a slot without pending credit never raises it.
+     - The specification names the slots. The flag needs a valid access at G3, so the sweep and idle cycles, whose carry is unknown in four-state simulation, never raise it, and a slot without pending credit has no carry.
      - Four-state check on the patched copy
    * - E8
      - Two records of one cycle that create an entry above 65,535 were not "a merge" in the specification's words.

@@ -88,7 +88,7 @@ End-to-end credit
 
    At a grant's slot the pending credit is added, and saturated, before the grant's charge. So a record and a grant that meet at the ceiling can lose one credit. With credit 1 and a record of 65,535 pending at the grant's slot, 65,534 is written and the bit is set. The same record arriving after the slot gives 65,535 and no bit. The slot of a QP_STATE write replaces the credit, so the credit pending at that slot is discarded and sets no bit there, though a clip in an earlier merge into the same entry has set it already.
 
-   A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 4, and at any other slot from two cycles after its state read (G2 in the Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
+   A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from three cycles after its state read (G2 in the Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
    The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.

@@ -102,9 +102,9 @@ A memory half withholds its candidates in one cycle out of eleven (the even half
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
 
-Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each bank registers one flag for its pending credit table and one for each memory half. The table's flag is set at the end of t + 3 when a record merges into an entry, or two records share a new one, and the entry's sum passes 65,535. A half's flag is set at the end of G2 when the access carries pending credit and the add of that credit to the stored or forwarded credit carries out of 16 bits. Every access of a half counts but a ring write of QP_STATE, which replaces the credit; the reset sweep writes without a read and so has no G2 add. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 4. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
+Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each pending credit entry has a flag, set at the end of t + 3 when a record merges into the entry, or two records share a new one, and the entry's sum passes 65,535. Each memory half registers the carry out of 16 bits of its G2 add of pending credit to the stored or forwarded credit, as it is, at the end of G2, and sets its flag at the end of G3 if the access was valid and was not a ring write of QP_STATE, which replaces the credit. Every other access of a half counts (grant, reload, drain, CCTI sweep step, ring read, port change). The reset sweep writes without a read, and a slot without pending credit has no carry. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 5, and a merge's from t + 5. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
 
-In the ECO the half's flag is built from gates of its own, which load the loop's sources (the memories' read data, the forward and last-word registers and the pending table) and none of the loop's gates. The loop keeps its gates, and its slack before and after the ECO is given in the run record (Bawku-TG runs, ECO: credit_clipped).
+The carry and each entry's saturation are nets that the RTL keeps by name, so that the ECO takes the flags from them with one load each and leaves the gates of the read, charge and write-back loop and of the pending table as they are. The loop's slack before and after the ECO is given in the run record (Bawku-TG runs, ECO: credit_clipped).
 
 BECN timing
 ~~~~~~~~~~~
