@@ -1,6 +1,7 @@
 TOP := bawku_tg
 NUM_BANKS ?= 2
 BUILD := build/$(TOP)
+ECO_BUILD ?= build/$(TOP)_eco
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 export TMPDIR ?= /tmp
@@ -14,20 +15,24 @@ include tools/scan.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 include tools/equivalence.mk
 -include model/murphi/model.mk
 
 # function checks on the sources
 test: bench
 
+# each configuration's runs in folders of their own
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME)_bench
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/$(SIGNOFF_NAME)_coverage
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/$(SIGNOFF_NAME)_mutants
 
 # constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
@@ -40,9 +45,12 @@ early: $(BUILD)/3_place.odb
 LAYOUT_CHECKS := macros,grid,routing,slack
 
 layout-check: $(BUILD)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_layout
 
-CI_STEPS := bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+# The ECO's design and bench checks run on the patched copy (eco-bench). Its
+# stage, which edits the routed layout that final leaves, runs in make signoff
+# only, to keep CI near 30 minutes.
+CI_STEPS := bench eco-bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -50,19 +58,22 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # the scan shift simulation on the routed netlist
-scan-check-final: $(BUILD)/6_final.odb
-	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/6_final.v
+scan-check-final: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory scan-check NETLIST=$(FLOW_BUILD)/6_final.v
 
-# every level from its sources to GDS, the whole sign-off run, the project's
-# own checks of what the command does not measure, and the hand-off views
+# Release 1.1 from its sources to GDS, its sign-off run and the project's own
+# checks; then the ECO of release 1.2 on that layout, the same for it, and the
+# hand-off views, which are the ECO layout's.
 SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
-	handoff check-pin-table handoff-check handoff-check-bad handoff-check-bad-shift floorplan-image
+	eco-gds eco-check-floorplan-final eco-signoff-run eco-check-clocks eco-check-cells eco-scan-check-final eco-xcheck \
+	eco-equivalence eco-equivalence-bad-eco eco-handoff eco-check-pin-table eco-handoff-check eco-handoff-check-bad \
+	eco-handoff-check-bad-shift eco-floorplan-image
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-signoff-run: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/$(TOP)
+signoff-run: $(FLOW_BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -82,4 +93,4 @@ check-pin-table: $(HANDOFF)/MANIFEST
 	cmp $(HANDOFF)/integration_pins.rst $(PIN_TABLE) && echo "pin table: $(PIN_TABLE) matches the layout"
 
 clean:
-	rm -rf build/$(TOP) build/signoff
+	rm -rf build/$(TOP) $(ECO_BUILD) build/signoff

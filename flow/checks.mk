@@ -6,6 +6,8 @@ CLOCKS_BAD := $(FLOW_BUILD)/clocks_bad
 CELLS_BAD := $(FLOW_BUILD)/cells_bad
 CELLS_BAD_CASES := tests/cases/cells_bad
 HOLD_RECORDS ?= $(FLOW_BUILD)
+HOLD_STAGES ?= cts cts_shift grt eco eco_shift
+CELL_REPORT = HOLD_STAGES="$(HOLD_STAGES)" $(FLOW_TCL) scripts/cell_report.tcl
 
 .PHONY: check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -29,7 +31,7 @@ check-clocks: $(CHECK_DEF)
 
 # hold cells are counted from the records that the stages write
 check-cells: $(CHECK_DEF)
-	$(FLOW_TCL) scripts/cell_report.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(HOLD_RECORDS) $(FLOW_BUILD)/cells.txt > $(FLOW_BUILD)/cells.log 2>&1; \
+	$(CELL_REPORT) $(CHECK_DEF) $(CHECK_NETLIST) $(HOLD_RECORDS) $(FLOW_BUILD)/cells.txt > $(FLOW_BUILD)/cells.log 2>&1; \
 	status=$$?; grep '^figure\|%\|^PASS\|^FAIL\|^    \|^cell report\|^Error' $(FLOW_BUILD)/cells.log; exit $$status
 
 # The bad layouts are made from the good one by the recipes in tests/cases.
@@ -49,7 +51,7 @@ check-clocks-bad: $(CHECK_DEF)
 # check that must fail
 define cells_bad_run
 	@rm -f $(CELLS_BAD)/$(1)/cells.txt; \
-	$(FLOW_TCL) scripts/cell_report.tcl $(2) $(CHECK_NETLIST) $(CELLS_BAD)/$(1) $(CELLS_BAD)/$(1)/cells.txt > $(CELLS_BAD)/$(1)/cells.log 2>&1; \
+	$(CELL_REPORT) $(2) $(CHECK_NETLIST) $(CELLS_BAD)/$(1) $(CELLS_BAD)/$(1)/cells.txt > $(CELLS_BAD)/$(1)/cells.log 2>&1; \
 	status=$$?; echo "$(1):"; grep '^FAIL\|^cell report: [0-9]' $(CELLS_BAD)/$(1)/cells.log; \
 	test $$status -eq 1 && grep -q '^FAIL $(3)' $(CELLS_BAD)/$(1)/cells.txt && grep -q '^cell report: [0-9]* checks failed' $(CELLS_BAD)/$(1)/cells.txt
 endef

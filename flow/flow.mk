@@ -62,6 +62,10 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 	timeout $(FLOW_TIMEOUT) $(SYNTH) > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
 	@grep -h 'cells,' $(FLOW_BUILD)/synth.log | tail -1
 
+# the stages from the floorplan on; an ECO's build folder gets its layout
+# from the ECO stage instead (eco/eco.mk)
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(FLOW_SDC),'$(PNR_VERSION)')
 
@@ -125,6 +129,8 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp
 	$(TREE_ENV) START_DB=$(FLOW_BUILD)/5_4_eco_shift.odb STAGE=final \
 	timeout $(FLOW_TIMEOUT) $(PNR) flow/stage.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
 	@head -8 $(FLOW_BUILD)/final.rpt
+
+endif
 
 # the cells' own layouts merged into the routed DEF
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/def_to_gds.py

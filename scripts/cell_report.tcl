@@ -19,8 +19,11 @@ foreach file [list $def_file $netlist_file] {
 set hold_share_limit 7.0
 set slvt_share_limit 28.0
 
-# stages that repair hold, each with its record
+# stages that repair hold, each with its record; an ECO adds its own
 set hold_stages {cts cts_shift grt eco eco_shift}
+if {[info exists ::env(HOLD_STAGES)]} {
+    set hold_stages $::env(HOLD_STAGES)
+}
 
 read_lef $tech_lef
 foreach flavour $vt_flavours {

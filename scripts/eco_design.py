@@ -1,0 +1,22 @@
+#!/usr/bin/env python3
+# usage: scripts/eco_design.py DESIGN.json SOURCE_DIR OUT.json
+# The design description of the patched copy: every RTL, model and bench file
+# is taken from SOURCE_DIR, which holds the copy, and the rest is as given.
+
+import json
+import sys
+
+design_file, source_dir, out_file = sys.argv[1:]
+design = json.load(open(design_file))
+
+
+def moved(path):
+    return f'{source_dir}/{path}'
+
+
+design['files'] = [moved(path) for path in design['files']]
+design['bench']['files'] = [moved(path) for path in design['bench']['files']]
+design['model'] = moved(design['model'])
+with open(out_file, 'w') as out:
+    json.dump(design, out, indent=2)
+    out.write('\n')
