@@ -65,7 +65,7 @@ define eqcheck_copy
 endef
 
 # $(1) run folder, $(2) netlist named in the verdict, $(3) pass test on
-# $$status and the log, $(4) further job lines, each quoted
+# $$status and the log
 #
 # eqcheck refuses a path through the build link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level below.
@@ -78,7 +78,6 @@ define eqcheck_run
 	"verilog_design2_top: '$(FLOW_DESIGN)'" \
 	"liberty_files: [$(EQCHECK_LIB_LIST)]" \
 	"mode: replace" \
-	$(4) \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: ['core_clk', 'ring_clk', 'scan_clk']" \
@@ -127,30 +126,63 @@ eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' strobe_input_inverted/run.log && \
 	grep -q 'Found difference for PO: ring_out_' strobe_input_inverted/run.log)
 
-# Passes only when the check proves different a copy of the ECO netlist in
+# The routed netlist against the synthesized netlist of the same sources,
+# register by register (names pair, so the proof is strict), with scan_en
+# held at 0. The ECO's equivalence proves its netlist so against the patched
+# copy's synthesis as well as against its RTL above.
+define eqcheck_synth_run
+	@printf '%s\n' \
+	"input_paths:" \
+	"  - ['synth_golden/synth.v']" \
+	"  - ['$(1)/net.v']" \
+	"verilog_design1_top: '$(FLOW_DESIGN)'" \
+	"verilog_design2_top: '$(FLOW_DESIGN)'" \
+	"liberty_files: [$(EQCHECK_LIB_LIST)]" \
+	"registers: paired" \
+	"golden_x: free" \
+	"clock: ['core_clk', 'ring_clk', 'scan_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"threads: $(EQCHECK_THREADS)" \
+	"budget_wall_s: $(EQCHECK_BUDGET)" \
+	"report_json: $(1)/report.json" \
+	"log_file: $(1)/eqcheck.log" > $(EQCHECK_BUILD)/$(1).yaml
+	@cd -P $(EQCHECK_BUILD) && start=$$(date +%s); \
+	timeout $(EQCHECK_TIMEOUT) eqcheck --config $(1).yaml > $(1)/run.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -o 'Verdict: [A-Z-]*' $(1)/run.log | tail -1); \
+	echo "eqcheck $(1): $${verdict:-no verdict}, exit $$status after $$(( $$(date +%s) - start )) s on $(2) against $(FLOW_BUILD)/synth.v, log in $(EQCHECK_BUILD)/$(1)/run.log"; \
+	$(3)
+endef
+
+$(EQCHECK_BUILD)/synth_golden/synth.v: $(FLOW_BUILD)/synth.v
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+eqcheck-synth: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
+	@mkdir -p $(EQCHECK_BUILD)/synth_pair
+	@sed -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQCHECK_NETLIST) > $(EQCHECK_BUILD)/synth_pair/net.v
+	$(call eqcheck_synth_run,synth_pair,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' synth_pair/run.log)
+
+# Passes only when that check proves different a copy of the ECO netlist in
 # which the credit_clipped flags no longer reach ERRORS bit 5, exit 1 by its
-# verdict. With free registers the cut shows at the ports only after a clip
-# and a ring read of ERRORS, deeper than the search reaches in its budget
-# (no verdict after 872 s), so this case pairs the registers by name, as the
-# good ECO netlist is also proved (eco-equivalence-paired).
+# verdict, at the ERRORS register. Against the RTL reference, whose registers
+# are free, the same copy ended without a verdict after 872 s, since the cut
+# shows at the ports only after a clip and a ring read of ERRORS.
 EQCHECK_CLIP_CASE := $(EQCHECK_BAD_CASES)/clip_set_cut.awk
 
-eqcheck-bad-eco: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
-	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/bad/clean.v)
+eqcheck-bad-eco: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
 	@mkdir -p $(EQCHECK_BUILD)/clip_set_cut
-	@awk -f $(EQCHECK_CLIP_CASE) $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/bad/clean.v > $(EQCHECK_BUILD)/clip_set_cut/net.v
-	@echo "eqcheck: $(EQCHECK_CLIP_CASE) changed $$(diff $(EQCHECK_BUILD)/bad/clean.v $(EQCHECK_BUILD)/clip_set_cut/net.v | grep -c '^>') lines"
-	$(call eqcheck_run,clip_set_cut,$(EQCHECK_NETLIST) with clip_set_cut.awk,\
-	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' clip_set_cut/run.log,"registers: paired")
-
-# the good ECO netlist under the same pairing
-eqcheck-paired: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
-	$(call eqcheck_copy,$(EQCHECK_NETLIST),$(EQCHECK_BUILD)/paired/net.v)
-	$(call eqcheck_run,paired,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' paired/run.log,"registers: paired")
+	@sed -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQCHECK_NETLIST) > $(EQCHECK_BUILD)/clip_set_cut/clean.v
+	@awk -f $(EQCHECK_CLIP_CASE) $(EQCHECK_BUILD)/clip_set_cut/clean.v $(EQCHECK_BUILD)/clip_set_cut/clean.v > $(EQCHECK_BUILD)/clip_set_cut/net.v
+	@echo "eqcheck: $(EQCHECK_CLIP_CASE) changed $$(diff $(EQCHECK_BUILD)/clip_set_cut/clean.v $(EQCHECK_BUILD)/clip_set_cut/net.v | grep -c '^>') lines"
+	$(call eqcheck_synth_run,clip_set_cut,$(EQCHECK_NETLIST) with clip_set_cut.awk,\
+	test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' clip_set_cut/run.log && \
+	grep -q 'Found difference for PO: u_config.errors\[5\]' clip_set_cut/run.log)
 
 # the names that the project's make targets use
-.PHONY: equivalence equivalence-bad equivalence-bad-eco equivalence-paired eqcheck-bad-eco eqcheck-paired
+.PHONY: equivalence equivalence-bad equivalence-synth equivalence-bad-eco eqcheck-synth eqcheck-bad-eco
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
+equivalence-synth: eqcheck-synth
 equivalence-bad-eco: eqcheck-bad-eco
-equivalence-paired: eqcheck-paired
