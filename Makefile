@@ -65,9 +65,9 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # checks; then the ECO of release 1.2 on that layout, the same for it, and the
 # hand-off views, which are the ECO layout's.
 SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
-	eco-gds eco-check-floorplan-final eco-signoff-run eco-check-clocks eco-check-cells eco-scan-check-final eco-xcheck \
-	eco-equivalence eco-equivalence-bad-eco eco-handoff eco-check-pin-table eco-handoff-check eco-handoff-check-bad \
-	eco-handoff-check-bad-shift eco-floorplan-image
+	eco-gds eco-check-frozen-list eco-check-floorplan-final eco-signoff-run eco-check-clocks eco-check-cells \
+	eco-scan-check-final eco-xcheck eco-equivalence eco-equivalence-synth eco-equivalence-bad-eco eco-handoff \
+	eco-check-pin-table eco-handoff-check eco-handoff-check-bad eco-handoff-check-bad-shift eco-floorplan-image
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
