@@ -47,10 +47,11 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_layout
 
-# The ECO's design and bench checks run on the patched copy (eco-bench). Its
+# The ECO's design and bench checks run on the patched copy (eco-bench, and
+# its bad case eco-bench-bad). Its
 # stage, which edits the routed layout that final leaves, runs in make signoff
 # only, to keep CI near 30 minutes.
-CI_STEPS := bench eco-bench xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+CI_STEPS := bench eco-bench eco-bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 

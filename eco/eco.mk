@@ -34,6 +34,22 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_
 eco-%: eco-src
 	$(ECO_MAKE) $*
 
+# The bench must fail on the assertion clip_wins_clear when a clear of
+# ERRORS bit 5 wins over a clip in the same cycle, which its own check of
+# that cycle accepts.
+ECO_BENCH_BAD := build/$(TOP)_eco_bench_bad
+
+.PHONY: eco-bench-bad
+
+eco-bench-bad:
+	rm -rf $(ECO_BENCH_BAD)
+	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(ECO_BENCH_BAD)
+	sed -i -f tests/cases/eco_bad/clear_wins.sed $(ECO_BENCH_BAD)/src/rtl/config_decode.sv
+	@grep -q 'credit_clipped && !(local_command' $(ECO_BENCH_BAD)/src/rtl/config_decode.sv || { echo "eco-bench-bad: the recipe changed nothing"; exit 1; }
+	@signoff run signoff/$(TOP)_eco.toml -D build=$(notdir $(ECO_BENCH_BAD)) --only bench --out build/signoff/$(TOP)_eco_bench_bad \
+	    > $(ECO_BENCH_BAD)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(ECO_BENCH_BAD)/bench.log; \
+	test $$status -ne 0 && grep -q 'clip_wins_clear' $(ECO_BENCH_BAD)/bench.log && echo "eco-bench-bad: the bench fails on clip_wins_clear, as it must"
+
 # The [frozen] exceptions of the ECO's sign-off configuration are the cells
 # that the stage added and removed; the committed list must be the run's.
 ECO_FROZEN := signoff/$(TOP)_eco.frozen.toml
