@@ -3,12 +3,17 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 1.1 layout, the layout that make signoff builds from the flow at commit 7d5cc17 (run record Release 1.1), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 1.2 layout, the ECO that ``make signoff`` makes on the release 1.1 layout (run record ECO: credit_clipped), and from the views made of it. They are to be refreshed with every new layout. ``make eco-handoff`` writes each figure file anew, and ``make eco-handoff-check`` compares them.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two things that the chip sees, both at the register ring: ERRORS bit 5 ``credit_clipped``, set when end-to-end credit is lost to the 65,535 ceiling, and ID bits 15:8, which read 2 (Bawku-TG interface manual, Address map). Firmware that reads ERRORS must leave bit 5 alone or handle it, and can tell the releases apart by the ID. Nothing else changes for the chip. The outline, the pins and their table, the supply straps and bumps, the clock pins, and the tree's buffers, clock gates and offset leaves are those of release 1.1, which sign-off's frozen check holds against the 1.1 routed layout. The 29 new registers join clock leaves without an offset, so the insertion, skew and offset figures below moved by 0.2 ps at most, and the port figures of the views by 0.4 ps at most.
 
 Views
 -----
 
-``make handoff`` builds the views from the final routed database into one folder, build/bawku_tg/handoff (``$(FLOW_BUILD)/handoff``). It needs the clock and cell checks to have run on the same layout (``make check-clocks`` and ``make check-cells``), and fails if their reports are missing or older than the layout. No view is committed.
+``make handoff`` builds the views from the final routed database into one folder (``$(FLOW_BUILD)/handoff``). The views of release 1.2 are those of the ECO layout, which ``make eco-handoff`` builds into build/bawku_tg_eco/handoff. It needs the clock and cell checks to have run on the same layout (``make check-clocks`` and ``make check-cells``), and fails if their reports are missing or older than the layout. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +50,7 @@ Views
    * - ``abstract.txt``
      - Check of the abstract
    * - ``skew_table.rst``, ``cells.txt``
-     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.54%)
+     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.45%)
    * - ``view_check.txt``
      - Report of ``make handoff-check``
    * - ``MANIFEST``
@@ -102,30 +107,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 263.5 / 202.5 / 170.3 ps
-     - 355.2 / 222.2 ps (a ``cand`` register)
-     - 22.5 / 18.8 ps
+     - 263.7 / 202.7 / 170.5 ps
+     - 355.4 / 222.3 ps (a ``cand`` register)
+     - 22.6 / 18.8 ps
    * - ``ring_clk``
      - 8 ns
-     - 246.4 / 185.5 / 151.0 ps
-     - 271.6 / 165.8 ps
+     - 246.5 / 185.5 / 151.0 ps
+     - 271.7 / 165.9 ps
      - 2.4 / 3.1 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 240.7 / 184.3 / 154.5 ps
-     - 331.6 / 205.9 ps (a ``cand`` register)
-     - 22.5 / 18.8 ps over the core tree, 2.4 / 3.1 ps over the ring tree
+     - 240.9 / 184.5 / 154.6 ps
+     - 331.7 / 206.0 ps (a ``cand`` register)
+     - 22.6 / 18.8 ps over the core tree, 2.4 / 3.1 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (263.5 ps at SS, 170.3 ps at FF), and ring_clk earlier than to the ring's registers by 246.4 ps at SS and 151.0 ps at FF. The integration constraints state this as virtual clocks at those latencies.
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (263.5 ps at SS, 170.3 ps at FF), and ring_clk earlier than to the ring's registers by 246.4 ps at SS and 151.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, with the figures of release 1.1 (263.5 and 170.3 ps for core_clk, 246.4 and 151.0 ps for ring_clk), which lie within 0.2 ps of the 1.2 layout's and which the view check accepts within its 5 ps.
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +60.1 ps    +33.0 ps +33.8 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −53.8 ps    −33.0 ps −34.0 ps
-``state_read`` state read, charge, write-back −60.0 ps −58.2 ps    −33.0 ps −36.3 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +60.0 ps    +33.0 ps +33.8 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −53.8 ps    −33.0 ps −34.1 ps
+``state_read`` state read, charge, write-back −60.0 ps −58.3 ps    −33.0 ps −36.4 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -180,148 +185,25 @@ The worst slack at the pins under these budgets, from the netlist timing of the 
      - Setup FF
      - Hold FF
    * - East inputs
-     - +34.6 ps
-     - +114.8 ps
-     - +150.1 ps
-     - +42.4 ps
-   * - East outputs
-     - +54.3 ps
-     - +91.0 ps
-     - +155.9 ps
-     - +36.2 ps
-   * - West inputs
-     - +166.5 ps
-     - +95.0 ps
-     - +295.0 ps
-     - +38.6 ps
-   * - West outputs
-     - +245.6 ps
-     - +98.8 ps
-     - +354.6 ps
-     - +41.9 ps
-   * - Ring inputs
-     - +4,593.2 ps
-     - +62.1 ps
-     - +4,691.2 ps
-     - +20.9 ps
-   * - Ring outputs
-     - +4,589.2 ps
-     - +111.7 ps
-     - +4,689.0 ps
-     - +47.4 ps
-
-The scan ports in shift are timed by the view check too (Checks). Sign-off times them in shift mode on the netlist under the same budgets, and its worst shift setup slack is +723.6 ps at SS and +762.8 ps at FF.
-
-Modes
------
-
-The block is signed off in two modes. The case values are part of the integration constraints.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 12 12 20 20 26
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - ``scan_clk``
-     - ``core_clk``, ``ring_clk``
-     - Views
-   * - func
-     - 0
-     - 0
-     - held low
-     - running
-     - Liberty views at SS, TT and FF
-   * - shift
-     - 1
-     - 1
-     - running, 100 MHz
-     - held low
-     - Liberty views at SS and FF
-
-In functional mode ``scan_out`` is 0 and ``scan_in`` is static, bounded by one core period. In shift mode the functional inputs are held and the functional outputs are not read, so both are only bounded. Capture (``test_mode`` 1 with ``scan_en`` 0) is not constrained and was not timed.
-
-Resets
-------
-
-Both resets are active low and asynchronous at the pins. Each is synchronized into both domains by two flops, and the registers use the synchronized resets (Bawku-TG specification, Clocks and resets).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 50
-
-   * - Reset
-     - Minimum length
-     - After release
-   * - ``core_rst_n`` low
-     - 4 ring_clk cycles (32 ns), with both clocks running
-     - STATUS.ready rises within 300 core cycles, and ring commands are answered ``not ready`` until then
-   * - ``ring_rst_n`` low
-     - 4 ring_clk cycles (32 ns), with both clocks running
-     - The node accepts a frame that starts 4 ring_clk cycles later or after
-
-Either reset may be asserted alone, and while either is asserted both sides of the ring crossing are held. A core reset alone stops the east ports and clears the core, and a ring reset alone leaves traffic on east and west running (Bawku-TG interface, Resets). At power-up both clocks must run before the resets rise, and both resets are held low together for at least 32 ns. They may then rise in either order. The ring master reads STATUS until ready is 1, since only ID and STATUS are answered while the core clears its memories. Link-credit records of a port are further ignored for the port's hold-off count after ``core_rst_n`` rises (Bawku-TG interface, West event ports).
-
-Integration constraints
------------------------
-
-constraints/bawku_tg_integration.sdc is written in the block's port names, so the chip applies each line to the pins of every copy. ``::block_corner`` (SS, TT or FF) must be set before it is read, and ``::block_mode`` selects func (the default) or shift. It holds the clocks at the pins, the virtual clocks of the port registers at the mean arrival of that corner, the budgets above, the case values of each mode, the bounds of the ring crossing and of the resets, and the scan ports in shift, each with its reason.
-
-It differs from the block's own constraints where the views could not otherwise stand for the block.
-
-* The budgets count from virtual clocks at the mean arrival, where the block's constraints name the register nearest that mean, which a view does not hold.
-* The clock pins have no driving cell, as in the constraints the views were written from.
-* The views hold the block's derate in their setup and hold arcs but not in their clock-to-output arcs. The integration constraints set the block's cell and net derate (0.95 early, 1.05 late) without objects, which gives those arcs the block's derate and the chip's own cells the same. The chip must keep that derate on the view's cell, and must not derate the view's setup and hold checks.
-* The resets and the static ``scan_in`` are bounded by one core period after the clock edge at the receiving registers. The block's own constraints leave the clock latency out of that bound, which a view can't do, since its arcs hold the block's insertion. The chip's bound is therefore looser by about the insertion, and the block itself met the tighter one.
-
-The views leave out the block's exceptions that name ``-to`` (the ring crossing inside the block), which the writer reports. No port path passes the crossing. The views also give the block's own worst internal path as the clock pin's minimum period (796.0 ps for core_clk at SS).
-
-Macros
-------
-
-The kit ships abstracts and typical timing views only for the four kinds of SRAM macro. Every corner reads the typical view, derated by 10% (0.90 early, 1.10 late), so every figure that rests on a macro is an estimate, the SS and FF views among them. Clock to read data is 218 ps (240 ps derated), and setup and hold are 50 ps (Bawku-TG specification, Memories). The merged GDS holds no layout for the macros.
-
-Checks
-------
-
-``make handoff`` checks the abstract. Every metal layer M1 to M9 must carry an obstruction, no pin may lie under the obstruction of its layer, the supply pins must stand on one layer, and the outline must be a whole number of sites.
-
-``make handoff-check`` reads each view into static timing (OpenSTA) as the one instance of a top, under the integration constraints of its mode, and times the routed netlist on its SPEF under the same constraints: the functional views at SS, TT and FF, and the shift views at SS and FF. It compares every port's setup and hold slack (inputs) and latest and earliest clock to output (outputs), and fails where one figure lies more than 5 ps off, where a figure is timed on one side only, where a figure that the constraints time is untimed on both, and where the mean arrivals in the integration constraints lie more than 5 ps from those measured with the views.
-
-In shift only the scan ports carry budgets, so the check compares the setup and hold slack of ``scan_in``, the clock to output of ``scan_out`` and the reset bounds. The functional ports are bounded in shift without the clock latency, which a view can't hold since its arcs carry the insertion, so through a view the bound on the data inputs is looser than on the netlist by about one insertion (209 to 223 ps at SS and 100 to 144 ps at FF). These figures are listed in the report and not compared. OpenSTA takes an open clock gate's output for a constant under the shift case values and drops the registers behind it, among them the first flops of four chains, so the check times the netlist in shift with the router's timer. A chip that times the netlist in shift with OpenSTA will meet the same gap.
-
-The differences, model less netlist, are the largest over the pins of each port, in ps:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 28 12 12 12
-
-   * - Ports
-     - Figure
-     - SS
-     - TT
-     - FF
-   * - East inputs
      - setup / hold slack
-     - −0.25 / +0.49
+     - −0.24 / +0.49
      - −0.19 / +0.24
-     - −0.13 / +0.18
+     - −0.14 / +0.19
    * - East outputs
      - clock to output, late / early
-     - +0.43 / −0.31
-     - +0.27 / −0.21
-     - +0.28 / −0.10
+     - +0.42 / −0.31
+     - +0.26 / −0.20
+     - +0.26 / −0.10
    * - West inputs
      - setup / hold slack
      - −0.27 / +0.45
      - −0.24 / +0.31
-     - −0.18 / +0.25
+     - −0.19 / +0.25
    * - West outputs
      - clock to output, late / early
-     - +0.37 / +0.08
-     - +0.26 / −0.23
-     - +0.22 / −0.20
+     - +0.38 / +0.08
+     - +0.25 / −0.23
+     - +0.21 / −0.19
    * - Ring inputs
      - setup / hold slack
      - +0.14 / +0.16
@@ -329,38 +211,38 @@ The differences, model less netlist, are the largest over the pins of each port,
      - +0.07 / +0.10
    * - Ring outputs
      - clock to output, late / early
-     - +0.12 / +0.18
-     - +0.04 / −0.10
-     - −0.01 / +0.08
+     - +0.11 / +0.18
+     - +0.03 / −0.10
+     - +0.01 / +0.08
    * - Resets
      - setup slack
      - +0.14
      - +0.08
-     - +0.05
+     - +0.06
    * - ``scan_in`` (functional, static)
      - setup slack
-     - −0.27
-     - +0.08
+     - −0.26
+     - −0.07
      - −0.06
    * - ``scan_in``, shift
      - setup / hold slack
-     - −0.06 / +0.03
+     - −0.07 / +0.03
      - not written
      - −0.05 / +0.03
    * - ``scan_out``, shift
      - clock to output, late / early
-     - −0.90 / −0.64
+     - −0.88 / −0.64
      - not written
-     - +0.32 / −0.31
+     - +0.32 / −0.30
    * - Resets, shift
      - setup slack
      - −0.04
      - not written
      - −0.03
 
-The check passes on the release 1.1 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.49 ps in functional mode (the hold slack of ``east1_stall`` at SS) and 0.90 ps in shift (the late clock to output of ``scan_out[2]`` at SS), and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
+The check passes on the release 1.2 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.49 ps in functional mode (the hold slack of ``east1_stall`` at SS) and 0.88 ps in shift (the late clock to output of ``scan_out[2]`` at SS), against 0.49 and 0.90 ps on the release 1.1 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 1.1 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 219.1 ps in the FF view against 371.6 ps in the netlist at SS.
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 1.2 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 219.1 ps in the FF view against 371.6 ps in the netlist at SS.
 
 Not checked
 -----------

@@ -21,6 +21,12 @@ pin_plan.rst, first run             GDS, flow only  +5.0 fl   0           +10.5 
 pin_plan.rst, second run            GDS, slack only +4.9      0           +10.6     0          0 / -      18,007 fl
 release_1_1.rst, 1.1 run            GDS, sign-off   +4.9      0           +10.6     0          0 / 0      18,007 fl
 release_1_1.rst, release commit     GDS, sign-off   +4.9      0           +10.6     0          0 / 0      18,007 fl
+eco_credit_clipped.rst, first run   ECO, flow only  −151.1 fl not read    +10.6 fl  not run    0 / -      not read
+eco_credit_clipped.rst, second run  ECO, flow only  −117.5 fl not read    −6.3 fl   not run    0 / -      not read
+eco_credit_clipped.rst, fourth run  ECO, flow only  −72.3 fl  not read    +7.8 fl   not run    0 / -      not read
+eco_credit_clipped.rst, fifth run   ECO, flow only  +4.0 fl   not read    +10.6 fl  not run    0 / -      not read
+eco_credit_clipped.rst, sixth run   ECO, sign-off   +5.0      0           +10.6     not run    0 / 0      18,040
+eco_credit_clipped.rst, 1.2 run     ECO, sign-off   +5.0      0           +10.6     not run    0 / 0      18,040
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given.
