@@ -186,7 +186,7 @@ The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku
      - The core cycle in which a ring command reads or clears ERRORS was not defined, so neither the latencies nor the clear rule could be checked at the ports.
      - high
      - The manual states that a write acts in one core cycle between the last byte of its frame and the first byte of its response, and that the order of a clip and the write is free within that window.
-     - Bench ``clip`` (a sweep of record arrival across a clearing write), and the RTL assertion ``clip_wins_clear``, which checks the same-cycle case in every run
+     - Bench ``clip`` (a sweep of record arrival across a clearing write), and the RTL assertion ``clip_wins_clear``, which checks the same-cycle case in every run. A copy in which the clear wins fails the bench on that assertion (``make eco-bench-bad``); the bench's own check accepts either value in that cycle
    * - E5
      - The half's flag is a carry of the loop's own operands, so no cut avoids the loop's nets; copying back to the registers duplicates an adder and loads the memory read data.
      - high
