@@ -40,7 +40,7 @@ Each changed endpoint's new cone is copied into the database back to nets that t
    eco patch: setup -83.1 ps, hold 7.9 ps before repair
    eco patch: setup 0.4 ps, hold 10.6 ps after repair
 
-The repair added 67 buffers and 2 hold buffers and resized 5 new cells. With them the ECO adds 282 cells, 29 of them registers, and removes 14. Three entries' saturation has no single net in the 1.1 layout, so their flags are copied from the sum's operands (12 to 56 cells each), and they are the ECO's slowest paths.
+The repair added 73 buffers and 2 hold buffers and resized 5 new cells. With them the ECO adds 282 cells, 29 of them registers, and removes 14. Three entries' saturation has no single net in the 1.1 layout, so their flags are copied from the sum's operands (12 to 56 cells each), and they are the ECO's slowest paths.
 
 Trial runs
 ----------
