@@ -2,7 +2,9 @@ ifndef FLOW_BUILD
 $(error tools/equivalence.mk must be included after flow/flow.mk)
 endif
 
-EQCHECK_BUILD := build/eqcheck
+# the folder of the runs; the ECO's build names its own
+EQUIVALENCE_BUILD ?= build/eqcheck
+EQCHECK_BUILD := $(EQUIVALENCE_BUILD)
 
 # The netlist is taken from NETLIST only when the command line gives it,
 # because other includes set their own default. Without it the check takes the
