@@ -28,7 +28,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".joi
 # build folder as eco-TARGET: the ECO layout, its synthesis and the patched
 # sources, each check with a folder of its own.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" FLOW_RTL_INCLUDES=$(ECO_SRC)/rtl \
-	SCAN_BUILD=$(ECO_BUILD)/scan XCHECK_BUILD=$(ECO_BUILD)/xcheck EQCHECK_BUILD=$(ECO_BUILD)/eqcheck \
+	SCAN_BUILD=$(ECO_BUILD)/scan XCHECK_BUILD=$(ECO_BUILD)/xcheck EQUIVALENCE_BUILD=$(ECO_BUILD)/equivalence \
 	HOLD_STAGES="cts cts_shift grt eco eco_shift eco_patch" SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml
 
 eco-%: eco-src

@@ -120,9 +120,9 @@ The release run is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of 
    SIGNOFF PASS bawku_tg_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SCAN PASS 16 chains, 1860 shifts
    XCHECK PASS
-   eqcheck netlist: Verdict: EQUIVALENT, exit 0 after 17 s on build/bawku_tg_eco/6_final.v
-   eqcheck synth_pair: Verdict: EQUIVALENT, exit 0 after 7 s on build/bawku_tg_eco/6_final.v against build/bawku_tg_eco/synth.v
-   eqcheck clip_set_cut: Verdict: NOT-EQUIVALENT, exit 1 after 5 s on build/bawku_tg_eco/6_final.v with clip_set_cut.awk
+   step eco-equivalence passed in 37 s
+   step eco-equivalence-synth passed in 7 s
+   step eco-equivalence-bad-eco passed in 7 s
    pin table: doc/integration_pins.rst matches the layout
    view check: all passed, limit 5 ps
    steps: 26 passed, 0 failed and listed as open, 0 failed
