@@ -127,6 +127,6 @@ The release run is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of 
    view check: all passed, limit 5 ps
    steps: 26 passed, 0 failed and listed as open, 0 failed
 
-Its 1.1 layout's DEF is byte for byte that of release 1.1, and its ECO layout's DEF that of the sixth run, so the sign-off figures of the sixth run and of the release run agree (they differ only in the bench's simulation time). The view check's largest difference is 0.49 ps in functional mode and 0.88 ps in shift. ``signoff run signoff/bawku_tg_eco.toml --release`` on the release run's build gave SIGNOFF PASS, 30 passed (the record among them) and 4 not applicable, in 1,573 s. The CI command (``.ci/run``) passed all 23 steps in 1,784 s on a clean clone of 78a7c4e. The bench's bad case (``make eco-bench-bad``) was added to CI after that run; on a clean clone of the release commit 75f3ffa, ``bench``, ``eco-bench`` and ``eco-bench-bad`` passed in 138 s.
+Its 1.1 layout's DEF is byte for byte that of release 1.1, and its ECO layout's DEF that of the sixth run, so the sign-off figures of the sixth run and of the release run agree (they differ only in the bench's simulation time). The view check's largest difference is 0.49 ps in functional mode and 0.88 ps in shift. ``signoff run signoff/bawku_tg_eco.toml --release`` on the release run's build gave SIGNOFF PASS, 30 passed (the record among them) and 4 not applicable, in 1,573 s. The CI command (``.ci/run``) passed all 23 steps in 1,784 s on a clean clone of 78a7c4e. The bench's bad case (``make eco-bench-bad``) was added to CI after that run; on a clean clone of the release commit 75f3ffa, ``bench``, ``eco-bench`` and ``eco-bench-bad`` passed in 138 s, and ``.ci/run`` on a clean clone of e9f48aa (the release commit with the run's repair counts) passed all 24 steps in 1,706 s.
 
 Not checked or not aimed at: the stage's patch rests on random signatures and proofs of each changed endpoint and reused net, and only the equivalence checks prove the result; the RTL-reference equivalence check gives no verdict on the bad ECO netlist within its budget; the stage repairs the functional mode only; the ECO's incremental global route reports no overflow figure; the bench's windows where bit 5 may take either value are listed in the patched bench.
