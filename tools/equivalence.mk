@@ -2,7 +2,7 @@ ifndef FLOW_BUILD
 $(error tools/equivalence.mk must be included after flow/flow.mk)
 endif
 
-# the folder of the runs; the ECO's build names its own
+# the folder of the runs; an ECO's build names its own
 EQUIVALENCE_BUILD ?= build/eqcheck
 EQCHECK_BUILD := $(EQUIVALENCE_BUILD)
 
@@ -130,8 +130,8 @@ eqcheck-bad: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/ref/ref.v eqcheck-stages
 
 # The routed netlist against the synthesized netlist of the same sources,
 # register by register (names pair, so the proof is strict), with scan_en
-# held at 0. The ECO's equivalence proves its netlist so against the patched
-# copy's synthesis as well as against its RTL above.
+# held at 0. An ECO's netlist is proved so against its patched copy's
+# synthesis as well as against its RTL above.
 define eqcheck_synth_run
 	@printf '%s\n' \
 	"input_paths:" \
@@ -166,14 +166,15 @@ eqcheck-synth: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
 	@sed -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQCHECK_NETLIST) > $(EQCHECK_BUILD)/synth_pair/net.v
 	$(call eqcheck_synth_run,synth_pair,$(EQCHECK_NETLIST),test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' synth_pair/run.log)
 
-# Passes only when that check proves different a copy of the ECO netlist in
-# which the credit_clipped flags no longer reach ERRORS bit 5, exit 1 by its
+# Passes only when that check proves different a copy of the routed netlist
+# in which the credit_clipped flags no longer reach ERRORS bit 5, exit 1 by its
 # verdict, at the ERRORS register. Against the RTL reference, whose registers
-# are free, the same copy ended without a verdict after 872 s, since the cut
-# shows at the ports only after a clip and a ring read of ERRORS.
+# are free, such a copy of the release 1.2 ECO netlist ended without a verdict
+# after 872 s, since the cut shows at the ports only after a clip and a ring
+# read of ERRORS.
 EQCHECK_CLIP_CASE := $(EQCHECK_BAD_CASES)/clip_set_cut.awk
 
-eqcheck-bad-eco: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
+eqcheck-bad-synth: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
 	@mkdir -p $(EQCHECK_BUILD)/clip_set_cut
 	@sed -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQCHECK_NETLIST) > $(EQCHECK_BUILD)/clip_set_cut/clean.v
 	@awk -f $(EQCHECK_CLIP_CASE) $(EQCHECK_BUILD)/clip_set_cut/clean.v $(EQCHECK_BUILD)/clip_set_cut/clean.v > $(EQCHECK_BUILD)/clip_set_cut/net.v
@@ -183,8 +184,8 @@ eqcheck-bad-eco: $(EQCHECK_SOURCE) $(EQCHECK_BUILD)/synth_golden/synth.v
 	grep -q 'Found difference for PO: u_config.errors\[5\]' clip_set_cut/run.log)
 
 # the names that the project's make targets use
-.PHONY: equivalence equivalence-bad equivalence-synth equivalence-bad-eco eqcheck-synth eqcheck-bad-eco
+.PHONY: equivalence equivalence-bad equivalence-synth equivalence-bad-synth eqcheck-synth eqcheck-bad-synth
 equivalence: eqcheck
 equivalence-bad: eqcheck-bad
 equivalence-synth: eqcheck-synth
-equivalence-bad-eco: eqcheck-bad-eco
+equivalence-bad-synth: eqcheck-bad-synth
