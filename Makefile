@@ -47,11 +47,26 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_layout
 
-# The ECO's design and bench checks run on the patched copy (eco-bench, and
-# its bad case eco-bench-bad). Its
-# stage, which edits the routed layout that final leaves, runs in make signoff
-# only, to keep CI near 30 minutes.
-CI_STEPS := bench eco-bench eco-bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+# The bench must fail on the assertion clip_wins_clear when a clear of
+# ERRORS bit 5 wins over a clip in the same cycle, which its own check of
+# that cycle accepts. The case runs on a copy of the sources.
+BENCH_BAD := build/$(TOP)_bench_bad
+BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
+
+.PHONY: bench-bad
+
+bench-bad:
+	rm -rf $(BENCH_BAD)
+	mkdir -p $(BENCH_BAD)/src
+	cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/src/
+	sed -i -f tests/cases/bench_bad/clear_wins.sed $(BENCH_BAD)/src/rtl/config_decode.sv
+	@grep -q 'credit_clipped && !(local_command' $(BENCH_BAD)/src/rtl/config_decode.sv || { echo "bench-bad: the recipe changed nothing"; exit 1; }
+	python3 scripts/copy_design.py design.json $(BENCH_BAD)/src $(BENCH_BAD)/design.json
+	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/design.json --only bench --out build/signoff/$(SIGNOFF_NAME)_bench_bad \
+	    > $(BENCH_BAD)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(BENCH_BAD)/bench.log; \
+	test $$status -ne 0 && grep -q 'clip_wins_clear' $(BENCH_BAD)/bench.log && echo "bench-bad: the bench fails on clip_wins_clear, as it must"
+
+CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -62,13 +77,12 @@ ci:
 scan-check-final: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FLOW_BUILD)/6_final.v
 
-# Release 1.1 from its sources to GDS, its sign-off run and the project's own
-# checks; then the ECO of release 1.2 on that layout, the same for it, and the
-# hand-off views, which are the ECO layout's.
-SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck equivalence \
-	eco-gds eco-check-frozen-list eco-check-floorplan-final eco-signoff-run eco-check-clocks eco-check-cells \
-	eco-scan-check-final eco-xcheck eco-equivalence eco-equivalence-synth eco-equivalence-bad-eco eco-handoff \
-	eco-check-pin-table eco-handoff-check eco-handoff-check-bad eco-handoff-check-bad-shift eco-floorplan-image
+# The layout from the sources to GDS, its sign-off run, the project's own
+# checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
+# only while a change is open.
+SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
+	equivalence equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
+	handoff-check-bad-shift floorplan-image
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=

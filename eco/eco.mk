@@ -1,6 +1,9 @@
-# Release 1.2 is an ECO on the routed layout of release 1.1. The patches in
+# A change made as an ECO on the routed layout of this release: its patches in
 # eco/ apply, in name order, to a copy of the RTL, model, testbench and design
-# description in $(ECO_SRC); the 1.1 sources stay as they are.
+# description in $(ECO_SRC), and the sources stay as they are. It brings its
+# own sign-off configuration, signoff/$(TOP)_eco.toml with a [frozen] table.
+# No change is open now, so eco/ holds no patch and no step of make ci or make
+# signoff runs these targets.
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
@@ -11,14 +14,14 @@ ECO_DESIGN := $(ECO_BUILD)/design.json
 eco-src: $(ECO_DESIGN)
 
 $(ECO_BUILD)/src.stamp: flow-force
-	$(call flow_stamp,$(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py,'$(ECO_PATCHES)' '$(ECO_SOURCES)')
+	$(call flow_stamp,$(ECO_PATCHES) $(ECO_SOURCES) scripts/copy_design.py,'$(ECO_PATCHES)' '$(ECO_SOURCES)')
 
 $(ECO_DESIGN): $(ECO_BUILD)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+	python3 scripts/copy_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_SRC)"
 
 # the patched RTL, for synthesis and the checks of the ECO's build folder
@@ -33,22 +36,6 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_
 
 eco-%: eco-src
 	$(ECO_MAKE) $*
-
-# The bench must fail on the assertion clip_wins_clear when a clear of
-# ERRORS bit 5 wins over a clip in the same cycle, which its own check of
-# that cycle accepts.
-ECO_BENCH_BAD := build/$(TOP)_eco_bench_bad
-
-.PHONY: eco-bench-bad
-
-eco-bench-bad:
-	rm -rf $(ECO_BENCH_BAD)
-	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(ECO_BENCH_BAD)
-	sed -i -f tests/cases/eco_bad/clear_wins.sed $(ECO_BENCH_BAD)/src/rtl/config_decode.sv
-	@grep -q 'credit_clipped && !(local_command' $(ECO_BENCH_BAD)/src/rtl/config_decode.sv || { echo "eco-bench-bad: the recipe changed nothing"; exit 1; }
-	@signoff run signoff/$(TOP)_eco.toml -D build=$(notdir $(ECO_BENCH_BAD)) --only bench --out build/signoff/$(TOP)_eco_bench_bad \
-	    > $(ECO_BENCH_BAD)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(ECO_BENCH_BAD)/bench.log; \
-	test $$status -ne 0 && grep -q 'clip_wins_clear' $(ECO_BENCH_BAD)/bench.log && echo "eco-bench-bad: the bench fails on clip_wins_clear, as it must"
 
 # The [frozen] exceptions of the ECO's sign-off configuration are the cells
 # that the stage added and removed; the committed list must be the run's.

@@ -67,7 +67,8 @@ module bank #(
   output logic [7:0]       g3_release,
 
   output logic             length_error,
-  output logic [1:0]       record_dropped
+  output logic [1:0]       record_dropped,
+  output logic             credit_clipped
 );
 
   localparam logic [2:0] KIND_GRANT  = 3'd0;
@@ -358,6 +359,7 @@ module bank #(
     .record_qp              (local_qp),
     .record_credit          (local_credit),
     .record_dropped         (record_dropped),
+    .credit_clipped         (credit_clipped),
     .drain_valid            (drain_valid),
     .drain_row              (drain_row),
     .table_high             (table_high),

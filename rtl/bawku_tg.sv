@@ -133,6 +133,7 @@ module bawku_tg #(
   logic [1:0]                 record_dropped;
   logic [1:0]                 unknown_record;
   logic                       length_error;
+  logic                       credit_clipped;
   logic [NUM_BANKS-1:0]       bank_ring_valid;
   logic                       bank_ring_write;
   logic [1:0]                 bank_ring_register;
@@ -176,6 +177,7 @@ module bawku_tg #(
     .record_dropped    (record_dropped),
     .unknown_record    (unknown_record),
     .length_error      (length_error),
+    .credit_clipped    (credit_clipped),
     .bank_valid        (bank_ring_valid),
     .bank_write        (bank_ring_write),
     .bank_register     (bank_ring_register),
@@ -369,6 +371,7 @@ module bawku_tg #(
   logic [NUM_BANKS-1:0][7:0]   g3_release;
   logic [NUM_BANKS-1:0]        bank_length_error;
   logic [NUM_BANKS-1:0][1:0]   bank_record_dropped;
+  logic [NUM_BANKS-1:0]        bank_credit_clipped;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     bank #(
@@ -429,12 +432,14 @@ module bawku_tg #(
       .g3_blocks         (g3_blocks[b]),
       .g3_release        (g3_release[b]),
       .length_error      (bank_length_error[b]),
-      .record_dropped    (bank_record_dropped[b])
+      .record_dropped    (bank_record_dropped[b]),
+      .credit_clipped    (bank_credit_clipped[b])
     );
   end
 
   always_comb begin
     length_error   = |bank_length_error;
+    credit_clipped = |bank_credit_clipped;
     record_dropped = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       record_dropped = record_dropped | bank_record_dropped[b];

@@ -28,6 +28,7 @@ module config_decode #(
   input  logic [1:0]                  record_dropped,
   input  logic [1:0]                  unknown_record,
   input  logic                        length_error,
+  input  logic                        credit_clipped,
 
   output logic [NUM_BANKS-1:0]        bank_valid,
   output logic                        bank_write,
@@ -114,7 +115,7 @@ module config_decode #(
   assign credit_vl = command_address[2:0];
 
   // control
-  logic [4:0] errors;
+  logic [5:0] errors;
   logic       waiting;
   logic       answered;
   logic       local_command;
@@ -139,11 +140,11 @@ module config_decode #(
       bank_valid   <= '0;
       table_valid  <= '0;
     end else begin
-      logic [4:0] errors_next;
+      logic [5:0] errors_next;
 
       errors_next = errors;
       if (local_command && is_errors && command_write) begin
-        errors_next = errors & ~command_data[4:0];
+        errors_next = errors & ~command_data[5:0];
       end
 
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -160,7 +161,7 @@ module config_decode #(
       end
 
       // sticky errors, a new error wins over a clear
-      errors <= errors_next | {length_error, unknown_record, record_dropped};
+      errors <= errors_next | {credit_clipped, length_error, unknown_record, record_dropped};
     end
   end
 
@@ -211,7 +212,7 @@ module config_decode #(
         end
       end
     end else if (is_errors) begin
-      command_read_data <= {59'd0, errors};
+      command_read_data <= {58'd0, errors};
     end else if (is_port) begin
       command_read_data <= {48'd0, max_blocks[port], 7'd0, port_enable[port]};
       if (command_write && port_enable[port] && command_data[15:8] != max_blocks[port]) begin
@@ -287,5 +288,9 @@ module config_decode #(
     assign ccti_limit[p]    = limit_value;
     assign ccti_min[p]      = min_value;
   end
+
+  // a clip wins over a clear of bit 5 in the same cycle
+  clip_wins_clear : assert property (@(posedge clk) disable iff (rst || $isunknown(rst))
+                                     credit_clipped |=> errors[5]);
 
 endmodule

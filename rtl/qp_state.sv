@@ -33,6 +33,7 @@ module qp_state (
   input  logic [1:0][7:0]  record_qp,
   input  logic [1:0][15:0] record_credit,
   output logic [1:0]       record_dropped,
+  output logic             credit_clipped,
 
   // drain requests and table pressure
   output logic [1:0]       drain_valid,
@@ -89,6 +90,7 @@ module qp_state (
   logic [7:0]       becn_used;
   logic [7:0][7:0]  becn_qp;
   logic [7:0][8:0]  becn_raise;
+  logic [7:0]       merge_clipped;
 
   // G1 to G2
   always_ff @(posedge clk) begin
@@ -149,6 +151,10 @@ module qp_state (
   logic [1:0][7:0]  g2_release;
   logic [1:0][8:0]  g2_cct_index;
 
+  // the carry of the credit add, kept as a net of its own so that the clip
+  // flag takes it with one load and leaves the loop's gates as they are
+  (* keep *) logic [1:0] g2_credit_carry;
+
   // read, merge, charge and write back
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -188,6 +194,7 @@ module qp_state (
       credit_wide = {1'b0, word[39:24]} + {1'b0, pending_credit};
       credit_less = word[39:24] + pending_credit - 16'd1;
       credit      = credit_wide[16] ? 16'hffff : credit_wide[15:0];
+      g2_credit_carry[h] = credit_wide[16];
 
       // pending BECNs carry the increase of the port they arrived on
       raised = {1'b0, word[48:40]} + {1'b0, pending_raise};
@@ -345,6 +352,30 @@ module qp_state (
     end
     last_word <= word_out;
   end
+
+  // Credit lost to the ceiling, in a merge or in a state access. The G2
+  // carry is registered as it is and qualified at G3, where a ring write,
+  // which replaces the credit, and a slot without an access drop out.
+  logic [7:0] merge_clip_seen;
+  logic [1:0] carry_seen;
+  logic [1:0] g3_keeps_credit;
+  logic [1:0] state_clip_seen;
+
+  always_ff @(posedge clk) begin
+    carry_seen <= g2_credit_carry;
+    for (int h = 0; h < 2; h++) begin
+      g3_keeps_credit[h] <= g2_kind[h] != KIND_WRITE;
+    end
+    if (rst) begin
+      merge_clip_seen <= '0;
+      state_clip_seen <= '0;
+    end else begin
+      merge_clip_seen <= merge_clipped;
+      state_clip_seen <= carry_seen & g3_valid & g3_keeps_credit;
+    end
+  end
+
+  assign credit_clipped = merge_clip_seen != 8'd0 || state_clip_seen != 2'd0;
 
   // pending tables: merge, allocate and consume, all entries in parallel
   function automatic logic [15:0] free_two(input logic [7:0] free);
@@ -518,6 +549,14 @@ module qp_state (
       becn_next   = (becn_keep[e] ? {2'd0, becn_raise[e]} : 11'd0) + {1'b0, becn_addend};
     end
 
+    // kept as nets of their own, so that the flag can reuse the sum's saturation
+    (* keep *) logic credit_written;
+    (* keep *) logic credit_saturated;
+
+    assign credit_written   = credit_target[0][e] || credit_target[1][e];
+    assign credit_saturated = credit_next[17:16] != 2'd0;
+    assign merge_clipped[e] = credit_written && credit_saturated;
+
     clock_gate u_credit_sum_gate (
       .clock       (clk),
       .enable      (rst || credit_target[0][e] || credit_target[1][e] || credit_consumed[e]),
@@ -552,7 +591,7 @@ module qp_state (
     logic [7:0]  becn_owner;
 
     always_ff @(posedge credit_sum_clock) begin
-      sum <= (credit_next[17:16] != 2'd0) ? 16'hffff : credit_next[15:0];
+      sum <= credit_saturated ? 16'hffff : credit_next[15:0];
     end
 
     always_ff @(posedge credit_qp_clock) begin

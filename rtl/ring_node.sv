@@ -32,7 +32,7 @@ module ring_node #(
   localparam logic [23:0] ADDRESS_ID     = 24'h000000;
   localparam logic [23:0] ADDRESS_STATUS = 24'h000001;
 
-  localparam logic [63:0] ID_WORD = {48'd0, 8'd1, 8'(NUM_BANKS)};
+  localparam logic [63:0] ID_WORD = {48'd0, 8'd2, 8'(NUM_BANKS)};
 
   typedef enum logic [2:0] {
     NODE_IDLE,

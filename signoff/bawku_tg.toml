@@ -1,10 +1,12 @@
 include = ["signoff/bawku_tg.limits.toml", "signoff/bawku_tg.bumps.toml"]
-design = "design.json"
+design = "$design"
 patience = 3
 
-# the flow's build folder; a trial layout is judged with -D build=NAME
+# the flow's build folder; a trial layout is judged with -D build=NAME, and a
+# copy of the sources with -D design=FILE
 [vars]
 build = "bawku_tg"
+design = "design.json"
 
 [files]
 synth = "build/$build/synth.v"

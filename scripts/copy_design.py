@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# usage: scripts/eco_design.py DESIGN.json SOURCE_DIR OUT.json
-# The design description of the patched copy: every RTL, model and bench file
-# is taken from SOURCE_DIR, which holds the copy, and the rest is as given.
+# usage: scripts/copy_design.py DESIGN.json SOURCE_DIR OUT.json
+# The design description of a copy of the sources (an ECO's patched copy, or a
+# bench's bad case): every RTL, model and bench file is taken from SOURCE_DIR,
+# which holds the copy, and the rest is as given.
 
 import json
 import sys
