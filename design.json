@@ -13,6 +13,7 @@
     "rtl/grant_arbiter.sv",
     "rtl/grant_collect.sv",
     "rtl/link_credit.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/qp_state.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_node.sv",

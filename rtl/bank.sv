@@ -391,6 +391,7 @@ module bank #(
   template_store u_template (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .init_active    (init_active),
     .init_qp        (init_address),
     .grant_valid    (stage_valid[1] && !stage_reload[1]),
@@ -434,6 +435,7 @@ module bank #(
   ) u_timer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .init_active   (init_active),
     .init_word     (init_address[5:0]),
     .reload_valid  (timer_write),

@@ -46,7 +46,9 @@ module congestion_unit (
     .write_enable (init_active || (ring_taken && ring_write_held)),
     .address      (init_active ? init_word : (read_valid ? read_index[8:2] : ring_word_held)),
     .write_data   (init_active ? 64'd0 : ring_data_held),
-    .read_data    (table_data)
+    .read_data    (table_data),
+    .gate_open    (rst),
+    .test_enable  (scan_en)
   );
 
   always_ff @(posedge clk) begin

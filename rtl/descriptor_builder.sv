@@ -65,7 +65,9 @@ module descriptor_builder (
     .write_enable  (merge_valid),
     .write_address (write_pointer[5:0]),
     .write_data    (merge_desc[63:0]),
-    .write_mask    ({64{1'b1}})
+    .write_mask    ({64{1'b1}}),
+    .gate_open     (rst),
+    .test_enable   (scan_en)
   );
 
   sram_2clk_64x64 u_skid_high (
@@ -77,7 +79,9 @@ module descriptor_builder (
     .write_enable  (merge_valid),
     .write_address (write_pointer[5:0]),
     .write_data    ({4'b0, merge_desc[123:64]}),
-    .write_mask    ({64{1'b1}})
+    .write_mask    ({64{1'b1}}),
+    .gate_open     (rst),
+    .test_enable   (scan_en)
   );
 
   assign read_desc = {read_high, read_low};

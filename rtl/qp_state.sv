@@ -125,7 +125,9 @@ module qp_state (
     .write_enable  (write_enable[0]),
     .write_address (write_row[0]),
     .write_data    (write_word[0]),
-    .write_mask    ({64{1'b1}})
+    .write_mask    ({64{1'b1}}),
+    .gate_open     (rst),
+    .test_enable   (scan_en)
   );
 
   sram_2clk_128x64 u_ram_odd (
@@ -137,7 +139,9 @@ module qp_state (
     .write_enable  (write_enable[1]),
     .write_address (write_row[1]),
     .write_data    (write_word[1]),
-    .write_mask    ({64{1'b1}})
+    .write_mask    ({64{1'b1}}),
+    .gate_open     (rst),
+    .test_enable   (scan_en)
   );
 
   // G2 values per half, registered into G3

@@ -1,6 +1,7 @@
 module template_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        init_active,
   input  logic [7:0]  init_qp,
@@ -47,7 +48,9 @@ module template_store (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .read_data    (grant_template)
+    .read_data    (grant_template),
+    .gate_open    (rst),
+    .test_enable  (scan_en)
   );
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module timer_bank #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   input  logic                     init_active,
   input  logic [5:0]               init_word,
@@ -80,7 +81,11 @@ module timer_bank #(
     end
   end
 
-  sram_2clk_64x64 u_ram (
+  // The read clock runs on every cycle, because the scan reads a word on
+  // every cycle outside the reset sweep.
+  sram_2clk_64x64 #(
+    .GATE_READ_CLOCK (1'b0)
+  ) u_ram (
     .read_clock    (clk),
     .read_enable   (!init_active),
     .read_address  (pointer),
@@ -89,7 +94,9 @@ module timer_bank #(
     .write_enable  (write_enable),
     .write_address (write_word),
     .write_data    ({4{write_expiry}}),
-    .write_mask    (write_mask)
+    .write_mask    (write_mask),
+    .gate_open     (rst),
+    .test_enable   (scan_en)
   );
 
   // the word that arrives was read at the edge of the last write, so it

@@ -26,3 +26,12 @@ module AO22x2_ASAP7_75t_L (
 );
   AO22x2_ASAP7_75t_R u_cell (.Y(Y), .A1(A1), .A2(A2), .B1(B1), .B2(B2));
 endmodule
+
+module ICGx8DC_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+  ICGx8DC_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
