@@ -35,8 +35,9 @@ check-cells: $(CHECK_DEF)
 	status=$$?; grep '^figure\|%\|^PASS\|^FAIL\|^    \|^cell report\|^Error' $(FLOW_BUILD)/cells.log; exit $$status
 
 # The bad layouts are made from the good one by the recipes in tests/cases.
-# The clock check must fail on the cand offset; it runs on placement
-# parasitics there, because the extracted SPEF describes the good nets.
+# The clock check must fail on the cand offset and on the macro clock pins'
+# slew; it runs on placement parasitics there, because the extracted SPEF
+# describes the good nets.
 check-clocks-bad: $(CHECK_DEF)
 	@mkdir -p $(CLOCKS_BAD)
 	$(FLOW_TCL) tests/cases/clocks_bad/cand_nominal.tcl $(CHECK_DEF) $(CLOCKS_BAD)/bad.def > $(CLOCKS_BAD)/recipe.log 2>&1 \
@@ -45,7 +46,8 @@ check-clocks-bad: $(CHECK_DEF)
 	@rm -f $(CLOCKS_BAD)/func_SS.txt; \
 	$(FLOW_TCL) scripts/clock_report.tcl func SS $(CLOCKS_BAD)/bad.def estimate $(CLOCKS_BAD)/func_SS.txt > $(CLOCKS_BAD)/func_SS.log 2>&1; \
 	status=$$?; grep '^FAIL\|^clock report: [0-9]' $(CLOCKS_BAD)/func_SS.log; \
-	test $$status -eq 1 && grep -q '^FAIL cand offset' $(CLOCKS_BAD)/func_SS.txt && grep -q '^clock report: [0-9]* checks failed' $(CLOCKS_BAD)/func_SS.txt
+	test $$status -eq 1 && grep -q '^FAIL cand offset' $(CLOCKS_BAD)/func_SS.txt && grep -q '^FAIL macro clock pin slew' $(CLOCKS_BAD)/func_SS.txt \
+	    && grep -q '^clock report: [0-9]* checks failed' $(CLOCKS_BAD)/func_SS.txt
 
 # $(1) case, with its records in a folder of that name, $(2) DEF, $(3) the
 # check that must fail

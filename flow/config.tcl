@@ -14,9 +14,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
-# floorplan
+# floorplan; the outline is release 1.2's, sized at the starting
+# utilization and aspect ratio below
 set utilization 0.62
 set aspect_ratio 1.6
+set die_size {203.904 127.440}
 set channel_least 12.0
 set channel_most 18.0
 # share of the vertical tracks on M3, M5 and M7 that a channel's pins may use

@@ -10,19 +10,82 @@ set repeater_span 40.0
 set longest_chain 8
 set offset_tolerance 6.0
 
-# macro clock pins leave the net while the tree is built, so that the tree
+# Macro clock pins leave the net while the tree is built, so that the tree
 # builder puts no macro tree of its own under them; each is hung back on the
-# register tree below at its planned latency
+# register tree below at its planned latency. A gated pin is hung by its
+# clock gate's input, and its latency is measured at the macro pin.
 set macro_clock_pins {}
+set macro_clock_sinks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        set sink $iterm
+        if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set sink [$gate findITerm CLK]
+            lappend macro_gates [list $gate $iterm]
+        }
         lappend macro_clock_pins $iterm
-        $iterm disconnect
+        lappend macro_clock_sinks $sink
+        $sink disconnect
     }
 }
-puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree"
+puts "clock tree: [llength $macro_clock_pins] macro clock pins held off the tree, [llength $macro_gates] of them behind a clock gate"
+
+# Each gate stands at its macro: at the nearest point outside every macro's
+# halo, straight out from its pin across the pin edge or along the pin
+# channel to its mouth.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bounds [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] { ord::dbu_to_microns $value }]
+}
+proc outside_macros {x y} {
+    set clearance [expr {$::macro_halo + 0.5}]
+    lassign [ord::dbu_to_microns [[$::block getDieArea] xMax]] die_x
+    set die_y [ord::dbu_to_microns [[$::block getDieArea] yMax]]
+    if {$x < $clearance || $y < $clearance || $x > $die_x - $clearance || $y > $die_y - $clearance} { return 0 }
+    foreach box $::macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 - $clearance && $x < $x2 + $clearance && $y > $y1 - $clearance && $y < $y2 + $clearance} { return 0 }
+    }
+    return 1
+}
+foreach entry $macro_gates {
+    lassign $entry gate pin
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set best {}
+    set best_distance 1e12
+    foreach {step_x step_y} {-0.5 0 0.5 0 0 -0.5 0 0.5} {
+        for {set distance 0.5} {$distance < 80.0} {set distance [expr {$distance + 0.5}]} {
+            set x [expr {$pin_x + $distance * $step_x / 0.5}]
+            set y [expr {$pin_y + $distance * $step_y / 0.5}]
+            if {[outside_macros $x $y]} break
+        }
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $x $y]
+        }
+    }
+    lassign $best x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+foreach entry $macro_gates {
+    lassign $entry gate pin
+    $gate setPlacementStatus FIRM
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$pin getAvgXY] found pin_x pin_y
+    puts [format "clock tree: %s at its macro, %.1f um from %s" [$gate getName] \
+        [ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]] [[$pin getMTerm] getName]]
+}
 
 # registers and clock gates; gates are not copied, so every register and
 # gate still pairs with the RTL
@@ -164,13 +227,14 @@ proc tune {name} {
     lassign [centre $pins] x y
     set source [[[$::block findInst [lindex $buffers 0]] findITerm A] getNet]
     set tried [list $source]
+    if {$offset >= 0} { lappend tried $::root_net }
     set correction 0.0
     set best_source $source
     set best_error 1e12
     for {set round 0} {$round < 12} {incr round} {
         place_chain $buffers $source $x $y
         estimate_parasitics -placement
-        set error [expr {[mean_arrival $pins] - $target}]
+        set error [expr {[mean_arrival $ends] - $target}]
         if {abs($error) < abs($best_error)} {
             set best_source $source
             set best_error $error
@@ -197,16 +261,17 @@ proc tune {name} {
     }
     dict set ::groups $name buffers $buffers
     puts [format "clock tree: %-48s target %6.1f ps, reached %6.1f ps, %d buffer(s), source %s" \
-        $name $target [mean_arrival $pins] [llength $buffers] [$source getName]]
+        $name $target [mean_arrival $ends] [llength $buffers] [$source getName]]
 }
 
-# a new group: its pins on a chain below the tree net nearest in time, then
-# tuned
+# A new group: its pins on a chain below the tree net nearest in time, then
+# tuned. Only the early groups may hang on the clock mux's own net, whose
+# every load delays the whole tree.
 set groups {}
-proc hang {pins offset name} {
+proc hang {pins ends offset name} {
     set target [expr {$::nominal + $offset}]
     lassign [centre $pins] x y
-    set source [choose_source $target $x $y {} 1]
+    set source [choose_source $target $x $y [expr {$offset >= 0 ? [list $::root_net] : {}}] 1]
     foreach iterm $pins {
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $source
@@ -218,7 +283,7 @@ proc hang {pins offset name} {
     while {[llength $buffers] < [chain_length [net_distance $source $x $y]]} {
         lappend buffers [add_buffer $name $buffers]
     }
-    dict set ::groups $name [dict create pins $pins offset $offset target $target buffers $buffers]
+    dict set ::groups $name [dict create pins $pins ends $ends offset $offset target $target buffers $buffers]
     tune $name
 }
 
@@ -232,11 +297,11 @@ foreach iterm $cand_pins {
     dict lappend cand_by_bank $bank $iterm
 }
 dict for {bank pins} $cand_by_bank {
-    hang $pins [dict get $offset_plan cand] bank${bank}_cand
+    hang $pins $pins [dict get $offset_plan cand] bank${bank}_cand
 }
 
 # macro clock pins: timer and QP-state read clocks early, the rest nominal
-foreach iterm $macro_clock_pins {
+foreach iterm $macro_clock_pins sink $macro_clock_sinks {
     set inst_name [[$iterm getInst] getName]
     set pin [[$iterm getMTerm] getName]
     set group nominal
@@ -244,7 +309,7 @@ foreach iterm $macro_clock_pins {
     if {$pin eq "rclk" && [string match {*.u_state.*} $inst_name]} { set group state_read }
     set offset [expr {$group eq "nominal" ? 0.0 : [dict get $offset_plan $group]}]
     regsub -all {[^A-Za-z0-9]+} "${inst_name}_$pin" _ name
-    hang [list $iterm] $offset [string trim $name _]
+    hang [list $sink] [list $iterm] $offset [string trim $name _]
 }
 
 # ring_clk tree delayed to the core tree's nominal latency, so that in shift,

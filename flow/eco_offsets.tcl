@@ -69,12 +69,17 @@ while {[llength $pending]} {
     }
 }
 
-# Each chain is found from its pins back through the buffers that the tree
-# step names *_offset, up to the tree net that it hangs on.
+# Each chain is found from its pins back through a macro pin's clock gate
+# and the buffers that the tree step names *_offset, up to the tree net that
+# it hangs on.
 set chains {}
 dict for {group setting} $offset_groups {
     foreach pin [get_pins [lindex $setting 0]] {
         set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        }
         set buffers {}
         while {1} {
             set driver [$net getFirstOutput]
@@ -132,9 +137,16 @@ proc chain_errors {chain} {
 proc chain_cost {chain} {
     tcl::mathfunc::max {*}[lmap error [chain_errors $chain] { expr {abs($error)} }]
 }
-# worst slew at the chain's pins and at the inputs of its later buffers
+# worst slew at the chain's pins, at the inputs of its later buffers and at
+# the macro pins' clock gates
 proc chain_slew {chain} {
     set loads [dict get $chain pins]
+    foreach pin [dict get $chain pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend loads [get_pins [[$driver getInst] getName]/CLK]
+        }
+    }
     foreach buffer [lrange [dict get $chain buffers] 1 end] {
         lappend loads [get_pins $buffer/A]
     }

@@ -40,7 +40,7 @@ dict for {bank roles} $banks {
     if {[dict size $roles] != 4} { error "floorplan: bank $bank has macros [dict keys $roles]" }
 }
 
-# core from the synthesized area at the starting utilization
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -52,9 +52,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 2.16]
-set die_width [snap_up [expr {$die_height * $aspect_ratio}] 0.432]
+# The outline is that of release 1.2, which the chip's floorplan holds. It was
+# sized from the synthesized area at the starting utilization and 1.6:1, and
+# the utilization now follows from the area.
+lassign $die_size die_width die_height
 
 # a pin channel takes its width from the signal pins that face it
 set vertical_tracks_per_micron [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
@@ -84,9 +85,7 @@ dict for {bank roles} $banks {
 set bank_width [expr {[snap_up $bank_width 0.048] + 4 * 0.048}]
 set row_width [expr {$north_count * $bank_width}]
 if {$row_width + 10.0 > $die_width} {
-    puts "floorplan: banks need [format %.1f $row_width] um of a [format %.1f $die_width] um edge, so the die grows at 1.6:1"
-    set die_width [snap_up [expr {$row_width + 10.0}] 0.432]
-    set die_height [snap_up [expr {$die_width / $aspect_ratio}] 2.16]
+    error "floorplan: banks need [format %.1f $row_width] um of the [format %.1f $die_width] um edge"
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site

@@ -27,6 +27,9 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set offset_tolerance 15.0
 set offset_limit 120.0
+# sign-off's clock-pin slew limit, held at every corner at the macros' clock
+# pins, whose gates drive a 25 fF pin through the pin channel's wire
+set macro_slew_limit 60.0
 set groups {
     cand {
         pins {*.u_pick.cand_*/CLK}
@@ -199,6 +202,22 @@ if {$spef_file eq "estimate"} {
     lappend checks [list [expr {![llength $bare]}] \
         "clock tree drivers without parasitics: [llength $bare] (all nets: $unannotated unannotated, $partial partially annotated)" $bare]
 }
+set slow_pins {}
+set worst_slew 0.0
+set worst_slew_pin -
+dict for {name entry} $sinks {
+    lassign $entry sink_tree arrival is_macro
+    if {!$is_macro} continue
+    set slew [get_property [get_pins $name] slew_max]
+    if {![string is double -strict $slew]} { error "clock_report: no slew at $name" }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $name
+    }
+    if {$slew > $macro_slew_limit} { lappend slow_pins [format "%s %.1f ps" $name $slew] }
+}
+lappend checks [list [expr {![llength $slow_pins]}] \
+    [format "macro clock pin slew at most %.1f ps, limit %.0f ps, at %s" $worst_slew $macro_slew_limit $worst_slew_pin] $slow_pins]
 foreach {label names} [list "sinks on neither clock tree" $orphans "sinks without a clock arrival" $unclocked] {
     lappend checks [list [expr {[llength $names] == 0}] "$label: [llength $names]" $names]
 }

@@ -1,7 +1,9 @@
 # usage, from the repository's root:
 #   SCRIPT_ARGS="GOOD.def BAD.def" openroad -no_splash -exit tests/cases/clocks_bad/cand_nominal.tcl
 # Every bank's cand registers go back onto the clock net of a nominal
-# register of the same pick unit, so the cand offset is lost.
+# register of the same pick unit, so the cand offset is lost, and every
+# macro clock gate becomes the smallest gate, whose slew into a macro clock
+# pin is far over the limit.
 
 source flow/config.tcl
 lassign $::env(SCRIPT_ARGS) good_def bad_def
@@ -53,4 +55,13 @@ dict for {pick pins} $cand {
     }
     puts "cand_nominal: [llength $pins] cand registers of $pick moved to [$net getName]"
 }
+set small [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx8DC* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $small
+    incr gates
+}
+if {!$gates} { error "cand_nominal: no macro clock gates in $good_def" }
+puts "cand_nominal: $gates macro clock gates made ICGx1"
 write_def $bad_def
