@@ -47,24 +47,36 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_layout
 
-# The bench must fail on the assertion clip_wins_clear when a clear of
-# ERRORS bit 5 wins over a clip in the same cycle, which its own check of
-# that cycle accepts. The case runs on a copy of the sources.
+# The bench must fail on an RTL assertion in two copies of the sources that
+# its own checks of the ports accept: a clear of ERRORS bit 5 that wins over
+# a clip in the same cycle (clip_wins_clear), the 64 x 64 register files'
+# write clock gates left open on idle cycles, and the timer memory's write
+# clock gate not held open in reset (both write_clock_gated). The last is the
+# mutant that survives sign-off's mutant runs, which simulate a netlist
+# without the RTL's assertions.
 BENCH_BAD := build/$(TOP)_bench_bad
 BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
 
 .PHONY: bench-bad
 
+# $(1) case, $(2) the file that it edits, $(3) the assertion that must fail
+define bench_bad_run
+	rm -rf $(BENCH_BAD)/$(1)
+	mkdir -p $(BENCH_BAD)/$(1)/src
+	cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/$(1)/src/
+	sed -i -f tests/cases/bench_bad/$(1).sed $(BENCH_BAD)/$(1)/src/$(2)
+	@! cmp -s $(2) $(BENCH_BAD)/$(1)/src/$(2) || { echo "bench-bad: $(1).sed changed nothing"; exit 1; }
+	python3 scripts/copy_design.py design.json $(BENCH_BAD)/$(1)/src $(BENCH_BAD)/$(1)/design.json
+	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/$(1)/design.json --only bench --out build/signoff/$(SIGNOFF_NAME)_bench_bad \
+	    > $(BENCH_BAD)/$(1)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(BENCH_BAD)/$(1)/bench.log; \
+	test $$status -ne 0 && grep -q 'Assertion failed in [^ ]*$(3)' $(BENCH_BAD)/$(1)/bench.log && \
+	echo "bench-bad: $(1) fails the bench on $(3), as it must"
+endef
+
 bench-bad:
-	rm -rf $(BENCH_BAD)
-	mkdir -p $(BENCH_BAD)/src
-	cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/src/
-	sed -i -f tests/cases/bench_bad/clear_wins.sed $(BENCH_BAD)/src/rtl/config_decode.sv
-	@grep -q 'credit_clipped && !(local_command' $(BENCH_BAD)/src/rtl/config_decode.sv || { echo "bench-bad: the recipe changed nothing"; exit 1; }
-	python3 scripts/copy_design.py design.json $(BENCH_BAD)/src $(BENCH_BAD)/design.json
-	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/design.json --only bench --out build/signoff/$(SIGNOFF_NAME)_bench_bad \
-	    > $(BENCH_BAD)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(BENCH_BAD)/bench.log; \
-	test $$status -ne 0 && grep -q 'clip_wins_clear' $(BENCH_BAD)/bench.log && echo "bench-bad: the bench fails on clip_wins_clear, as it must"
+	$(call bench_bad_run,clear_wins,rtl/config_decode.sv,clip_wins_clear)
+	$(call bench_bad_run,gate_open,rtl/sram_2clk_64x64.sv,write_clock_gated)
+	$(call bench_bad_run,timer_gate_shut_in_reset,rtl/timer_bank.sv,write_clock_gated)
 
 CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
@@ -82,7 +94,14 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # only while a change is open.
 SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
 	equivalence equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
-	handoff-check-bad-shift floorplan-image
+	handoff-check-bad-shift floorplan-image power-whole-run
+
+# power over the whole workload run, for the run records; sign-off judges
+# the sustained window alone
+.PHONY: power-whole-run
+
+power-whole-run: $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/$(TOP)_whole_run.toml --only power --out build/signoff/$(TOP)_whole_run
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=

@@ -13,6 +13,18 @@ synth = "build/$build/synth.v"
 def = "build/$build/6_final.def"
 gds = "build/$build/6_final.gds"
 
+# Power is judged in the sustained phase of the workload run, from 7,504 to
+# 10,504 ns: core cycles 9,380 to 13,130, in which the two ports together take
+# exactly one descriptor a cycle (3,750 in 3,750 cycles).
+[power]
+from_ns = 7504
+to_ns = 10504
+
+# 80% of release 1.2's 133.65 mW in that window
+[[goal]]
+figure = "power_mw"
+max = 106.9
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bawku_tg.sdc"]
