@@ -223,6 +223,83 @@ The change of version 2 (ERRORS bit 5 ``credit_clipped`` and ID version 2, Bawku
      - Both stated; the RTL forwards the word of every access.
      - Equivalence (the forwarded word). A ring reset alone with bit 5 set is not aimed at by the bench.
 
+Macro clock gate change
+-----------------------
+
+The plan of release 2.0 (a clock gate on every macro clock pin that can idle, on a new base layout with the outline, pins and supply of release 1.2, the bench held at its release 1.2 text, and a power goal in a window of the workload run) was reviewed before the RTL change by a reader who had no part in it and had only the requirements, the specification and the change plan. The faults follow, with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - An ``ICGx1`` gate into a 25 fF macro clock pin gives about 210 ps of slew at TT against the 60 ps limit, and about 160 ps of delay at SS. The ``state_read`` leaf then has about 80 ps left for the rest of its chain, the offset lands near −40 ps, and the QP-state loop (+5.0 ps in release 1.2) falls to about −15 ps, while the enable path, which already meets the macro's own enable setup, passes.
+     - medium
+     - The gate is sized for the pin (``ICGx8DC``, see G8), within the slew limit at every corner and inside the macros' clock-slew tables, and its delay counts in the pin's chain. Gating the QP-state read clocks was judged from the loop's slack and the achieved offsets with the gates placed and the tree built, and they stay free-running.
+     - Sign-off slew and slack, the clock check's slew and the skew table, on the 2.0 layout; the gated trials in runs/power_recovery.rst
+   * - G2
+     - The power window was described as a phase in which both ports take a descriptor on every cycle, which never happens, since the block makes one grant a cycle for both ports together. A window that takes in idle cycles flatters the gated design by about 2 points of saving for every 10% of idle cycles, while the ungated baseline does not move.
+     - medium
+     - The window is fixed from a probe of the bench on the release 1.2 RTL: 7,504 to 10,504 ns, cycles 9,380 to 13,130, one descriptor a cycle (3,750 in 3,750). The baseline is measured on the release 1.2 layout in the same window, and the goal is set from it.
+     - Sign-off power in the window on both layouts; the run record shows that the window holds on the final netlist
+   * - G3
+     - Spare flops with tied clocks were planned for later ECOs. A tied clock pin is an unclocked register pin to the timer's constraint check, and no exception covers it: about 30 to 40 such flops for a 20 um cluster pitch. Spare cells also sit badly with every cell serving the function.
+     - medium
+     - Spare cells are left out of this release.
+     - None (not built)
+   * - G4
+     - The plan called the new layout a drop-in with nothing changed at the pins, and compared only the abstract's outline and pins. A rebuilt tree moves the insertion delay and every port's arc in the timing views and the integration constraints.
+     - medium
+     - The views and integration constraints are compared with release 1.2's, port by port, and every change is listed in the integration notes.
+     - View check and the port-by-port comparison (runs/power_recovery.rst, Bawku-TG integration notes, Release 2.0)
+   * - G5
+     - The per-pin check of a gated clock would fire in reset and in scan shift, where the gates are held open.
+     - low
+     - The check counts the reset and ``scan_en`` as enables.
+     - Bench runs with the assertions; ``make bench-bad`` (a gate held open fails on ``write_clock_gated``)
+   * - G6
+     - The baseline and the macro clock figures were taken loosely: the baseline must be the release 1.2 layout (the ECO build), judged by its own configuration, and the macro clock energy is 80.7 mW over 24 pins, not 82.6 mW, which included 1.8 mW of macro leakage. The saving rests on the kit's per-edge clock energy.
+     - low
+     - Stated so, and the macro power, the saving and the supply current are marked as estimates.
+     - runs/power_recovery.rst
+
+A second reader, with the requirements and the written specification only, worked the gates' timing, slew, reset, test and power cases through the section Macro clock gates and recomputed its figures from the kit's views. Hold at FF through the macros and into the enables, the resets and the first access after them, shift and capture, equivalence and the offset measurement held. The faults follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G7
+     - The gate's delay into 33 fF at SS is 42 to 45 ps, not 30, and its enable setup at SS is 85 to 92 ps, where a register needs 24. A QP-state read gate then stands about 117 ps ahead of the nominal latency, and an enable that meets the macro's own enable pin with 60 ps to spare misses the gate by 31 to 45 ps. The constraints' latency of −95 ps before the tree is 8 to 22 ps optimistic.
+     - high
+     - The QP-state read clocks stay free-running (G1). Every other gate stands at the nominal latency less its own delay, and sign-off times each gate's enable setup at every corner.
+     - Sign-off slack on the 2.0 layout; the enable slack at the gates in runs/power_recovery.rst
+   * - G8
+     - The slew figure left out the resistance of the wire from gate to pin. A north bank's clock pins lie at the die edge, 28 to 44 um from the channel's mouth, and the template's 44 um of M4 gives about 84 ps at SS and 70 ps at TT behind ``ICGx6p67DC``.
+     - high
+     - ``ICGx8DC`` in place of ``ICGx6p67DC``. The trial with ``ICGx6p67DC`` measured 60.8 ps at SS at that template pin on the routed layout. The clock check now holds every gated macro clock pin to 60 ps at SS and FF, and fails on a copy with the gates made ``ICGx1``.
+     - ``make check-clocks`` and ``check-clocks-bad``; sign-off's clock slew at TT
+   * - G9
+     - The kit has a simulation model of the gate at RVT only, and the assertion made no exception for the cycles before the synchronized reset is known, where the gate's output is unknown.
+     - low
+     - The four-state check takes an LVT model that instantiates the RVT one, and the bench's simulator takes kit cells from their Liberty. The assertions are disabled while the reset is unknown, and check from the second falling edge on.
+     - ``make xcheck``; the bench with the assertions
+   * - G10
+     - The plan did not state the window, how it is taken, or an estimate. Outside the macro clock pins the window holds 52.95 mW; one grant a cycle runs 9 gated pin-cycles and 2 free ones (90 mW in all), and drained records add up to 13.45 mW a record a cycle (about 103 mW at the banks' accepted record rate), under the goal.
+     - low
+     - The window and the estimate are stated in the specification.
+     - Sign-off power in the window; runs/power_recovery.rst
+
 Findings of the project's own
 -----------------------------
 

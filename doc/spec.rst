@@ -235,7 +235,7 @@ ring_clk    8 ns     Management ring, asynchronous to core_clk         functiona
 scan_clk    10 ns    Tester                                            shift
 =========== ======== ================================================= =====================
 
-core_clk and ring_clk each pass a clock mux that selects scan_clk when ``test_mode`` is 1. Registers with a common enable are clock-gated, and every clock gate takes ``scan_en`` on its test enable and is held open during reset.
+core_clk and ring_clk each pass a clock mux that selects scan_clk when ``test_mode`` is 1. Registers with a common enable are clock-gated, every macro clock pin except the timers' and QP-state memories' read clocks has a clock gate of its own (Macro clock gates), and every clock gate takes ``scan_en`` on its test enable and is held open during reset.
 
 Each reset pin is synchronized into both domains by two flops, and the registers use the synchronized resets synchronously, because no ASAP7 scan flop has an asynchronous reset. The two sides of the ring crossing are held in reset while either reset is asserted.
 
@@ -272,15 +272,47 @@ The nominal latency is held to about 300 ps, so that the late group stays under 
 
 The tree is built in these steps:
 
-1. The macros' clock pins are disconnected, and the tree builder builds the core and ring trees over the registers and clock gates alone, with no copies of clock gates.
+1. The macros' clock pins, and for a gated pin its gate's clock input, are disconnected, and the tree builder builds the core and ring trees over the registers and the registers' clock gates alone, with no copies of clock gates. Each macro's gates are placed at the macro.
 2. The nominal latency is measured as the mean late arrival over the core registers without an offset.
-3. Each bank's ``cand`` registers, and each macro clock pin, are hung on a buffer below the tree net whose arrival brings them nearest to their target (nominal latency plus the planned SS offset; the target of a macro pin outside the groups is the nominal latency). The first buffer stands at the tree net's driver, so that the wire to the pins loads the new buffer and not the tree above it, and the chain has a buffer for every 40 um of the way. A result early by more than a buffer gets another buffer in the chain, and a smaller error moves the chain to another tree net.
+3. Each bank's ``cand`` registers, and each macro clock pin (by its gate's clock input where it is gated), are hung on a buffer below the tree net whose arrival brings them nearest to their target, measured at the macro pin (nominal latency plus the planned SS offset; the target of a macro pin outside the groups is the nominal latency). The first buffer stands at the tree net's driver, so that the wire to the pins loads the new buffer and not the tree above it, and the chain has a buffer for every 40 um of the way. A result early by more than a buffer gets another buffer in the chain, and a smaller error moves the chain to another tree net. Only the early groups may hang on the clock mux's own net, because each load there delays the whole tree.
 4. The ring tree gets delay buffers at its root until its registers arrive at the core tree's nominal latency, because in shift scan_clk drives both trees and the crossings between them are then timed on one clock.
 5. Every group is tuned once more against the nominal latency as it then stands, and the offset buffers are marked dont_touch.
 
 Routing moves the offsets away from the tree step's placement estimates, so the ECO stage trims each offset chain on the extracted parasitics before its repair rounds. A chain's buffers take other sizes and thresholds until its mean late arrival lies nearest its plan at both corners, against the nominal latency as the clock check measures it, and a chain within 3 ps at both corners is left as it is. A first buffer on a net that also drives buffers of the tree changes only its threshold, so that the tree keeps its wires. No change may raise a chain's slew above the worst clock-pin slew of the tree, or take the setup slack of the paths that its sinks launch or capture below the ECO's setup margin of 5 ps, or below where it stood if that was less. The trim adds and removes no buffers, so a chain that hangs on the clock mux's net cannot be made earlier than the tree step left it.
 
 The offsets are measured again on the routed and extracted layout at SS and FF by ``make check-clocks``, which writes the skew table.
+
+Macro clock gates
+-----------------
+
+A macro's view charges 1.345 pJ on each edge of each clock pin, whatever its enables, so a clock pin that runs on every cycle costs 3.36 mW at 1.25 GHz. The 24 clock pins of the 14 macros came to 80.7 mW of the 129.2 mW that sign-off measured over the whole workload run of release 1.2. These figures rest on the kit's typical-only macro views and are estimates. Each clock pin that can idle therefore runs only on the cycles with an access on that pin.
+
+=============== ========== ==================================================================== ==========
+Macro           Pin        Access that runs the pin                                             Gated
+=============== ========== ==================================================================== ==========
+Timers          read       every cycle outside the reset sweep                                  no
+Timers          write      G4 reload, enable over the ring, reset sweep                         yes
+QP state        read       G1 access of the half: grant, reload, drain, sweep step, ring        no
+QP state        write      G2 write-back of the half, reset sweep                               yes
+Templates       clock      grant read at G1, ring access, reset sweep                           yes
+CCT             clock      G3 table read, ring access, reset sweep                              yes
+Skid buffer     read       descriptor read towards the east port registers                      yes
+Skid buffer     write      merged descriptor written                                            yes
+=============== ========== ==================================================================== ==========
+
+The timers' scan reads a word on every cycle, so their read clocks gain nothing from a gate. The QP-state read clocks carry the ``state_read`` offset into the QP-state loop, the block's worst path, and stay free-running for that reason. With their gates placed and the tree built, the gate's delay of about 35 ps at SS left the bank 0 read clocks, which hang on the clock mux's own net 150 um away, 10 to 20 ps short of their offset, and the loop 4.5 ps short at SS in the flow's timer. A tree late enough for those chains put the insertion delay at 377 ps, 3 ps inside its limit, and moved every port's timing arc by about 25 ps (runs/power_recovery.rst). Their idle cycles in the sustained window cost about 7 mW, which the power goal allows.
+
+Each gated pin has its own integrated clock gate, ``ICGx8DC`` (LVT), inside the memory's wrapper (``macro_clock_gate``). Its enable is the macro's own enable for that pin, ORed with the synchronized core reset, and its test enable is ``scan_en``. So the gates are held open during a core reset, and in scan shift, where every macro is clocked by scan_clk as before. A ring reset alone leaves them as they are. In capture (``test_mode`` at 1 and ``scan_en`` at 0) they follow their enables. The enables come from registers, so the gate latches the same value that the macro samples at its edge. The reset sweep starts with the reset, so the first access after reset finds its gate enabled like any other.
+
+A macro clock pin loads its driver with 25 fF, and the wire from a gate at its macro adds up to about 8 fF, through up to 45 um of the pin channel where the clock pin lies at the channel's closed end. ``ICGx1`` would give that load a slew of about 180 ps at TT against the clock slew limit of 60 ps, and ``ICGx6p67DC`` gave 61 ps at SS on the longest channel wire. ``ICGx8DC`` stays under 60 ps at every corner, inside the 9 to 227 ps of the macros' clock-slew tables, with no buffer after it. The clock check holds every gated macro clock pin's slew to 60 ps at SS and FF, and sign-off's clock check holds every clock pin to 60 ps at TT.
+
+Each gate stands at its macro, at the nearest point outside every macro's halo from its clock pin: at the mouth of the pin channel, or beside the pin edge for the CCTs. The tree step holds the gate there and hangs the gate's clock input on its own chain, tuned so that the macro pin, after the gate, reaches the nominal latency. The gate's delay is thus part of the chain. No gated pin belongs to an offset group.
+
+The gate samples its enable at its own clock pin, a gate delay ahead of the macro pin, and its setup at SS is larger than a register's, so each enable has less of the cycle than the macro's own enable pin. Sign-off times every gate's enable at every corner. Hold into the enables is eased by the same early clock. The macros' data pins keep their checks against the macro pins, so hold at FF through the macros is as before.
+
+Each gated pin has an RTL assertion in its wrapper (``read_clock_gated``, ``write_clock_gated``, ``clock_gated``): at every falling edge, the gated clock was high exactly when the enable, the reset or ``scan_en`` was high before the rising edge. The testbench runs with them. Sign-off's mutant runs simulate a netlist without the assertions, so a mutant that only the assertions see stays a survivor there. Equivalence checking compares each gate as a kit cell at its pins and its enable as logic, with the macros compared at their pins. Glitches on the gated clocks are not checked there, and the gate's latch keeps its output free of them. The four-state check after reset runs with the gates' cell model.
+
+Power is judged in the sustained phase of the workload run, from 7,504 to 10,504 ns (core cycles 9,380 to 13,130), in which the two ports together take exactly one descriptor a cycle and no class is held off. Release 1.2 draws 133.65 mW there. The goal is 80% of that, 106.9 mW. One grant a cycle runs about seven gated pin-cycles, besides the six free-running read clocks, so the macro clock energy falls from 80.7 mW to about 45 mW, and the block to about 100 mW before the gates' own power.
 
 Timing budget at SS
 -------------------
@@ -316,7 +348,10 @@ Version   Release   Change
 ========= ========= ==============================================================================
 1         1.0, 1.1  First version
 2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
+2         2.0       Macro clock gates; function, registers and ID unchanged
 ========= ========= ==============================================================================
 
-Version 2 is made as an ECO on the routed layout of release 1.1, so that the floorplan, pins, clock tree and timing views stay as the chip integrated them. The tree's buffers, clock gates and offset leaves stay, and the seven new registers join leaves without an offset, so the skew table is measured again on the ECO layout. The RTL of release 1.1 stays as it is, and the change is a patch to a copy of it (Bawku-TG integration notes, Release 1.2). A clip is in ERRORS from two cycles after the memory slot that made it, and from cycle t + 5 for a record that reached the pins in cycle t and clipped in its merge.
+Release 2.0 changes the RTL after its freeze for power alone. Sign-off's power report on the release 1.2 layout put 80.7 mW of its 129.2 mW into the macros' clock pins, which ran on every cycle, idle or not. The change is laid out as a new base with the outline, pins and supply of release 1.2, and the credit_clipped change of version 2 is part of its sources.
+
+Version 2 was made as an ECO on the routed layout of release 1.1, so that the floorplan, pins, clock tree and timing views stay as the chip integrated them. The tree's buffers, clock gates and offset leaves stay, and the seven new registers join leaves without an offset, so the skew table is measured again on the ECO layout. The RTL of release 1.1 stays as it is, and the change is a patch to a copy of it (Bawku-TG integration notes, Release 1.2). A clip is in ERRORS from two cycles after the memory slot that made it, and from cycle t + 5 for a record that reached the pins in cycle t and clipped in its merge.
 
