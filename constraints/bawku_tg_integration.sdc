@@ -11,12 +11,12 @@ if {$block_mode ni {func shift}} {
 
 # Mean clock arrival at the block's registers, in ps, from an ideal edge at
 # the clock pin, against which the port budgets count. The figures are those
-# of the views of the release 1.1 layout, and the view check fails once they
+# of the views of the release 2.0 layout, and the view check fails once they
 # lie more than 5 ps from a new layout's.
 set insertion [dict get {
-    SS {core_clk 263.5 ring_clk 246.4 scan_clk 240.7}
-    TT {core_clk 202.5 ring_clk 185.5 scan_clk 184.3}
-    FF {core_clk 170.3 ring_clk 151.0 scan_clk 154.5}
+    SS {core_clk 277.6 ring_clk 264.6 scan_clk 254.5}
+    TT {core_clk 211.3 ring_clk 199.9 scan_clk 192.8}
+    FF {core_clk 175.4 ring_clk 163.1 scan_clk 159.4}
 } $::block_corner]
 
 # on-chip variation
