@@ -96,6 +96,19 @@ SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-
 	equivalence equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 
+# The views' port figures and clock arrivals against those of release 1.2,
+# by port group, for the integration notes (doc/integration_changes.rst,
+# generated). OLD_HANDOFF holds release 1.2's views after their check, as
+# make eco-handoff eco-handoff-check writes them in a checkout of 75f3ffa
+# (build/bawku_tg_eco/handoff there); every port's figures go to the build.
+OLD_HANDOFF ?= build/release_1_2/handoff
+VIEW_CHANGES := doc/integration_changes.rst
+
+.PHONY: view-changes
+
+view-changes: handoff-check
+	python3 scripts/view_compare.py $(OLD_HANDOFF) $(HANDOFF) 1.2 2.0 $(VIEW_CHANGES) $(HANDOFF)/view_changes.txt
+
 # power over the whole workload run, for the run records; sign-off judges
 # the sustained window alone
 .PHONY: power-whole-run
