@@ -46,7 +46,7 @@ check-clocks-bad: $(CHECK_DEF)
 	@rm -f $(CLOCKS_BAD)/func_SS.txt; \
 	$(FLOW_TCL) scripts/clock_report.tcl func SS $(CLOCKS_BAD)/bad.def estimate $(CLOCKS_BAD)/func_SS.txt > $(CLOCKS_BAD)/func_SS.log 2>&1; \
 	status=$$?; grep '^FAIL\|^clock report: [0-9]' $(CLOCKS_BAD)/func_SS.log; \
-	test $$status -eq 1 && grep -q '^FAIL cand offset' $(CLOCKS_BAD)/func_SS.txt && grep -q '^FAIL macro clock pin slew' $(CLOCKS_BAD)/func_SS.txt \
+	test $$status -eq 1 && grep -q '^FAIL cand offset' $(CLOCKS_BAD)/func_SS.txt && grep -q '^FAIL gated macro clock pins' $(CLOCKS_BAD)/func_SS.txt \
 	    && grep -q '^clock report: [0-9]* checks failed' $(CLOCKS_BAD)/func_SS.txt
 
 # $(1) case, with its records in a folder of that name, $(2) DEF, $(3) the

@@ -27,8 +27,9 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set offset_tolerance 15.0
 set offset_limit 120.0
-# sign-off's clock-pin slew limit, held at every corner at the macros' clock
-# pins, whose gates drive a 25 fF pin through the pin channel's wire
+# sign-off's clock-pin slew limit, held at every corner at the macro clock
+# pins behind a clock gate, which drives a 25 fF pin through the pin
+# channel's wire; sign-off judges every clock pin at TT
 set macro_slew_limit 60.0
 set groups {
     cand {
@@ -203,21 +204,27 @@ if {$spef_file eq "estimate"} {
         "clock tree drivers without parasitics: [llength $bare] (all nets: $unannotated unannotated, $partial partially annotated)" $bare]
 }
 set slow_pins {}
-set worst_slew 0.0
-set worst_slew_pin -
+set gated_pins 0
+set worst_slew {gated {0.0 -} free {0.0 -}}
 dict for {name entry} $sinks {
     lassign $entry sink_tree arrival is_macro
     if {!$is_macro} continue
     set slew [get_property [get_pins $name] slew_max]
     if {![string is double -strict $slew]} { error "clock_report: no slew at $name" }
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_slew_pin $name
+    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    set kind free
+    if {$driver ne "NULL" && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set kind gated
+        incr gated_pins
+        if {$slew > $macro_slew_limit} { lappend slow_pins [format "%s %.1f ps" $name $slew] }
     }
-    if {$slew > $macro_slew_limit} { lappend slow_pins [format "%s %.1f ps" $name $slew] }
+    if {$slew > [lindex [dict get $worst_slew $kind] 0]} { dict set worst_slew $kind [list $slew $name] }
 }
-lappend checks [list [expr {![llength $slow_pins]}] \
-    [format "macro clock pin slew at most %.1f ps, limit %.0f ps, at %s" $worst_slew $macro_slew_limit $worst_slew_pin] $slow_pins]
+lassign [dict get $worst_slew gated] slew pin
+lappend checks [list [expr {$gated_pins > 0 && ![llength $slow_pins]}] \
+    [format "gated macro clock pins: %d, slew at most %.1f ps, limit %.0f ps, at %s" $gated_pins $slew $macro_slew_limit $pin] $slow_pins]
+lassign [dict get $worst_slew free] slew pin
+say [format "free-running macro clock pins, not judged here: slew at most %.1f ps, at %s" $slew $pin]
 foreach {label names} [list "sinks on neither clock tree" $orphans "sinks without a clock arrival" $unclocked] {
     lappend checks [list [expr {[llength $names] == 0}] "$label: [llength $names]" $names]
 }
