@@ -76,7 +76,7 @@ endef
 bench-bad:
 	$(call bench_bad_run,clear_wins,rtl/config_decode.sv,clip_wins_clear)
 	$(call bench_bad_run,gate_open,rtl/sram_2clk_64x64.sv,write_clock_gated)
-	$(call bench_bad_run,timer_gate_shut_in_reset,rtl/timer_bank.sv,write_clock_gated)
+	$(call bench_bad_run,timer_gate_shut_in_reset,rtl/sram_2clk_64x64.sv,u_timer.u_ram.write_clock_gated)
 
 CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
