@@ -3,17 +3,26 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 1.2 layout, the ECO that ``make signoff`` makes on the release 1.1 layout (run record ECO: credit_clipped), and from the views made of it. They are to be refreshed with every new layout. ``make eco-handoff`` writes each figure file anew, and ``make eco-handoff-check`` compares them.
+Figures are from the release 2.0 layout, which ``make signoff`` builds from the sources (run record Power recovery), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes two things that the chip sees, both at the register ring: ERRORS bit 5 ``credit_clipped``, set when end-to-end credit is lost to the 65,535 ceiling, and ID bits 15:8, which read 2 (Bawku-TG interface manual, Address map). Firmware that reads ERRORS must leave bit 5 alone or handle it, and can tell the releases apart by the ID. Nothing else changes for the chip. The outline, the pins and their table, the supply straps and bumps, the clock pins, and the tree's buffers, clock gates and offset leaves are those of release 1.1, which sign-off's frozen check holds against the 1.1 routed layout. The 29 new registers join clock leaves without an offset, so the insertion, skew and offset figures below moved by 0.2 ps at most, and the port figures of the views by 0.4 ps at most.
+Release 2.0 gates the clocks of the block's SRAM macros, so that each macro clock pin that can idle runs only on the cycles with an access. Its function, registers and ID (version 2, with ERRORS bit 5 ``credit_clipped`` of release 1.2) are those of release 1.2, and so are the outline, the pins and their table, and the supply straps and bumps. The block is a new layout, though, with a new clock tree, so the timing views and the integration constraints change.
+
+* Clock arrival. The mean arrival at the registers is later than in release 1.2 by 13.9 ps for core_clk at SS (8.6 ps at TT, 4.9 ps at FF), 18.1 ps for ring_clk at SS (14.4 and 12.1 ps), and 13.6 ps for scan_clk in shift at SS (4.8 ps at FF). The chip's tree must deliver each clock that much earlier than before, and the integration constraints carry the new figures (Clocks).
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by a few ps to about 90 ps, since the block's port logic was placed anew. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port still meets its budget in sign-off, and the views match the block within 0.56 ps.
+* Power. In the sustained phase of the workload run (7,504 to 10,504 ns, one descriptor a cycle) the block draws 102.07 mW at TT, against 133.65 mW for release 1.2, and 81.1 mW over the whole run against 129.2 mW. The supply current falls from 191 to 146 mA a rail in the sustained phase (at 0.7 V). These figures rest on the kit's typical-only macro views and are estimates.
+* Static drop. 0.73% on VDD and 0.69% on VSS at the sustained phase's power, against 0.92% on each in release 1.2.
+
+Nothing changes at the pins or the outline. The pin table below is checked against the new layout by ``make signoff``.
+
+.. include:: integration_changes.rst
 
 Views
 -----
 
-``make handoff`` builds the views from the final routed database into one folder (``$(FLOW_BUILD)/handoff``). The views of release 1.2 are those of the ECO layout, which ``make eco-handoff`` builds into build/bawku_tg_eco/handoff. It needs the clock and cell checks to have run on the same layout (``make check-clocks`` and ``make check-cells``), and fails if their reports are missing or older than the layout. No view is committed.
+``make handoff`` builds the views from the final routed database into one folder (build/bawku_tg/handoff). It needs the clock and cell checks to have run on the same layout (``make check-clocks`` and ``make check-cells``), and fails if their reports are missing or older than the layout. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +59,7 @@ Views
    * - ``abstract.txt``
      - Check of the abstract
    * - ``skew_table.rst``, ``cells.txt``
-     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.45%)
+     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.68%)
    * - ``view_check.txt``
      - Report of ``make handoff-check``
    * - ``MANIFEST``
@@ -89,7 +98,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained workload's power at TT: 0.92% (6.41 mV) on VDD and 0.92% (6.46 mV) on VSS against the specification's 2%, on the release 1.1 layout. The drop in the package and in the bumps is the chip's and comes on top. The block draws 129.1 mW, 184 mA a rail, of which the 14 macros take 103 mW as sign-off counts them (the kit's macro views give their clock pins an energy that adds 6.9 mW to each two-clock macro).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.73% (5.13 mV) on VDD and 0.69% (4.81 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 102.07 mW there, 146 mA a rail, of which the 14 macros take 72.8 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 81.1 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
 
 Clocks
 ------
@@ -107,30 +116,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 263.7 / 202.7 / 170.5 ps
-     - 355.4 / 222.3 ps (a ``cand`` register)
-     - 22.6 / 18.8 ps
+     - 277.6 / 211.3 / 175.4 ps
+     - 369.6 / 227.2 ps (a ``cand`` register)
+     - 21.6 / 17.0 ps
    * - ``ring_clk``
      - 8 ns
-     - 246.5 / 185.5 / 151.0 ps
-     - 271.7 / 165.9 ps
-     - 2.4 / 3.1 ps
+     - 264.6 / 199.9 / 163.1 ps
+     - 291.6 / 178.9 ps
+     - 3.0 / 3.5 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 240.9 / 184.5 / 154.6 ps
-     - 331.7 / 206.0 ps (a ``cand`` register)
-     - 22.6 / 18.8 ps over the core tree, 2.4 / 3.1 ps over the ring tree
+     - 254.5 / 192.8 / 159.4 ps
+     - 345.3 / 210.5 ps (a ``cand`` register)
+     - 21.6 / 17.0 ps over the core tree, 3.0 / 3.5 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (263.5 ps at SS, 170.3 ps at FF), and ring_clk earlier than to the ring's registers by 246.4 ps at SS and 151.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, with the figures of release 1.1 (263.5 and 170.3 ps for core_clk, 246.4 and 151.0 ps for ring_clk), which lie within 0.2 ps of the 1.2 layout's and which the view check accepts within its 5 ps.
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (277.6 ps at SS, 175.4 ps at FF), and ring_clk earlier than to the ring's registers by 264.6 ps at SS and 163.1 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.0 views, which are 4.8 to 18.1 ps later than release 1.2's (Release 2.0).
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +60.0 ps    +33.0 ps +33.8 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −53.8 ps    −33.0 ps −34.1 ps
-``state_read`` state read, charge, write-back −60.0 ps −58.3 ps    −33.0 ps −36.4 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +59.6 ps    +33.0 ps +33.5 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −59.9 ps    −33.0 ps −33.0 ps
+``state_read`` state read, charge, write-back −60.0 ps −62.7 ps    −33.0 ps −36.2 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -173,76 +182,76 @@ A budget is the share of the period left outside the block, counted from the mea
      - 4,000 ps (40%)
      - The tester or the chip's scan routing takes 40% of the 10 ns period each way
 
-The worst slack at the pins under these budgets, from the netlist timing of the view check:
+The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.0 layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 24 22 18 18 18
 
    * - Ports
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
+     - Figure
+     - SS
+     - TT
+     - FF
    * - East inputs
      - setup / hold slack
-     - −0.24 / +0.49
-     - −0.19 / +0.24
-     - −0.14 / +0.19
+     - −0.19 / +0.37
+     - −0.09 / +0.19
+     - −0.10 / +0.18
    * - East outputs
      - clock to output, late / early
-     - +0.42 / −0.31
-     - +0.26 / −0.20
-     - +0.26 / −0.10
+     - +0.32 / −0.22
+     - +0.14 / −0.15
+     - +0.12 / −0.15
    * - West inputs
      - setup / hold slack
-     - −0.27 / +0.45
-     - −0.24 / +0.31
-     - −0.19 / +0.25
+     - −0.30 / +0.46
+     - −0.20 / +0.38
+     - −0.26 / +0.27
    * - West outputs
      - clock to output, late / early
-     - +0.38 / +0.08
-     - +0.25 / −0.23
-     - +0.21 / −0.19
+     - +0.56 / +0.23
+     - +0.25 / −0.20
+     - +0.29 / −0.17
    * - Ring inputs
      - setup / hold slack
-     - +0.14 / +0.16
-     - +0.09 / +0.13
-     - +0.07 / +0.10
+     - +0.14 / +0.19
+     - +0.14 / +0.08
+     - +0.13 / +0.08
    * - Ring outputs
      - clock to output, late / early
-     - +0.11 / +0.18
-     - +0.03 / −0.10
-     - +0.01 / +0.08
+     - +0.12 / +0.18
+     - +0.22 / +0.15
+     - +0.08 / +0.08
    * - Resets
      - setup slack
-     - +0.14
-     - +0.08
-     - +0.06
+     - +0.07
+     - +0.07
+     - +0.05
    * - ``scan_in`` (functional, static)
      - setup slack
-     - −0.26
-     - −0.07
-     - −0.06
+     - +0.34
+     - +0.11
+     - −0.11
    * - ``scan_in``, shift
      - setup / hold slack
-     - −0.07 / +0.03
+     - −0.08 / +0.04
      - not written
-     - −0.05 / +0.03
+     - −0.05 / +0.04
    * - ``scan_out``, shift
      - clock to output, late / early
-     - −0.88 / −0.64
+     - −0.87 / −0.64
      - not written
-     - +0.32 / −0.30
+     - −0.28 / −0.33
    * - Resets, shift
      - setup slack
-     - −0.04
+     - −0.06
      - not written
-     - −0.03
+     - −0.04
 
-The check passes on the release 1.2 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.49 ps in functional mode (the hold slack of ``east1_stall`` at SS) and 0.88 ps in shift (the late clock to output of ``scan_out[2]`` at SS), against 0.49 and 0.90 ps on the release 1.1 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
+The check passes on the release 2.0 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.56 ps in functional mode (the late clock to output of ``west1_blocks_sent[0]`` at SS) and 0.87 ps in shift (the late clock to output of ``scan_out[12]`` at SS), against 0.49 and 0.88 ps on the release 1.2 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 1.2 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 219.1 ps in the FF view against 371.6 ps in the netlist at SS.
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.0 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 228.8 ps in the FF view against 389.8 ps in the netlist at SS.
 
 Not checked
 -----------
