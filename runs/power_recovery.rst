@@ -140,4 +140,15 @@ The 2.0 run of ``make signoff SIGNOFF_RECORD=--record``, on a clean checkout of 
    step power-whole-run passed in 512 s
    steps: 18 passed, 0 failed and listed as open, 0 failed
 
-Release 2.0 is the commit that records these figures, on top of 6826b57 with no change to any input of the build.
+Release 2.0 is commit ac52987 (tag v2.0), which records these figures on top of 6826b57 with no change to any input of the build. ``signoff run signoff/bawku_tg.toml --release`` on the 2.0 run's build gave SIGNOFF PASS, with the record of runs/signoff.csv, in 1,413 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 953 s
+           note: survivor 19 (all): rtl/sram_2clk_64x64.sv:40: g_bank[0].u_bank.u_state.u_ram_even.gate_open stuck at 0 in 'write_enable || gate_open', in the logic of g_bank[1].u_bank.u_timer.u_ram.u_write_gate.enable
+           note: survivor 20 (all): rtl/macro_clock_gate.sv:11: g_bank[0].u_bank.u_state.g_entry[0].u_becn_qp_gate.test_enable inverted at pin SE of g_port[0].u_congestion.u_cct_ram.u_gate.u_icg
+   SIGNOFF PASS bawku_tg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both survivors of the release run's draw are clock gate mutants that only the RTL assertions see, since sign-off's mutant runs simulate a netlist without them: the first is the bench's bad case ``timer_gate_shut_in_reset``, and the second holds a CCT gate open on every idle cycle. A copy of the sources with every macro gate's test enable inverted, run by hand with ``signoff run signoff/bawku_tg.toml -D design=... --only bench``, failed all 12 runs on the gate assertions, the first at ``u_skid_low.g_read_gate.read_clock_gated``; the copy with the CCT gate's alone inverted was not run. The 2.0 run's own draw left the first and the core clock mux's scan clock input stuck at 0, which no functional run can see.
+
+``.ci/run`` passed all 23 steps of ``make ci`` in 1,665 s on a clean clone of ac52987, the release commit, with an empty home folder.
