@@ -300,7 +300,7 @@ Skid buffer     read       descriptor read towards the east port registers      
 Skid buffer     write      merged descriptor written                                            yes
 =============== ========== ==================================================================== ==========
 
-The timers' scan reads a word on every cycle, so their read clocks gain nothing from a gate. The QP-state read clocks carry the ``state_read`` offset into the QP-state loop, the block's worst path, and stay free-running for that reason. With their gates placed and the tree built, the gate's delay of about 35 ps at SS left the bank 0 read clocks, which hang on the clock mux's own net 150 um away, 10 to 20 ps short of their offset, and the loop 4.5 ps short at SS in the flow's timer. A tree late enough for those chains put the insertion delay at 377 ps, 3 ps inside its limit, and moved every port's timing arc by about 25 ps (runs/power_recovery.rst). Their idle cycles in the sustained window cost about 7 mW, which the power goal allows.
+The timers' scan reads a word on every cycle, so their read clocks gain nothing from a gate. The QP-state read clocks carry the ``state_read`` offset into the QP-state loop, the block's worst path, and stay free-running for that reason. With their gates placed and the tree built, the gate's delay of about 35 ps at SS left the bank 0 read clocks, which hang on the clock mux's own net 150 um away, 13 to 22 ps short of their offset at the tree step, and the loop 4.5 ps short at SS in the flow's timer. A tree late enough for those chains put the insertion delay at 377 ps, 3 ps inside its limit, and moved the registers' mean clock arrival, and with it every port's timing arc, by about 22 ps (runs/power_recovery.rst). Their idle cycles in the sustained window cost about 7 mW, which the power goal allows.
 
 Each gated pin has its own integrated clock gate, ``ICGx8DC`` (LVT), inside the memory's wrapper (``macro_clock_gate``). Its enable is the macro's own enable for that pin, ORed with the synchronized core reset, and its test enable is ``scan_en``. So the gates are held open during a core reset, and in scan shift, where every macro is clocked by scan_clk as before. A ring reset alone leaves them as they are. In capture (``test_mode`` at 1 and ``scan_en`` at 0) they follow their enables. The enables come from registers, so the gate latches the same value that the macro samples at its edge. The reset sweep starts with the reset, so the first access after reset finds its gate enabled like any other.
 

@@ -13,7 +13,7 @@ Power is judged by sign-off in the sustained phase of the locked workload run, 7
 Trial runs
 ----------
 
-First layout. Every pin but the timers' read clocks was gated, 22 gates of ``ICGx6p67DC``. The tree builder and the chains came out 20 to 25 ps later than in release 1.2: the clock mux's own net (an ``AO22x2``) drove the root buffer and nine chains, against four, because the chains of far macros with a target at the nominal latency had taken the earliest net to make up the gates' delay.
+First layout. Every pin but the timers' read clocks was gated, 22 gates of ``ICGx6p67DC``. The tree came out 16 ps later at the tree step than in the 1.1 run (306.8 against 290.8 ps), and about 22 ps later at the registers' mean arrival in sign-off: the clock mux's own net (an ``AO22x2``) drove the root buffer and nine chains, against four, because the chains of far macros with a target at the nominal latency had taken the earliest net to make up the gates' delay.
 
 .. code-block:: text
 
@@ -21,7 +21,7 @@ First layout. Every pin but the timers' read clocks was gated, 22 gates of ``ICG
    PASS core_clk insertion delay 376.9 ps, limit 380 ps, at g_bank[0].u_bank.u_pick.cand_first_valid$_SDFF_PP0_/CLK
    SS g_bank[0].u_bank.u_template.u_ram.u_macro/clk    60.8
 
-Sign-off passed it but for the record (setup +2.3 ps, hold +14.7 ps, 95.30 mW in the window), the QP-state loop at +8.3 ps. But insertion stood 3 ps inside its limit, every port's clock arrival had moved by about 25 ps, and the bank 0 template's clock pin, at the closed end of a 44 um pin channel, had a slew of 60.8 ps at SS, over the clock-pin limit of 60 ps.
+Sign-off passed every check on it but the record (setup +2.3 ps, hold +14.7 ps, 95.30 mW in the window), and the QP-state loop stood at +8.3 ps. But insertion stood 3 ps inside its limit, every port's clock arrival had moved by about 22 ps, and the bank 0 template's clock pin, at the closed end of a 44 um pin channel, had a slew of 60.8 ps at SS, over the clock-pin limit of 60 ps.
 
 Second layout. ``ICGx8DC`` in place of ``ICGx6p67DC``, and chains with a target at or after the nominal latency are kept off the clock mux's net. The tree came back to 290.6 ps and its largest sink to 348.5 ps at the tree step. But the bank 0 QP-state read chains, which start at the mux's net 150 um from their macros, could not reach their offset through the gate's 35 ps (243.9 and 252.9 ps against 230.6 ps), and the loop fell short in the flow's timer:
 
