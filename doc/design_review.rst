@@ -281,12 +281,12 @@ A second reader, with the requirements and the written specification only, worke
      - Covered by
    * - G7
      - The gate's delay into 33 fF at SS is 42 to 45 ps, not 30, and its enable setup at SS is 85 to 92 ps, where a register needs 24. A QP-state read gate then stands about 117 ps ahead of the nominal latency, and an enable that meets the macro's own enable pin with 60 ps to spare misses the gate by 31 to 45 ps. The constraints' latency of −95 ps before the tree is 8 to 22 ps optimistic.
-     - high
+     - medium
      - The QP-state read clocks stay free-running (G1). Every other gate stands at the nominal latency less its own delay, and sign-off times each gate's enable setup at every corner.
      - Sign-off slack on the 2.0 layout; the enable slack at the gates in runs/power_recovery.rst
    * - G8
      - The slew figure left out the resistance of the wire from gate to pin. A north bank's clock pins lie at the die edge, 28 to 44 um from the channel's mouth, and the template's 44 um of M4 gives about 84 ps at SS and 70 ps at TT behind ``ICGx6p67DC``.
-     - high
+     - medium
      - ``ICGx8DC`` in place of ``ICGx6p67DC``. The trial with ``ICGx6p67DC`` measured 60.8 ps at SS at that template pin on the routed layout. The clock check now holds every gated macro clock pin to 60 ps at SS and FF, and fails on a copy with the gates made ``ICGx1``.
      - ``make check-clocks`` and ``check-clocks-bad``; sign-off's clock slew at TT
    * - G9
