@@ -86,9 +86,9 @@ Link credit
 End-to-end credit
    The increment is added to the QP's credit, which saturates at 65,535. From version 2, credit lost to that ceiling sets ``credit_clipped`` in ERRORS. It is lost in two places. The first is a pending entry: a record merges into the QP's entry, or two records of one cycle for the QP share one, and the entry's sum passes 65,535. The second is a memory slot of the QP (a grant, a timer reload, a drain, a CCTI sweep step, a ring read of QP_STATE or a port change) that adds the pending credit to the stored credit, where the sum passes 65,535. A sum of exactly 65,535 sets nothing.
 
-   At a grant's slot the pending credit is added, and saturated, before the grant's charge. So a record and a grant that meet at the ceiling can lose one credit. With credit 1 and a record of 65,535 pending at the grant's slot, 65,534 is written and the bit is set. The same record arriving after the slot gives 65,535 and no bit. The slot of a QP_STATE write replaces the credit, so the credit pending at that slot is discarded and sets no bit there, though a clip in an earlier merge into the same entry has set it already.
+   At a grant's slot the pending credit is added, and saturated, before the grant's charge. So a record and a grant that meet at the ceiling can lose one credit. A record at the pins in cycle t comes after the charges of the QP's grants up to cycle t + 1 and before those of later grants. With credit 1 and a record of 65,535 at the pins in cycle g − 2, which is pending at the slot of a grant in cycle g, 65,534 is written and the bit is set. The same record at the pins in cycle g − 1 gives 65,535 and no bit. The slot of a QP_STATE write replaces the credit, so the credit pending at that slot is discarded and sets no bit there, though a clip in an earlier merge into the same entry has set it already.
 
-   A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from three cycles after its state read (G2 in the Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
+   A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from four cycles after the slot reads the QP's state (from d + 4 for a drain in cycle d, as under Cycle timing), which is three cycles after its G2 (Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
    The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
@@ -234,7 +234,7 @@ PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A
 CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait up to one visit before its next grant, until its state is next read
 Two records for one QP in one cycle          Both take effect, port 0 first
 Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
-Credit clip and an ERRORS write              The write acts in one core cycle between the last byte of its frame and the first byte of its response. A clip in that cycle leaves bit 5 set, and the order of a clip and the write is otherwise free within that window
+Credit clip and an ERRORS write              The write acts in one core cycle w between the last byte of its frame and the first byte of its response, and w is not fixed further. A clip in ERRORS from cycle w or earlier is cleared, and one from w + 1 on (a clip made in cycle w among them) leaves bit 5 set
 Credit clip and a QP_STATE write             The write replaces the credit pending at its slot, which sets no bit there. A clip in an earlier merge into that entry has set it already
 BECN and a grant of the same QP              As under BECN above
 CCTI timer tick and a BECN                   Both take effect. The index stays within ``ccti_min`` and ``ccti_limit``
