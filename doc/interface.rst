@@ -15,7 +15,7 @@ Ports
 Port                    Dir   Width Clock        Function
 ======================= ===== ===== ============ ===========================================================
 ``core_clk``            in    1                  Core clock, 1.25 GHz
-``ring_clk``            in    1                  Register ring clock, 125 MHz, asynchronous to core_clk
+``ring_clk``            in    1                  Register ring clock, up to 125 MHz, asynchronous to core_clk
 ``scan_clk``            in    1                  Scan shift clock, 100 MHz, used only when ``test_mode`` is 1
 ``core_rst_n``          in    1     async        Core reset, active low
 ``ring_rst_n``          in    1     async        Ring reset, active low
@@ -38,6 +38,8 @@ Port                    Dir   Width Clock        Function
 ======================= ===== ===== ============ ===========================================================
 
 Every output is driven from a register. In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+In functional mode core_clk runs at up to 1.25 GHz and ring_clk at up to 125 MHz (a period of 8 ns), the frequencies at which their paths are timed. Either may run slower, and the two may have any phase, as long as the ring_clk period is at least 5 core_clk periods. That ratio comes from the response bound of the register ring. A QP_TIMER read, the longest command, holds the core side of the ring crossing for up to 72 core cycles, because it waits up to 63 cycles for its timer word, and the ring node adds at most 8 ring cycles of its own, synchronizers included. The first byte of a response therefore leaves within 8 + ⌊72 T / P⌋ ring cycles of the last byte of the command, with T the core_clk period and P the ring_clk period, which meets the bound of 24 cycles from P = 4.5 T on. The ratio also makes the least reset length of 4 ring cycles (Resets) span at least 20 core cycles, where the core side needs 2, and it lets at most one ring cycle be free at the end of a core reset.
 
 East descriptor ports
 ---------------------
@@ -67,7 +69,7 @@ Stall
 West event ports
 ----------------
 
-A record is taken in every cycle in which ``west{p}_event_valid`` is 1, at most one per port per cycle. Bits 63 to 60 give its type.
+A record is taken in every cycle in which ``west{p}_event_valid`` is 1, at most one per port per cycle, and after a core reset from cycle R + 258 on (Resets). Bits 63 to 60 give its type.
 
 ===== ==================== ============================================================================
 Type  Record               Fields
@@ -81,7 +83,7 @@ other                      Ignored, and sets ``unknown_record[p]`` in ERRORS
 Unused bits are ignored. A record for a QP of a bank that the block does not have is ignored. A record of either port may name any QP.
 
 Link credit
-   The record sets the class's FCCL. After a core reset every class is masked. Link-credit records of port p are ignored until ``holdoff`` cycles of PORT_HOLDOFF p have passed since ``core_rst_n`` rose, and the first record after that initializes the class.
+   The record sets the class's FCCL. After a core reset every class is masked. A link-credit record of port p at the pins in cycle t is taken only if t is at least R + ``holdoff``, with ``holdoff`` as PORT_HOLDOFF p holds it then, and the first record taken initializes the class. With the reset value of 2048, the first record that can be taken is one in cycle R + 2048.
 
 End-to-end credit
    The increment is added to the QP's credit, which saturates at 65,535. From version 2, credit lost to that ceiling sets ``credit_clipped`` in ERRORS. It is lost in two places. The first is a pending entry: a record merges into the QP's entry, or two records of one cycle for the QP share one, and the entry's sum passes 65,535. The second is a memory slot of the QP (a grant, a timer reload, a drain, a CCTI sweep step, a ring read of QP_STATE or a port change) that adds the pending credit to the stored credit, where the sum passes 65,535. A sum of exactly 65,535 sets nothing.
@@ -249,14 +251,26 @@ Resets
 =================== ================================ ======================================================
 Reset               Minimum length                   Effect
 =================== ================================ ======================================================
-``core_rst_n`` low  4 ring_clk cycles (32 ns), with  Core logic and the core side of the ring crossing are
-                    both clocks running              reset. East ports present nothing, west records are
-                                                     ignored, ring commands answer ``not ready``
+``core_rst_n`` low  4 ring_clk cycles (32 ns at      Core logic and the core side of the ring crossing are
+                    125 MHz), with both clocks       reset. East ports present nothing, west records are
+                    running                          ignored, ring commands answer ``not ready``
 ``ring_rst_n`` low  4 ring_clk cycles, with both     Ring node and both sides of the ring crossing are
                     clocks running                   reset. Traffic on east and west goes on unchanged
 =================== ================================ ======================================================
 
-The east ports present nothing from 4 cycles after ``core_rst_n`` falls. After ``core_rst_n`` rises the core clears every timer, state, template and CCT word, which takes 256 cycles, and STATUS.ready rises within 300 core cycles. Ring commands are answered ``not ready`` until then, and west records are ignored. Link-credit records are further held off as given under West event ports.
+The east ports present nothing from 4 cycles after ``core_rst_n`` falls. After ``core_rst_n`` rises the core clears every timer, state, template and CCT word, which takes 256 cycles. With cycle R as defined under Scheduling (Cycle timing), west records at the pins in cycle R + 257 or earlier are ignored, and every record from cycle R + 258 on is taken. Link-credit records are further held off as given under West event ports.
+
+The core serves ring commands from cycle R + 259. The ring node learns this through a two-flop synchronizer on ring_clk, whose first flop samples at the ring_clk rising edge that takes the last byte of a frame. That edge decides both whether a command is carried out and the ready bit that a STATUS read returns. A ring_clk edge lies in core cycle c when it comes after the core_clk rising edge that begins cycle c and no later than the one that ends it.
+
+============================== =================================== ============
+Ring edge of the last byte     Command other than ID and STATUS    STATUS.ready
+============================== =================================== ============
+In cycle R + 257 or earlier    Answered ``not ready``              0
+In cycles R + 258 to R + 260   Either                              Either
+In cycle R + 261 or later      Carried out                         1
+============================== =================================== ============
+
+The three free cycles cover the synchronizer's sampling window and the crossing's path, which is timed to one core period. At most one ring edge falls in them, because the ring period is at least 5 core periods (Ports), and whichever outcome the block shows for it holds for that frame alone: every later frame finds the core ready.
 
 After ``ring_rst_n`` rises the node accepts a frame that starts 4 ring_clk cycles later or after. A frame being received or sent when the ring reset is asserted is lost, and no response is sent for it. A command that had been passed to the core before the reset is carried out there exactly once. A command whose frame had not been completely received is not carried out.
 
