@@ -71,15 +71,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=zero_delay",
-      "+test=paced",
-      "+test=becn",
-      "+test=even_qp",
+      "+test=zero_delay +ring_phase_ns=4.871",
+      "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
+      "+test=becn +ring_phase_ns=0.217",
+      "+test=random_start+even_qp",
       "+test=stall+clip",
-      "+test=resets",
-      "+test=random_start",
-      "+test=ring",
-      "+test=credit",
+      "+test=resets +core_ns=0.75",
+      "+test=ring +ring_ns=8.37 +ring_phase_ns=6.05",
+      "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
       "+test=saturate"
     ]
