@@ -54,12 +54,22 @@ layout-check: $(BUILD)/6_final.odb
 # clock gate not held open in reset (both write_clock_gated). The last is the
 # mutant that survives sign-off's mutant runs, which simulate a netlist
 # without the RTL's assertions.
+#
+# The cases after them each name a line that a failing run must print instead.
+# They move the cycles of the interface manual's reset rules by one, in the RTL
+# (west records taken a cycle early or late, the link-credit hold-off ending a
+# cycle late, the ready bit a ring cycle late, the core ready about 345 cycles
+# late) or in the model (records dropped until a STATUS read has shown the
+# core ready, as release 2.0's model did, and a free ring cycle taken as not
+# ready).
 BENCH_BAD := build/$(TOP)_bench_bad
 BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
+BENCH_BAD_RUNS := build/signoff/$(SIGNOFF_NAME)_bench_bad/bench
 
 .PHONY: bench-bad
 
-# $(1) case, $(2) the file that it edits, $(3) the assertion that must fail
+# $(1) case, $(2) the file that it edits, $(3) the assertion that must fail, or
+# else $(4) a text of the bench's ERROR line that a failing run must show
 define bench_bad_run
 	rm -rf $(BENCH_BAD)/$(1)
 	mkdir -p $(BENCH_BAD)/$(1)/src
@@ -69,14 +79,23 @@ define bench_bad_run
 	python3 scripts/copy_design.py design.json $(BENCH_BAD)/$(1)/src $(BENCH_BAD)/$(1)/design.json
 	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/$(1)/design.json --only bench --out build/signoff/$(SIGNOFF_NAME)_bench_bad \
 	    > $(BENCH_BAD)/$(1)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(BENCH_BAD)/$(1)/bench.log; \
-	test $$status -ne 0 && grep -q 'Assertion failed in [^ ]*$(3)' $(BENCH_BAD)/$(1)/bench.log && \
-	echo "bench-bad: $(1) fails the bench on $(3), as it must"
+	cp $(BENCH_BAD_RUNS)/run.*.log $(BENCH_BAD)/$(1)/ 2>/dev/null; \
+	test $$status -ne 0 && $(if $(3),grep -q 'Assertion failed in [^ ]*$(3)' $(BENCH_BAD)/$(1)/bench.log,\
+	grep -l '^BENCH FAIL' $(BENCH_BAD)/$(1)/run.*.log | xargs -r grep -h '^ERROR: ' | grep -F -m1 -- '$(4)') && \
+	echo "bench-bad: $(1) fails the bench on $(or $(3),'$(4)'), as it must"
 endef
 
 bench-bad:
 	$(call bench_bad_run,clear_wins,rtl/config_decode.sv,clip_wins_clear)
 	$(call bench_bad_run,gate_open,rtl/sram_2clk_64x64.sv,write_clock_gated)
 	$(call bench_bad_run,timer_gate_shut_in_reset,rtl/sram_2clk_64x64.sv,u_timer.u_ram.write_clock_gated)
+	$(call bench_bad_run,records_early,rtl/bawku_tg.sv,,port 1 credit record in cycle R + 257:)
+	$(call bench_bad_run,records_late,rtl/event_receiver.sv,,port 0 credit record in cycle R + 258:)
+	$(call bench_bad_run,holdoff_late,rtl/config_decode.sv,,port 0 link-credit record in cycle R + 2048:)
+	$(call bench_bad_run,ready_sync_late,rtl/ring_node.sv,,write with its last byte taken in cycle R + 261 answered with status 1)
+	$(call bench_bad_run,ready_late,rtl/config_decode.sv,,STATUS ready 0 for a last byte taken in cycle)
+	$(call bench_bad_run,records_before_status,model/bawku_tg_model.sv,,port 0 credit record in cycle R + 258:)
+	$(call bench_bad_run,free_cycle_busy,model/bawku_tg_model.sv,,write with its last byte taken in cycle R + 259 answered with status 0)
 
 CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
