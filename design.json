@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=zero_delay +ring_phase_ns=4.871",
+      "+test=zero_delay",
       "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
       "+test=becn +ring_phase_ns=0.217",
       "+test=random_start+even_qp",
@@ -80,7 +80,7 @@
       "+test=ring +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
-      "+test=saturate"
+      "+test=saturate +ring_phase_ns=4.871"
     ]
   },
   "spec": "doc/spec.rst",
