@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=credit",
       "+test=overflow",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=scan_mode +scan_clock"
     ]
   },
   "spec": "doc/spec.rst",
