@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -80,7 +80,8 @@
       "+test=ring +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
-      "+test=saturate +ring_phase_ns=4.871"
+      "+test=saturate +ring_phase_ns=4.871",
+      "+test=scan_mode +scan_clock"
     ]
   },
   "spec": "doc/spec.rst",
