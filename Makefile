@@ -47,55 +47,88 @@ LAYOUT_CHECKS := macros,grid,routing,slack
 layout-check: $(BUILD)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/$(SIGNOFF_NAME)_layout
 
-# The bench must fail on an RTL assertion in two copies of the sources that
-# its own checks of the ports accept: a clear of ERRORS bit 5 that wins over
-# a clip in the same cycle (clip_wins_clear), the 64 x 64 register files'
-# write clock gates left open on idle cycles, and the timer memory's write
-# clock gate not held open in reset (both write_clock_gated). The last is the
-# mutant that survives sign-off's mutant runs, which simulate a netlist
-# without the RTL's assertions.
+# Bad cases of the bench. Each copy of the sources breaks one rule, and the
+# bench's run that is named with it must fail, on an RTL assertion or on an
+# ERROR line of the bench that names the rule. Each case runs that run alone,
+# in a sign-off folder of its own, so the cases run side by side.
 #
-# The cases after them each name a line that a failing run must print instead.
-# They move the cycles of the interface manual's reset rules by one, in the RTL
-# (west records taken a cycle early or late, the link-credit hold-off ending a
-# cycle late, the ready bit a ring cycle late, the core ready about 345 cycles
-# late) or in the model (records dropped until a STATUS read has shown the
-# core ready, as release 2.0's model did, and a free ring cycle taken as not
-# ready).
+# The assertion cases: a clear of ERRORS bit 5 that wins over a clip in the
+# same cycle (clip_wins_clear), the 64 x 64 register files' write clock gates
+# left open on idle cycles, the timer memory's write clock gate not held open
+# in reset (write_clock_gated), and the CCT clock gates' test enable
+# inverted (clock_gated). The last two change no output at the pins and
+# survive sign-off's mutant runs, which simulate a netlist without the RTL's
+# assertions.
+#
+# The reset cases move a cycle of the interface manual's reset rules by one,
+# in the RTL (west records taken a cycle early or late, the link-credit
+# hold-off ending a cycle late, the ready bit a ring cycle late, the core
+# ready about 345 cycles late) or in the model (records dropped until a
+# STATUS read has shown the core ready, as release 2.0's model did, and a
+# free ring cycle taken as not ready).
+#
+# The credit_clipped cases: a grant charging before it adds the pending
+# credit, ERRORS cleared by a ring reset alone, each kind of memory slot
+# adding credit without setting the bit, a QP_STATE write setting it for the
+# credit that it discards, and the model counting one grant too few ahead of
+# a record. The test-mode cases tie either clock mux's scan clock input to 0.
 BENCH_BAD := build/$(TOP)_bench_bad
 BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
-BENCH_BAD_RUNS := build/signoff/$(SIGNOFF_NAME)_bench_bad/bench
+BENCH_BAD_JOBS ?= 8
+BENCH_BAD_CASES :=
+comma := ,
 
 .PHONY: bench-bad
 
-# $(1) case, $(2) the file that it edits, $(3) the assertion that must fail, or
-# else $(4) a text of the bench's ERROR line that a failing run must show
-define bench_bad_run
-	rm -rf $(BENCH_BAD)/$(1)
-	mkdir -p $(BENCH_BAD)/$(1)/src
-	cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/$(1)/src/
-	sed -i -f tests/cases/bench_bad/$(1).sed $(BENCH_BAD)/$(1)/src/$(2)
+# $(1) case, $(2) the file that it edits, $(3) the test of the run that must
+# fail, $(4) the assertion that must fail, or else $(5) a text of the ERROR
+# line that the run must show
+define bench_bad_case
+BENCH_BAD_CASES += $(1)
+
+.PHONY: bench-bad-$(1)
+
+bench-bad-$(1):
+	@rm -rf $(BENCH_BAD)/$(1) build/signoff/$(SIGNOFF_NAME)_bench_bad_$(1)
+	@mkdir -p $(BENCH_BAD)/$(1)/src
+	@cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/$(1)/src/
+	@sed -i -f tests/cases/bench_bad/$(1).sed $(BENCH_BAD)/$(1)/src/$(2)
 	@! cmp -s $(2) $(BENCH_BAD)/$(1)/src/$(2) || { echo "bench-bad: $(1).sed changed nothing"; exit 1; }
-	python3 scripts/copy_design.py design.json $(BENCH_BAD)/$(1)/src $(BENCH_BAD)/$(1)/design.json
-	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/$(1)/design.json --only bench --out build/signoff/$(SIGNOFF_NAME)_bench_bad \
-	    > $(BENCH_BAD)/$(1)/bench.log 2>&1; status=$$?; grep '^FAIL\|^PASS' $(BENCH_BAD)/$(1)/bench.log; \
-	cp $(BENCH_BAD_RUNS)/run.*.log $(BENCH_BAD)/$(1)/ 2>/dev/null; \
-	test $$status -ne 0 && $(if $(3),grep -q 'Assertion failed in [^ ]*$(3)' $(BENCH_BAD)/$(1)/bench.log,\
-	grep -l '^BENCH FAIL' $(BENCH_BAD)/$(1)/run.*.log | xargs -r grep -h '^ERROR: ' | grep -F -m1 -- '$(4)') && \
-	echo "bench-bad: $(1) fails the bench on $(or $(3),'$(4)'), as it must"
+	@python3 scripts/copy_design.py design.json $(BENCH_BAD)/$(1)/src $(BENCH_BAD)/$(1)/design.json $(3)
+	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/$(1)/design.json --only bench \
+	    --out build/signoff/$(SIGNOFF_NAME)_bench_bad_$(1) > $(BENCH_BAD)/$(1)/bench.log 2>&1; status=$$$$?; \
+	cp build/signoff/$(SIGNOFF_NAME)_bench_bad_$(1)/bench/run.*.log $(BENCH_BAD)/$(1)/ 2>/dev/null; \
+	test $$$$status -ne 0 && $(if $(4),grep -q 'Assertion failed in [^ ]*$(4)' $(BENCH_BAD)/$(1)/bench.log,\
+	grep -l '^BENCH FAIL' $(BENCH_BAD)/$(1)/run.*.log | xargs -r grep -h '^ERROR: ' | grep -F -q -- '$(5)') \
+	    && echo "bench-bad: $(1) fails the bench in test=$(3) on $(or $(4),'$(5)'), as it must" \
+	    || { echo "bench-bad: $(1) does not fail test=$(3) on $(or $(4),'$(5)'); see $(BENCH_BAD)/$(1)"; exit 1; }
 endef
 
+$(eval $(call bench_bad_case,clear_wins,rtl/config_decode.sv,stall+clip,clip_wins_clear))
+$(eval $(call bench_bad_case,gate_open,rtl/sram_2clk_64x64.sv,workload,write_clock_gated))
+$(eval $(call bench_bad_case,timer_gate_shut_in_reset,rtl/sram_2clk_64x64.sv,resets,u_timer.u_ram.write_clock_gated))
+$(eval $(call bench_bad_case,cct_test_enable_inverted,rtl/sram_1p_128x64.sv,workload,u_cct_ram.clock_gated))
+$(eval $(call bench_bad_case,records_early,rtl/bawku_tg.sv,resets,,port 1 credit record in cycle R + 257:))
+$(eval $(call bench_bad_case,records_late,rtl/event_receiver.sv,resets,,port 0 credit record in cycle R + 258:))
+$(eval $(call bench_bad_case,holdoff_late,rtl/config_decode.sv,resets,,port 0 link-credit record in cycle R + 2048:))
+$(eval $(call bench_bad_case,ready_sync_late,rtl/ring_node.sv,resets,,write with its last byte taken in cycle R + 261 answered with status 1))
+$(eval $(call bench_bad_case,ready_late,rtl/config_decode.sv,resets,,STATUS ready 0 for a last byte taken in cycle))
+$(eval $(call bench_bad_case,records_before_status,model/bawku_tg_model.sv,resets,,port 0 credit record in cycle R + 258:))
+$(eval $(call bench_bad_case,free_cycle_busy,model/bawku_tg_model.sv,resets,,write with its last byte taken in cycle R + 259 answered with status 0))
+$(eval $(call bench_bad_case,grant_charge_first,rtl/qp_state.sv,stall+clip,,after a record of 65$(comma)535 pending at a grant of credit 1$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,ring_reset_clears_errors,rtl/bawku_tg.sv,stall+clip,,after a ring reset alone$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,read_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a ring read of QP_STATE past 65$(comma)535$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,reload_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a reload past 65$(comma)535$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,drain_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a drain past 65$(comma)535$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,sweep_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a CCTI sweep step past 65$(comma)535$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,port_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a port change past 65$(comma)535$(comma) bit 5 expected 1))
+$(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after a QP_STATE write over pending credit of 65$(comma)535$(comma) bit 5 expected 0))
+$(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
+$(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
+$(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
+
 bench-bad:
-	$(call bench_bad_run,clear_wins,rtl/config_decode.sv,clip_wins_clear)
-	$(call bench_bad_run,gate_open,rtl/sram_2clk_64x64.sv,write_clock_gated)
-	$(call bench_bad_run,timer_gate_shut_in_reset,rtl/sram_2clk_64x64.sv,u_timer.u_ram.write_clock_gated)
-	$(call bench_bad_run,records_early,rtl/bawku_tg.sv,,port 1 credit record in cycle R + 257:)
-	$(call bench_bad_run,records_late,rtl/event_receiver.sv,,port 0 credit record in cycle R + 258:)
-	$(call bench_bad_run,holdoff_late,rtl/config_decode.sv,,port 0 link-credit record in cycle R + 2048:)
-	$(call bench_bad_run,ready_sync_late,rtl/ring_node.sv,,write with its last byte taken in cycle R + 261 answered with status 1)
-	$(call bench_bad_run,ready_late,rtl/config_decode.sv,,STATUS ready 0 for a last byte taken in cycle)
-	$(call bench_bad_run,records_before_status,model/bawku_tg_model.sv,,port 0 credit record in cycle R + 258:)
-	$(call bench_bad_run,free_cycle_busy,model/bawku_tg_model.sv,,write with its last byte taken in cycle R + 259 answered with status 0)
+	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
 CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \

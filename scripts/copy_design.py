@@ -1,14 +1,22 @@
 #!/usr/bin/env python3
-# usage: scripts/copy_design.py DESIGN.json SOURCE_DIR OUT.json
+# usage: scripts/copy_design.py DESIGN.json SOURCE_DIR OUT.json [TEST]
 # The design description of a copy of the sources (an ECO's patched copy, or a
 # bench's bad case): every RTL, model and bench file is taken from SOURCE_DIR,
-# which holds the copy, and the rest is as given.
+# which holds the copy, and the rest is as given. With TEST, the bench keeps
+# only the run whose +test argument is TEST.
 
 import json
 import sys
 
-design_file, source_dir, out_file = sys.argv[1:]
+design_file, source_dir, out_file = sys.argv[1:4]
 design = json.load(open(design_file))
+
+if len(sys.argv) > 4:
+    test = sys.argv[4]
+    kept = [run for run in design['bench']['plusargs'] if run.split()[0] == f'+test={test}']
+    if len(kept) != 1:
+        sys.exit(f'copy_design: {len(kept)} runs of the bench have +test={test}')
+    design['bench']['plusargs'] = kept
 
 
 def moved(path):
