@@ -303,7 +303,7 @@ A second reader, with the requirements and the written specification only, worke
 Findings of the project's own
 -----------------------------
 
-These were found by the protocol models, the bench or the first synthesis, after the plan was fixed.
+These were found by the protocol models, the bench, the first synthesis or runs of the bench at other clocks, after the plan was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +344,13 @@ These were found by the protocol models, the bench or the first synthesis, after
      - medium
      - The block is built with two banks, the grant rate unchanged.
      - runs/first_synthesis.rst
+   * - P7
+     - The bench of release 2.0 with core_clk at 0.75, 0.76 or 0.77 ns fails ``resets``: QP_STATE of QP 0x050 reads credit 77 and index 1 where the model expects 0. The block takes west records once its clearing sweep ends, a fixed number of core cycles after the reset, while the model dropped them until its own STATUS poll had seen ready. At a faster core the records that a core reset trial sends after its ring write arrive after the sweep. The interface manual gave only a bound (ready within 300 cycles), so neither could be judged exactly, and the bench's verdict depended on the clock ratio.
+     - medium
+     - The interface manual gives the exact cycles after a core reset (records from R + 258, link credit from R + ``holdoff``, ring commands by the core cycle of the ring edge that takes the last byte, three cycles free) and the clock limits. The model follows those cycles, and the bench's other ratio assumptions (ring alignment, reset offsets in ns, waits standing for core cycles) were removed. The block is unchanged.
+     - ``resets`` at 0.75 ns with trials at each edge, the run list's clock relations (Bawku-TG specification, Verification), and seven bad cases of ``make bench-bad`` that move a reset rule by one cycle
+   * - P8
+     - A probe of the bench at core 0.75 ns, ring 12.37 ns and a ring phase of 0.05 ns failed the scheduling bound in ``workload``: credit records owed on port 0's even cycles took every cycle in which the bench's link partner could send link credit, and a class starved.
+     - low
+     - The bench's link partner sends a port's link-credit record ahead of owed credit after 512 cycles without one. This was a fault of the bench, not of the block.
+     - Runs of the bench by hand at that relation; no run of the list changed

@@ -149,7 +149,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 to no effect and reaches the next entry in cycle d + 2. A half also withholds grant cycle x when in cycle x − 2 a drain of the half has waited four cycles, or its bank's credit or BECN table holds five entries or more with one for a QP of the half.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 and reaches the next entry in cycle d + 2. That second drain takes a record that entered the entry at the end of cycle d + 1, and has no effect when none did. A half also withholds grant cycle x when in cycle x − 2 a drain of the half has waited four cycles, or its bank's credit or BECN table holds five entries or more with one for a QP of the half.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
@@ -280,3 +280,5 @@ Scan
 ----
 
 In shift mode (``test_mode`` and ``scan_en`` 1) both clock domains run on scan_clk and the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the core registers and chain 15 the ring registers. SDFH scan flops invert, so a chain may present its data inverted, which the tester's patterns account for. In functional mode ``scan_out`` is 0.
+
+With ``test_mode`` 1 and ``scan_en`` 0 the block runs its function on scan_clk in both domains, so the ring_clk period equals the core period, below the ratio of 5 that Ports requires. Every rule of this manual then holds in scan_clk cycles, except the ring's response bound: a command that the core serves within 16 cycles is answered within 24 ring cycles, while a QP_TIMER read can take up to 80.

@@ -340,6 +340,25 @@ Verification
 
 The reference model in ``model/`` gives the block's behaviour at its ports. The self-checking testbench in ``tb/`` is written from the interface manual. Two Murphi models check the link-credit exchange and the pick and grant pipeline (Bawku-TG protocol models).
 
+Because ring_clk is asynchronous to core_clk, the bench's verdict must not depend on their ratio or phase. The model decides every outcome after a reset by the cycles that the interface manual gives (Resets), counted from the reset's end, and accepts either outcome only in the ring cycles that the manual leaves free, after which it follows the one that the block showed. Each run sets its own clocks, and the run list covers these relations:
+
+=============================== ============ ============ ==================== =====================================
+Runs                            core_clk     ring_clk     First ring edge      Purpose
+=============================== ============ ============ ==================== =====================================
+``workload``, ``zero_delay``,   0.80 ns      7.99 ns      1.234 ns             The nominal relation, and the power
+``random_start+even_qp``,                                                      window of the workload run
+``stall+clip``, ``overflow``
+``resets``                      0.75 ns      7.99 ns      1.234 ns             Every reset rule at a faster core
+``paced``                       0.75 ns      7.99 ns      2.63 ns              Timer spacing at a faster core
+``becn``, ``credit``,           0.80 ns      7.99 ns      0.217, 3.3 and       Other phases of the ring clock
+``saturate``                                              4.871 ns
+``ring``                        0.80 ns      8.37 ns      6.05 ns              A slower ring clock
+``scan_mode``                   10 ns        10 ns        with the core clock  Test mode, scan_clk through both
+                                                                               clock muxes
+=============================== ============ ============ ==================== =====================================
+
+The runs at 0.75 ns check function only, since the block is timed at 0.8 ns. A core period of 0.75 ns against a ring period of 7.99 ns repeats its phase every 75 ring cycles, and 0.80 ns every 80. A relation within the manual's limits (Bawku-TG interface, Ports) needs no change to the bench.
+
 Change record
 -------------
 
