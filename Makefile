@@ -17,6 +17,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include tools/equivalence.mk
+include tools/relations.mk
 -include model/murphi/model.mk
 
 # function checks on the sources
@@ -130,7 +131,7 @@ $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
-CI_STEPS := bench bench-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+CI_STEPS := bench bench-bad bench-relations xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -144,7 +145,7 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # The layout from the sources to GDS, its sign-off run, the project's own
 # checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
 # only while a change is open.
-SIGNOFF_STEPS := gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
+SIGNOFF_STEPS := bench-relations gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
 	equivalence equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 
