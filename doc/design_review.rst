@@ -354,3 +354,8 @@ These were found by the protocol models, the bench, the first synthesis or runs 
      - low
      - The bench's link partner sends a port's link-credit record ahead of owed credit after 512 cycles without one. This was a fault of the bench, not of the block.
      - Runs of the bench by hand at that relation; no run of the list changed
+   * - P9
+     - In ``saturate`` at core_clk 0.80 ns, ring_clk 12.37 ns and a first ring edge at 0.05 ns, QP 0x022 stays ready and is not granted for 1,227 cycles, against the interface manual's bound of 512 × ``NUM_BANKS`` (1,024). Bank 0's round of grants lasts 44 cycles, four withhold periods of 11, so the third pick of every visit to the group of QPs 32 to 47 falls where the even half is withheld, the odd QP 0x025 takes it, and the group's pointer never passes the even QP 0x026 to reach 0x022.
+     - medium
+     - None in release 2.1, whose RTL stays as in 2.0. The fix belongs to the pick's round robin and is a change of its own. It stands in signoff/pending.
+     - ``make bench-relations`` (fails on this run alone of 22)
