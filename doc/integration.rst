@@ -3,7 +3,17 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 2.0 layout, which ``make signoff`` builds from the sources (run record Power recovery), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 2.0 layout, which ``make signoff`` builds from the sources of release 2.1 unchanged (run records Power recovery and Testbench at any clock relation), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the testbench and the reference model alone. The RTL, the layout and every view are those of release 2.0. The interface manual now states what the chip's clocking and reset sequence may rely on, where it gave only bounds before:
+
+* Clocks. core_clk runs at up to 1.25 GHz and ring_clk at up to 125 MHz, with any phase between them, as long as the ring_clk period is at least 5 core_clk periods (Bawku-TG interface, Ports).
+* After a core reset. West records at the pins from cycle R + 258 are taken, and earlier ones ignored. Link-credit records are taken from R + ``holdoff``. A ring command whose last byte the node takes in cycle R + 261 or later is carried out, and R + 258 to R + 260 are free (Bawku-TG interface, Resets).
+
+One fault of the block was found by the new bench and is not fixed in this release: under a saturating workload at one clock relation (core_clk 0.80 ns, ring_clk 12.37 ns), one QP waited 1,227 cycles for a grant against the stated bound of 1,024, because the pick's round robin locked to the memory halves' withhold pattern (Bawku-TG design review, P9). Any traffic whose round of grants in a bank locks to that pattern can delay a QP beyond the bound, though no grant or descriptor is lost.
 
 Release 2.0
 -----------
