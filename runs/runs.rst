@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something. Slacks are at SS in the functional mode unless marked. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Routed runs are timed by the whole sign-off run on its own extraction, and their hold figure is the worst over both modes and all corners. Overflow counts tracks over the real capacity after global routing (the router's 75% adjusted capacity is exceeded on 139 to 437 gcell edges up to release 1.2 and on 2,093 in the release 2.0 layout, all with free tracks). The DRC count is the router's, then the kit deck's judged markers. Area is that of the cells and macros.
+One line for each run that decided something. Slacks are at SS in the functional mode unless marked. Runs that stop at placement are timed on ideal clocks with the planned offsets, so their hold figure says little, and they have no routing overflow or DRC count. Routed runs are timed by the whole sign-off run on its own extraction, and their hold figure is the worst over both modes and all corners. Overflow counts tracks over the real capacity after global routing (the router's 75% adjusted capacity is exceeded on 139 to 437 gcell edges up to release 1.2 and on 2,093 in the release 2.0 layout, all with free tracks, which runs/grt_congestion.rst locates). The DRC count is the router's, then the kit deck's judged markers. Area is that of the cells and macros.
 
 =================================== =============== ========= =========== ========= ========== ========== ===========
 Run                                 Stage reached   WNS (ps)  TNS (ps)    Hold (ps) Overflow   DRC count  Area (um²)
@@ -31,6 +31,7 @@ power_recovery.rst, first layout    GDS, sign-off   +2.3      0           +14.7 
 power_recovery.rst, second layout   GDS, flow only  −4.5 fl   not read    +13.2 fl  0          0 / -      not read
 power_recovery.rst, third layout    GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
 power_recovery.rst, 2.0 run         GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
+bench_clock_relations.rst, 2.1 run  GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.

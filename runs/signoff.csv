@@ -9,7 +9,7 @@ bawku_tg,exceptions,20
 bawku_tg,hold_slack_ns,0.012336
 bawku_tg,max_delays_ns,10.8
 bawku_tg,period_ns,0.8
-bawku_tg,power_mw,102.068
+bawku_tg,power_mw,102.077
 bawku_tg,setup_slack_ns,0.021119
 bawku_tg,synth_cells,85999
 bawku_tg,timed_endpoints,51906
