@@ -131,8 +131,19 @@ $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
-CI_STEPS := bench bench-bad bench-relations xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
-	check-bump-sources check-bump-sources-bad final layout-check equivalence equivalence-bad scan-check-final \
+# CI takes eight cases, one round of jobs, to stay within its half hour:
+# release 2.0's three and one or two of each new group. make signoff takes
+# every case
+BENCH_BAD_CI_CASES := clear_wins gate_open timer_gate_shut_in_reset records_late free_cycle_busy grant_charge_first \
+	ring_reset_clears_errors core_mux_scan_clock_tied
+
+.PHONY: bench-bad-ci
+
+bench-bad-ci:
+	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CI_CASES))
+
+CI_STEPS := bench bench-bad-ci bench-relations xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
 ci:
@@ -145,8 +156,8 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # The layout from the sources to GDS, its sign-off run, the project's own
 # checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
 # only while a change is open.
-SIGNOFF_STEPS := bench-relations gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
-	equivalence equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
+SIGNOFF_STEPS := bench-relations bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
+	equivalence equivalence-bad equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 
 # The views' port figures and clock arrivals against those of release 1.2,
