@@ -156,17 +156,15 @@ module bank_pick (
     end
   end
 
-  // a copy of the withhold flags for each group
-  logic [15:0] group_withhold_even;
-  logic [15:0] group_withhold_odd;
+  // a copy of each half's withhold flag for each of its groups
+  logic [1:0][7:0] group_withhold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_withhold_even <= '0;
-      group_withhold_odd  <= '0;
+      group_withhold <= '0;
     end else begin
-      group_withhold_even <= {16{withhold_even}};
-      group_withhold_odd  <= {16{withhold_odd}};
+      group_withhold[0] <= {8{withhold_even}};
+      group_withhold[1] <= {8{withhold_odd}};
     end
   end
 
@@ -178,7 +176,7 @@ module bank_pick (
     for (int i = 0; i < 256; i++) begin
       logic base;
       base     = enable[i] && timer_zero[i] && !waited[i] && level[i] != 2'd0 && class_ready[i]
-                 && !((i % 2 == 1) ? group_withhold_odd[i / 16] : group_withhold_even[i / 16]);
+                 && !group_withhold[i % 2][i / 32];
       ready[i] = base && (!granted[i] || (zero_delay[i] && level[i][1]));
       stays[i] = zero_delay[i] && level[i][1] && (!granted[i] || level[i][0]);
     end
@@ -230,90 +228,110 @@ module bank_pick (
     return result;
   endfunction
 
-  function automatic found_t merge_groups(input found_t [15:0] slot);
-    found_t [15:0] node;
+  function automatic found_t merge_groups(input found_t [7:0] slot);
+    found_t [7:0] node;
     node = slot;
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int k = 0; k < 16; k = k + 2 * span) begin
+    for (int span = 1; span < 8; span = span * 2) begin
+      for (int k = 0; k < 8; k = k + 2 * span) begin
         node[k] = merge(node[k], node[k + span]);
       end
     end
     return node[0];
   endfunction
 
-  // round robin in two levels: each group of 16 QPs has its own pointer and
-  // settles its first two with their class and stays bit, then the groups
-  // are taken in turn from the group pointer
-  logic [15:0][3:0] member_pointer;
-  logic [3:0]       group_pointer;
-  found_t [15:0]    group_found;
-  found_t           pick;
+  // Each memory half has a round robin of its own, so that a withhold,
+  // which hides a whole half, never moves a pointer past a QP that it hid.
+  // Groups are QP bits 7:5 of one half.
+  logic [1:0][7:0][3:0] member_pointer;
+  logic [1:0][2:0]      group_pointer;
+  logic                 half_first;
+  found_t [1:0][7:0]    group_found;
+  found_t [1:0]         half_found;
+  found_t               pick;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      logic [15:0] request;
-      logic [15:0] from_pointer;
-      logic [9:0]  upper;
-      logic [9:0]  all;
-      logic        lower_any;
-      logic        lower_two;
-      logic [3:0]  first;
-      logic [3:0]  second;
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < 8; e++) begin
+        logic [15:0] request;
+        logic [15:0] from_pointer;
+        logic [9:0]  upper;
+        logic [9:0]  all;
+        logic        lower_any;
+        logic        lower_two;
+        logic [3:0]  first;
+        logic [3:0]  second;
+        logic [7:0]  first_qp;
+        logic [7:0]  second_qp;
 
-      request = ready[16*g +: 16];
-      for (int k = 0; k < 16; k++) begin
-        from_pointer[k] = 4'(k) >= member_pointer[g];
+        for (int m = 0; m < 16; m++) begin
+          request[m]      = ready[32*e + 2*m + h];
+          from_pointer[m] = 4'(m) >= member_pointer[h][e];
+        end
+        upper = first_two(request & from_pointer);
+        all   = first_two(request);
+
+        // the lowest two requests of the group, when below the pointer, close the list
+        lower_any = all[8] && all[7:4] < member_pointer[h][e];
+        lower_two = all[9] && all[3:0] < member_pointer[h][e];
+
+        first     = upper[8] ? upper[7:4] : all[7:4];
+        second    = upper[9] ? upper[3:0] : (upper[8] ? all[7:4] : all[3:0]);
+        first_qp  = {3'(e), first, 1'(h)};
+        second_qp = {3'(e), second, 1'(h)};
+
+        group_found[h][e].any    = upper[8] || lower_any;
+        group_found[h][e].two    = upper[9] || (upper[8] && lower_any) || lower_two;
+        group_found[h][e].first  = '{qp: first_qp, qp_class: qp_class[first_qp], stays: stays[first_qp]};
+        group_found[h][e].second = '{qp: second_qp, qp_class: qp_class[second_qp], stays: stays[second_qp]};
       end
-      upper = first_two(request & from_pointer);
-      all   = first_two(request);
-
-      // the lowest two requests of the group, when below the pointer, close the list
-      lower_any = all[8] && all[7:4] < member_pointer[g];
-      lower_two = all[9] && all[3:0] < member_pointer[g];
-
-      first  = upper[8] ? upper[7:4] : all[7:4];
-      second = upper[9] ? upper[3:0] : (upper[8] ? all[7:4] : all[3:0]);
-
-      group_found[g].any    = upper[8] || lower_any;
-      group_found[g].two    = upper[9] || (upper[8] && lower_any) || lower_two;
-      group_found[g].first  = '{qp: {4'(g), first}, qp_class: qp_class[16*g + int'(first)],
-                                stays: stays[16*g + int'(first)]};
-      group_found[g].second = '{qp: {4'(g), second}, qp_class: qp_class[16*g + int'(second)],
-                                stays: stays[16*g + int'(second)]};
     end
   end
 
   always_comb begin
-    found_t [15:0] later;
-    found_t [15:0] earlier;
+    for (int h = 0; h < 2; h++) begin
+      found_t [7:0] later;
+      found_t [7:0] earlier;
 
-    for (int g = 0; g < 16; g++) begin
-      later[g]       = group_found[g];
-      earlier[g]     = group_found[g];
-      later[g].any   = group_found[g].any && 4'(g) >= group_pointer;
-      later[g].two   = group_found[g].two && 4'(g) >= group_pointer;
-      earlier[g].any = group_found[g].any && 4'(g) < group_pointer;
-      earlier[g].two = group_found[g].two && 4'(g) < group_pointer;
+      for (int e = 0; e < 8; e++) begin
+        later[e]       = group_found[h][e];
+        earlier[e]     = group_found[h][e];
+        later[e].any   = group_found[h][e].any && 3'(e) >= group_pointer[h];
+        later[e].two   = group_found[h][e].two && 3'(e) >= group_pointer[h];
+        earlier[e].any = group_found[h][e].any && 3'(e) < group_pointer[h];
+        earlier[e].two = group_found[h][e].two && 3'(e) < group_pointer[h];
+      end
+      half_found[h] = merge(merge_groups(later), merge_groups(earlier));
     end
-    pick = merge(merge_groups(later), merge_groups(earlier));
   end
 
-  // the pointers follow the grants of this bank
+  // the half in turn gives the first candidate, and the second while it has
+  // two; the other half fills in
+  always_comb begin
+    found_t lead;
+    found_t other;
+
+    lead  = half_found[half_first];
+    other = half_found[!half_first];
+    if (lead.any) begin
+      pick.any    = 1'b1;
+      pick.two    = lead.two || other.any;
+      pick.first  = lead.first;
+      pick.second = lead.two ? lead.second : other.first;
+    end else begin
+      pick = other;
+    end
+  end
+
+  // the pointers of the granted QP's half follow the grants of this bank
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_pointer <= '0;
+      group_pointer  <= '0;
+      member_pointer <= '0;
+      half_first     <= 1'b0;
     end else if (grant_hit) begin
-      group_pointer <= grant_qp[7:4] + 4'd1;
-    end
-  end
-
-  for (genvar g = 0; g < 16; g++) begin : g_group
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        member_pointer[g] <= '0;
-      end else if (grant_hit && grant_qp[7:4] == 4'(g)) begin
-        member_pointer[g] <= grant_qp[3:0] + 4'd1;
-      end
+      group_pointer[grant_qp[0]]                 <= grant_qp[7:5] + 3'd1;
+      member_pointer[grant_qp[0]][grant_qp[7:5]] <= grant_qp[4:1] + 4'd1;
+      half_first                                 <= !grant_qp[0];
     end
   end
 
