@@ -120,7 +120,16 @@ Delay
    After a grant, the QP's timer is loaded from the port's congestion control table (CCT) at the QP's table index. A delay D of 0 lets the QP be granted again in the next cycle. With D above 0, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after the grant, and, if the QP is otherwise ready and no other QP is, at most (D + 1) × 64 + 24 cycles after it.
 
 Bounds
-   A round robin among banks and a round robin within each bank choose the QP. A QP that stays ready is granted within 512 × ``NUM_BANKS`` cycles. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. These are the only cycles in which a ready QP can go ungranted.
+   A round robin among banks chooses the bank. Within a bank each memory half (even and odd QPs) has a round robin of its own over its 128 QPs, and the half that was not granted last goes first. A half that withholds its candidates (below) offers none in that pick, and its pointers do not move.
+
+   Take a QP q of bank b and half h that stays ready from cycle c on, and count the grants of bank b that come from picks made from cycle c on in which half h offers candidates. A grant in ``grant_q`` in cycle g comes from the pick of cycle g − 2. Reload slots are not picks and are not counted.
+
+   1. q is granted before that count exceeds 6n − 3 = 765, with n = 128 QPs in a half.
+   2. Within that count, bank b grants the other half at most three times in a row.
+
+   The count 6n − 3 has three parts. Each other QP of the half can be granted up to three times, once and twice more at zero delay, because a grant moves the pointers only in the cycle after it leaves P2, while two later picks still use the old pointers. The other half takes at most as many grants, since the half in turn changes by the same delay, and three more can precede the first grant of q's half. A pick that a stale pointer makes can move a pointer back by one QP, so the split between QPs varies, but the total does not exceed 6n − 3 (Bawku-TG specification, Verification, pointer model).
+
+   In cycles: while no reload takes a slot, q's half offers candidates in every pick and no candidate of bank b is refused for its class or port, bank b is granted at least once in every ``NUM_BANKS`` cycles, so q is granted within ``NUM_BANKS`` × 765 + 3 cycles (1,533 cycles at two banks). One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. A steady stream of records to one half can keep that half withheld in every pick, so no bound in plain cycles holds for its QPs while the stream lasts.
 
 Memory halves
    The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
