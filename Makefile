@@ -19,6 +19,7 @@ include eco/eco.mk
 include tools/equivalence.mk
 include tools/relations.mk
 -include model/murphi/model.mk
+-include model/pointers/pointers.mk
 
 # function checks on the sources
 test: bench
