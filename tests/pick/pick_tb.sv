@@ -249,6 +249,7 @@ module pick_tb;
   // run results
   int    failed_cases;
   int    check_errors[4];
+  int    check_cases[4];
   int    sweep_worst_count;
   string sweep_worst_case;
 
@@ -730,6 +731,11 @@ module pick_tb;
     if (case_errors > 0) begin
       failed_cases++;
     end
+    foreach (shown[check]) begin
+      if (shown[check] > 0) begin
+        check_cases[check]++;
+      end
+    end
     if (worst_count > sweep_worst_count) begin
       sweep_worst_count = worst_count;
       sweep_worst_case  = c.name;
@@ -881,6 +887,7 @@ module pick_tb;
 
     failed_cases      = 0;
     check_errors      = '{default: 0};
+    check_cases       = '{default: 0};
     sweep_worst_count = 0;
     sweep_worst_case  = "none";
     done              = 0;
@@ -894,9 +901,10 @@ module pick_tb;
     if (failed_cases == 0) begin
       $display("PICK PASS: %0d cases, worst count %0d (%s) against %0d", done, sweep_worst_count, sweep_worst_case, BOUND);
     end else begin
-      $display("PICK FAIL: %0d cases failed; errors by check: bound %0d, other half %0d, not ready %0d, withheld %0d",
-               failed_cases, check_errors[CHECK_BOUND], check_errors[CHECK_RUN], check_errors[CHECK_NOT_READY],
-               check_errors[CHECK_WITHHELD]);
+      $display("PICK FAIL: %0d of %0d cases failed", failed_cases, done);
+      foreach (check_errors[check]) begin
+        $display("PICK FAIL: %s check: %0d errors in %0d cases", check_name(check), check_errors[check], check_cases[check]);
+      end
       $fatal(1, "pick: %0d of %0d cases failed", failed_cases, done);
     end
     $finish;
