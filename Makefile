@@ -18,6 +18,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include tools/equivalence.mk
 include tools/relations.mk
+include tools/pick.mk
 -include model/murphi/model.mk
 
 # function checks on the sources
@@ -141,6 +142,51 @@ BENCH_BAD_CI_CASES := clear_wins gate_open timer_gate_shut_in_reset records_late
 
 bench-bad-ci:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CI_CASES))
+
+# Unit bench of the pick with the grant arbiter at two banks, run by the
+# simulator. Every QP's wait is checked against the interface manual's
+# scheduling bound, over the number of ready QPs per bank, each phase of the
+# fixed withhold, sustained and burst withholds, reloads and class refusals.
+PICK_BUILD := build/pick
+PICK_RTL := rtl/grant_arbiter.sv
+PICK_BENCH := tests/pick/pick_tb.sv
+
+.PHONY: pick-sweep pick-sweep-bad
+
+pick-sweep:
+	$(call pick_run,$(PICK_BUILD)/sweep,rtl/bank_pick.sv)
+	@grep '^PICK' $(PICK_BUILD)/sweep/sweep.log || true
+	@echo "pick-sweep: exit $$(cat $(PICK_BUILD)/sweep/status) after $$(cat $(PICK_BUILD)/sweep/seconds) s, log in $(PICK_BUILD)/sweep/sweep.log"
+	@test "$$(cat $(PICK_BUILD)/sweep/status)" = 0 && grep -q '^PICK PASS' $(PICK_BUILD)/sweep/sweep.log
+
+# Bad cases of the pick, each a patch to rtl/bank_pick.sv: the pick of
+# release 2.1 (released), and a pick that holds its pointers at a QP that the
+# withhold hid (hold_hidden). Each must fail the sweep, and the target names
+# the checks that caught it. A missing patch fails the target.
+PICK_BAD_CASES := released hold_hidden
+PICK_BAD_JOBS ?= 2
+
+pick-sweep-bad-%:
+	@test -f tests/cases/pick_bad/$*.patch || { echo "pick-sweep-bad: $* FAILED: tests/cases/pick_bad/$*.patch is missing"; exit 1; }
+	@rm -rf $(PICK_BUILD)/bad/$*
+	@mkdir -p $(PICK_BUILD)/bad/$*
+	@patch -s -r - -o - rtl/bank_pick.sv < tests/cases/pick_bad/$*.patch > $(PICK_BUILD)/bad/$*/bank_pick.sv \
+	    || { echo "pick-sweep-bad: $* FAILED: $*.patch does not apply to rtl/bank_pick.sv"; exit 1; }
+	@! cmp -s rtl/bank_pick.sv $(PICK_BUILD)/bad/$*/bank_pick.sv || { echo "pick-sweep-bad: $* FAILED: $*.patch changed nothing"; exit 1; }
+	$(call pick_run,$(PICK_BUILD)/bad/$*,$(PICK_BUILD)/bad/$*/bank_pick.sv)
+	@log=$(PICK_BUILD)/bad/$*/sweep.log; status=$$(cat $(PICK_BUILD)/bad/$*/status); \
+	if [ "$$status" != 0 ] && grep -q '^PICK FAIL' $$log; then \
+	    checks=$$(sed -n 's/^PICK FAIL: \(.*\) check: \([0-9]*\) errors in \([1-9][0-9]*\) cases$$/\1 (\3 cases)/p' $$log | paste -sd, - | sed 's/,/, /g'); \
+	    echo "pick-sweep-bad: $* fails the sweep, as it must: $$(sed -n 's/^PICK FAIL: \(.* cases failed\)$$/\1/p' $$log), caught by $$checks"; \
+	    grep -o 'pick [^ ]*: [a-z ]* check: .*' $$log | awk -F' check: ' '{ check = $$1; sub(/^pick [^ ]*: /, "", check) } !seen[check]++ { print "pick-sweep-bad:   " $$0 }' | cut -c1-240; \
+	else \
+	    echo "pick-sweep-bad: $* FAILED: it does not fail the sweep (exit $$status); see $$log"; exit 1; \
+	fi
+
+pick-sweep-bad:
+	@$(MAKE) --no-print-directory -k -O -j $(PICK_BAD_JOBS) $(addprefix pick-sweep-bad-,$(PICK_BAD_CASES)) \
+	    && echo "pick-sweep-bad: every bad case fails the sweep" \
+	    || { echo "pick-sweep-bad: FAILED: a bad case passed the sweep or could not run"; exit 1; }
 
 CI_STEPS := bench bench-bad-ci bench-relations xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
