@@ -188,7 +188,7 @@ pick-sweep-bad:
 	    && echo "pick-sweep-bad: every bad case fails the sweep" \
 	    || { echo "pick-sweep-bad: FAILED: a bad case passed the sweep or could not run"; exit 1; }
 
-CI_STEPS := bench bench-bad-ci bench-relations xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+CI_STEPS := bench bench-bad-ci bench-relations pick-sweep xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
