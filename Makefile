@@ -207,18 +207,20 @@ SIGNOFF_STEPS := bench-relations bench-bad gds check-bump-sources check-floorpla
 	equivalence equivalence-bad equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 
-# The views' port figures and clock arrivals against those of release 1.2,
-# by port group, for the integration notes (doc/integration_changes.rst,
-# generated). OLD_HANDOFF holds release 1.2's views after their check, as
-# make eco-handoff eco-handoff-check writes them in a checkout of 75f3ffa
-# (build/bawku_tg_eco/handoff there); every port's figures go to the build.
-OLD_HANDOFF ?= build/release_1_2/handoff
+# The views' port figures and clock arrivals against those of the previous
+# release, by port group, for the integration notes (doc/integration_changes.rst,
+# generated). OLD_HANDOFF holds that release's views after their check, as
+# make handoff handoff-check writes them in a checkout of its release commit
+# (build/bawku_tg/handoff there); every port's figures go to the build.
+OLD_HANDOFF ?= build/release_2_1/handoff
+OLD_RELEASE ?= 2.1
+NEW_RELEASE ?= 2.2
 VIEW_CHANGES := doc/integration_changes.rst
 
 .PHONY: view-changes
 
 view-changes: handoff-check
-	python3 scripts/view_compare.py $(OLD_HANDOFF) $(HANDOFF) 1.2 2.0 $(VIEW_CHANGES) $(HANDOFF)/view_changes.txt
+	python3 scripts/view_compare.py $(OLD_HANDOFF) $(HANDOFF) $(OLD_RELEASE) $(NEW_RELEASE) $(VIEW_CHANGES) $(HANDOFF)/view_changes.txt
 
 # power over the whole workload run, for the run records; sign-off judges
 # the sustained window alone

@@ -11,12 +11,12 @@ if {$block_mode ni {func shift}} {
 
 # Mean clock arrival at the block's registers, in ps, from an ideal edge at
 # the clock pin, against which the port budgets count. The figures are those
-# of the views of the release 2.0 layout, and the view check fails once they
+# of the views of the release 2.2 layout, and the view check fails once they
 # lie more than 5 ps from a new layout's.
 set insertion [dict get {
-    SS {core_clk 277.6 ring_clk 264.6 scan_clk 254.5}
-    TT {core_clk 211.3 ring_clk 199.9 scan_clk 192.8}
-    FF {core_clk 175.4 ring_clk 163.1 scan_clk 159.4}
+    SS {core_clk 269.4 ring_clk 274.6 scan_clk 246.9}
+    TT {core_clk 206.0 ring_clk 205.7 scan_clk 188.0}
+    FF {core_clk 171.8 ring_clk 166.3 scan_clk 156.2}
 } $::block_corner]
 
 # on-chip variation
