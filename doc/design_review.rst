@@ -357,5 +357,45 @@ These were found by the protocol models, the bench, the first synthesis or runs 
    * - P9
      - In ``saturate`` at core_clk 0.80 ns, ring_clk 12.37 ns and a first ring edge at 0.05 ns, QP 0x022 stays ready and is not granted for 1,227 cycles, against the interface manual's bound of 512 × ``NUM_BANKS`` (1,024). Bank 0's round of grants lasts 44 cycles, four withhold periods of 11, so the third pick of every visit to the group of QPs 32 to 47 falls where the even half is withheld, the odd QP 0x025 takes it, and the group's pointer never passes the even QP 0x026 to reach 0x022.
      - medium
-     - None in release 2.1, whose RTL stays as in 2.0. The fix belongs to the pick's round robin and is a change of its own. It stands in signoff/pending.
-     - ``make bench-relations`` (fails on this run alone of 22)
+     - Release 2.2 gives each memory half a round robin of its own, so a withhold never moves a pointer past a QP that it hid, and restates the bound in grants from picks in which the QP's half offers candidates (K1 to K5 below). Releases 2.0 and 2.1 carry the fault as an erratum (Bawku-TG integration notes).
+     - ``make bench-relations`` (release 2.1 failed this run alone of 22, release 2.2 passes all), the pointer model, the pick's unit sweep, ``full_load`` and ``withhold``
+
+Release 2.2 change
+------------------
+
+The fix of P9 was reviewed before its layout, on the requirements, the plan, the released pick and withhold RTL, the interface manual's bounds, the models and the ECO stage's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - A burst of six credit records to other even QPs of bank 0, then one every two cycles, keeps the even half's table at its threshold, so the half is withheld in every pick while the stream lasts and a ready even QP waits without end under any pick rule. No bound in plain cycles can hold.
+     - high
+     - The bound is restated in grants of the QP's bank from picks in which its half offers candidates, 6n − 3 = 765 with n = 128 QPs in a half, with at most three grants of the other half in a row, reload slots not counted, and the bound in cycles given where no withhold or reload intervenes (Bawku-TG interface, Scheduling, Bounds). The released rule breaks it without limit.
+     - Pointer model (``split_*`` proved, ``released_fixed_withhold`` fails); ``withhold`` run; the unit sweep's sustained cases
+   * - K2
+     - Holding the pointers at a QP that a withhold hid lets one zero-delay QP of the other half take every grant of the bank under a sustained withhold, and re-grants QPs that an older-pointer pick already took.
+     - high
+     - Not used. Each half has a round robin of its own, whose pointers move only on grants of that half, so a hidden QP is never passed and no hold is needed.
+     - Pointer model ``hold_hidden`` (fails); bad case ``hold_hidden`` fails the unit sweep and the ``withhold`` run
+   * - K3
+     - Clock relations only shift the withhold's phase, while the round's length follows the number of ready QPs, so a relation sweep cannot show the fault or its fix. No run filled the banks or sustained an on-demand withhold.
+     - medium
+     - A pointer model with ready bits, withholds, refusals, reloads and the other bank free; a unit sweep of the pick and grant arbiter over 1 to 256 ready QPs, every phase of the fixed withhold, a round of 44 cycles and sustained withholds; bench runs at full load and under a sustained withhold.
+     - Pointer model; ``make pick-sweep``; ``full_load``, ``withhold``; the released pick fails all three (``make pick-sweep-bad``, ``make bench-bad``)
+   * - K4
+     - A rule that needs P1's view cannot be built as an ECO: the ready nets start P1 at +24 ps, and copying their cones reached −151 ps in an earlier trial.
+     - high
+     - The pointer model shows that no rule kept to the released search holds a bound counted in the picks in which the QP's half offers candidates, whatever it is built from (Bawku-TG protocol models, Pick pointers). The search was changed in the sources, and release 2.2 is a new base layout at 0.8 ns with release 2.1's outline, pins and bumps, as release 2.0 was.
+     - Pointer model ``hold_once`` (fails); the 2.2 layout's sign-off and its views compared with release 2.1's port by port
+   * - K5
+     - Relation runs that build the released RTL would fail once P9 left signoff/pending, so CI and ``make signoff`` would turn red.
+     - medium
+     - The sources hold the fix, so the relation runs and the unit sweep pass on them, and the released pick is a bad case that must fail.
+     - ``make bench-relations``, ``make pick-sweep`` and ``make pick-sweep-bad`` in CI and ``make signoff``

@@ -48,7 +48,7 @@ A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class a
 Pick and grant
 ~~~~~~~~~~~~~~
 
-P1 runs in each bank. The ready vector is masked by the class flags, and the QP in ``grant_q`` is taken in its state after that grant. A round-robin search from the bank's pointer finds the first and the second ready QP. Each is registered in ``cand`` at the bank's inner edge, with its class and a bit that says whether it stays ready after one more grant.
+P1 runs in each bank. The ready vector is masked by the class flags and the withholds, and the QP in ``grant_q`` is taken in its state after that grant. Each memory half (QP bit 0) has a round robin of its own over its 128 QPs, in 8 groups of 16 (QP bits 7:5) with a member pointer each and a group pointer for the half. Each half's search finds its first two ready QPs from its pointers. A register names the half that goes first, the one not granted last. Its first QP is the bank's first candidate, and its second the second, or the other half's first when it has only one. Each candidate is registered in ``cand`` at the bank's inner edge, with its class and a bit that says whether it stays ready after one more grant. A grant moves the pointers of its own half to the QP after it, so a withheld half, which offers no candidate, keeps its pointers, and none of its QPs is passed. The grant in ``grant_q`` moves the pointers at the end of G0, so the picks of the two cycles after a pick still use the pointers from before its grant.
 
 P2 is central. For each bank it takes the first candidate, unless that is the QP in ``grant_q`` and does not stay ready, or its class or port is masked, in which case it takes the second. The QP in ``grant_q`` is never taken unless it stays ready. The class flags used here already count the reservation of ``grant_q``. A round robin among banks then loads ``grant_q``.
 
@@ -98,7 +98,7 @@ QP state and events
 
 The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain.
 
-A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Eleven shares no factor with any bank count up to 10, so the withheld cycle cannot fall on the same bank turn for ever. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle.
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle. Until release 2.1 a withhold could pass a ready QP of the withheld half, since one round robin covered both halves, and a bank whose round of grants lasted a multiple of eleven cycles met the same withheld cycle at every visit of a group (Bawku-TG design review, P9). The round's length follows the number of ready QPs, so the argument that eleven shares no factor with the bank count did not hold, and each half now has a round robin of its own.
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
 
@@ -338,7 +338,9 @@ Full scan. Flops are swapped to scan flops after the floorplan and stitched by l
 Verification
 ------------
 
-The reference model in ``model/`` gives the block's behaviour at its ports. The self-checking testbench in ``tb/`` is written from the interface manual. Two Murphi models check the link-credit exchange and the pick and grant pipeline (Bawku-TG protocol models).
+The reference model in ``model/`` gives the block's behaviour at its ports. The self-checking testbench in ``tb/`` is written from the interface manual. Two Murphi models check the link-credit exchange and the pick and grant pipeline, and a pointer model proves the scheduling bound of the pick's round robins at reduced size (Bawku-TG protocol models).
+
+A unit testbench of two banks' picks and the grant arbiter (``tests/pick``, ``make pick-sweep``) drives the per-QP state and the withhold flags directly. It sweeps 1 to 256 ready QPs per bank in one half or both, with the other bank idle or busy, at each of the eleven phases of the fixed withhold, with zero-delay QPs and QPs that wait for their timer, reload slots and refusals at P2, a round of 44 cycles that locks to the withhold, and sustained and burst withholds of either half. It checks every QP's count against the bound (Bawku-TG interface, Scheduling, Bounds), the other half's grants in a row, and that no QP is granted while it is not ready or its half is withheld. ``make pick-sweep-bad`` shows that the released pick and a pick that holds its pointers at a hidden QP fail it.
 
 Because ring_clk is asynchronous to core_clk, the bench's verdict must not depend on their ratio or phase. The model decides every outcome after a reset by the cycles that the interface manual gives (Resets), counted from the reset's end, and accepts either outcome only in the ring cycles that the manual leaves free, after which it follows the one that the block showed. Each run sets its own clocks, and the run list covers these relations:
 
@@ -368,7 +370,10 @@ Version   Release   Change
 1         1.0, 1.1  First version
 2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
 2         2.0       Macro clock gates; function, registers and ID unchanged
+2         2.2       A round robin of its own in each memory half; registers and ID unchanged
 ========= ========= ==============================================================================
+
+Release 2.2 fixes the pick's starvation of a QP whose group is visited in its half's withheld cycle every round (Bawku-TG design review, P9). The search itself changes, which an ECO on the routed layout could not do within P1's slack (Bawku-TG protocol models, Pick pointers), so the change is laid out as a new base with the outline, pins, supply straps and bumps of release 2.1, as release 2.0 was. The order of grants between QPs changes, and the interface manual restates the scheduling bound. No register or field changes, so the ID is unchanged, and a design that reads it cannot tell release 2.2 from 2.1. The integration notes list the fault as an erratum of releases 2.0 and 2.1.
 
 Release 2.0 changes the RTL after its freeze for power alone. Sign-off's power report on the release 1.2 layout put 80.7 mW of its 129.2 mW into the macros' clock pins, which ran on every cycle, idle or not. The change is laid out as a new base with the outline, pins and supply of release 1.2, and the credit_clipped change of version 2 is part of its sources.
 
