@@ -3,7 +3,23 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 2.0 layout, which ``make signoff`` builds from the sources of release 2.1 unchanged (run records Power recovery and Testbench at any clock relation), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 2.2 layout, which ``make signoff`` builds from the sources of release 2.2 (run record Pick fairness), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+
+Release 2.2
+-----------
+
+Release 2.2 fixes a fault of the pick. Each memory half of a bank now has a round robin of its own, so that a half that withholds its candidates never has a ready QP passed by a grant of the other half. The interface manual restates the scheduling bound: a QP that stays ready is granted before its bank has made 765 grants from picks in which its half offers candidates, and the other half takes at most three of those in a row (Bawku-TG interface, Scheduling, Bounds). The bound is counted in grants, since a steady stream of records to one half can withhold that half in every pick. Registers, ID (version 2), outline, pins and their table, supply straps and bumps are those of release 2.1.
+
+The change is in the pick's search, so the block is a new layout, as release 2.0 was, and its clock tree and port logic were placed anew:
+
+* Clock arrival. The mean arrival at the registers moved against release 2.1 by −8.2 ps for core_clk at SS (−5.3 ps at TT, −3.6 ps at FF), +10.0 ps for ring_clk at SS (+5.8 and +3.2 ps), and −7.6 ps for scan_clk in shift at SS (−3.2 ps at FF). The chip's tree must deliver each clock that much later or earlier than before, and the integration constraints carry the new figures (Clocks).
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, mostly by tens of ps, and the scan outputs' clock to output by up to 229 ps earlier in shift at SS, since the chains were stitched anew. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.36 ps in functional mode and 0.83 ps in shift.
+* Power and static drop. POWER_SENTENCE
+
+Erratum of releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 2.0 and 2.1 (and in every earlier release, whose pick is the same) one round robin covers both memory halves of a bank, and a grant moves its pointers past every QP of a withheld half. When a bank's round of grants lasts a multiple of eleven cycles, the same visit of a group meets its half's withheld cycle every round, and a ready QP of that group can wait as long as the pattern lasts (Bawku-TG design review, P9). It was seen in the saturation workload at core_clk 0.80 ns and ring_clk 12.37 ns, where one QP waited 1,227 cycles, and the pick's unit sweep shows it with 44 ready QPs in eleven groups, where 6 of the 44 QPs are never granted. The length of the round follows the number of ready QPs, so any traffic with many ready QPs in a bank can meet it, and on-demand withholds can make it worse. No grant or descriptor is lost, and the wait ends when the set of ready QPs changes. Releases 2.0 and 2.1 give no bound on such a wait.
 
 Release 2.1
 -----------
@@ -13,7 +29,7 @@ Release 2.1 changes the testbench and the reference model alone. The RTL, the la
 * Clocks. core_clk runs at up to 1.25 GHz and ring_clk at up to 125 MHz, with any phase between them, as long as the ring_clk period is at least 5 core_clk periods (Bawku-TG interface, Ports).
 * After a core reset. West records at the pins from cycle R + 258 are taken, and earlier ones ignored. Link-credit records are taken from R + ``holdoff``. A ring command whose last byte the node takes in cycle R + 261 or later is carried out, and R + 258 to R + 260 are free (Bawku-TG interface, Resets).
 
-One fault of the block was found by the new bench and is not fixed in this release: under a saturating workload at one clock relation (core_clk 0.80 ns, ring_clk 12.37 ns), one QP waited 1,227 cycles for a grant against the stated bound of 1,024, because the pick's round robin locked to the memory halves' withhold pattern (Bawku-TG design review, P9). Any traffic whose round of grants in a bank locks to that pattern can delay a QP beyond the bound, though no grant or descriptor is lost.
+One fault of the block was found by the new bench and is not fixed in this release: under a saturating workload at one clock relation (core_clk 0.80 ns, ring_clk 12.37 ns), one QP waited 1,227 cycles for a grant against the stated bound of 1,024, because the pick's round robin locked to the memory halves' withhold pattern (Bawku-TG design review, P9). Release 2.2 fixes it (Erratum of releases 2.0 and 2.1).
 
 Release 2.0
 -----------
@@ -69,7 +85,7 @@ Views
    * - ``abstract.txt``
      - Check of the abstract
    * - ``skew_table.rst``, ``cells.txt``
-     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.68%)
+     - Skew table and cell figures of the project's clock and cell checks, among them the hold cells' share of the standard-cell area (3.69%)
    * - ``view_check.txt``
      - Report of ``make handoff-check``
    * - ``MANIFEST``
@@ -126,21 +142,21 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 277.6 / 211.3 / 175.4 ps
-     - 369.6 / 227.2 ps (a ``cand`` register)
-     - 21.6 / 17.0 ps
+     - 269.4 / 206.0 / 171.8 ps
+     - 359.5 / 225.5 ps (a ``cand`` register)
+     - 25.5 / 16.4 ps
    * - ``ring_clk``
      - 8 ns
-     - 264.6 / 199.9 / 163.1 ps
-     - 291.6 / 178.9 ps
-     - 3.0 / 3.5 ps
+     - 274.6 / 205.7 / 166.3 ps
+     - 301.8 / 181.7 ps
+     - 1.7 / 1.7 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 254.5 / 192.8 / 159.4 ps
-     - 345.3 / 210.5 ps (a ``cand`` register)
-     - 21.6 / 17.0 ps over the core tree, 3.0 / 3.5 ps over the ring tree
+     - 246.9 / 188.0 / 156.2 ps
+     - 336.2 / 209.4 ps (a ``cand`` register)
+     - 25.5 / 16.4 ps over the core tree, 1.7 / 1.7 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (277.6 ps at SS, 175.4 ps at FF), and ring_clk earlier than to the ring's registers by 264.6 ps at SS and 163.1 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.0 views, which are 4.8 to 18.1 ps later than release 1.2's (Release 2.0).
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (269.4 ps at SS, 171.8 ps at FF), and ring_clk earlier than to the ring's registers by 274.6 ps at SS and 166.3 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.2 views, which lie between 8.2 ps earlier and 10.0 ps later than release 2.1's (Release 2.2).
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
@@ -192,7 +208,7 @@ A budget is the share of the period left outside the block, counted from the mea
      - 4,000 ps (40%)
      - The tester or the chip's scan routing takes 40% of the 10 ns period each way
 
-The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.0 layout:
+The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.2 layout:
 
 .. list-table::
    :header-rows: 1
@@ -205,61 +221,61 @@ The view check's largest difference between each view and the block's netlist ti
      - FF
    * - East inputs
      - setup / hold slack
-     - −0.19 / +0.37
-     - −0.09 / +0.19
-     - −0.10 / +0.18
+     - +0.06 / +0.18
+     - −0.06 / +0.17
+     - −0.03 / +0.14
    * - East outputs
      - clock to output, late / early
-     - +0.32 / −0.22
-     - +0.14 / −0.15
-     - +0.12 / −0.15
+     - +0.36 / −0.31
+     - +0.17 / −0.29
+     - +0.18 / −0.16
    * - West inputs
      - setup / hold slack
-     - −0.30 / +0.46
-     - −0.20 / +0.38
-     - −0.26 / +0.27
+     - −0.19 / +0.31
+     - −0.21 / +0.34
+     - −0.17 / +0.23
    * - West outputs
      - clock to output, late / early
-     - +0.56 / +0.23
-     - +0.25 / −0.20
-     - +0.29 / −0.17
+     - +0.21 / −0.23
+     - +0.20 / −0.19
+     - +0.21 / −0.13
    * - Ring inputs
      - setup / hold slack
-     - +0.14 / +0.19
-     - +0.14 / +0.08
-     - +0.13 / +0.08
+     - +0.19 / +0.12
+     - +0.07 / +0.14
+     - +0.07 / +0.09
    * - Ring outputs
      - clock to output, late / early
-     - +0.12 / +0.18
-     - +0.22 / +0.15
-     - +0.08 / +0.08
+     - +0.17 / +0.17
+     - +0.09 / −0.12
+     - +0.02 / −0.09
    * - Resets
      - setup slack
+     - +0.03
+     - +0.04
      - +0.07
-     - +0.07
-     - +0.05
    * - ``scan_in`` (functional, static)
      - setup slack
-     - +0.34
-     - +0.11
-     - −0.11
+     - +0.24
+     - −0.16
+     - +0.10
    * - ``scan_in``, shift
      - setup / hold slack
      - −0.08 / +0.04
      - not written
-     - −0.05 / +0.04
+     - −0.06 / +0.03
    * - ``scan_out``, shift
      - clock to output, late / early
-     - −0.87 / −0.64
+     - −0.83 / −0.57
      - not written
-     - −0.28 / −0.33
+     - +0.32 / −0.26
    * - Resets, shift
      - setup slack
-     - −0.06
-     - not written
      - −0.04
+     - not written
+     - −0.02
 
-The check passes on the release 2.0 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.56 ps in functional mode (the late clock to output of ``west1_blocks_sent[0]`` at SS) and 0.87 ps in shift (the late clock to output of ``scan_out[12]`` at SS), against 0.49 and 0.88 ps on the release 1.2 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
+The check passes on the release 2.2 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.36 ps in functional mode (the late clock to output of ``east0_valid`` at SS) and 0.83 ps in shift (the late clock to output of ``scan_out[7]`` at SS), against 0.56 and 0.87 ps on the release 2.0 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
 ``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.0 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 228.8 ps in the FF view against 389.8 ps in the netlist at SS.
 

@@ -127,9 +127,9 @@ Bounds
    1. q is granted before that count exceeds 6n − 3 = 765, with n = 128 QPs in a half.
    2. Within that count, bank b grants the other half at most three times in a row.
 
-   The count 6n − 3 has three parts. Each other QP of the half can be granted up to three times, once and twice more at zero delay, because a grant moves the pointers only in the cycle after it leaves P2, while two later picks still use the old pointers. The other half takes at most as many grants, since the half in turn changes by the same delay, and three more can precede the first grant of q's half. A pick that a stale pointer makes can move a pointer back by one QP, so the split between QPs varies, but the total does not exceed 6n − 3 (Bawku-TG specification, Verification, pointer model).
+   The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size from one to six QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
 
-   In cycles: while no reload takes a slot, q's half offers candidates in every pick and no candidate of bank b is refused for its class or port, bank b is granted at least once in every ``NUM_BANKS`` cycles, so q is granted within ``NUM_BANKS`` × 765 + 3 cycles (1,533 cycles at two banks). One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles. A steady stream of records to one half can keep that half withheld in every pick, so no bound in plain cycles holds for its QPs while the stream lasts.
+   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
 
 Memory halves
    The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.

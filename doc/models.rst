@@ -4,7 +4,8 @@ Protocol models
 Two Murphi models check the link-credit exchange and the pick and grant
 pipeline before the RTL is written. They live in ``model/murphi`` and are
 checked with Rumur, whose C output is compiled with ``gcc -O2 -mcx16``.
-``make model`` runs them outside CI and prints the states explored, the time
+A third model, of the pick's pointers, is in SystemVerilog and is proved
+with SymbiYosys (below). ``make model`` runs all three outside CI and prints the states explored, the time
 and the verdict of every run. It fails when a property fails, when a run
 gives no verdict within 300 s, or when the verifier's summary cannot be
 found. ``make model-counterexamples`` takes each rule below out again and
@@ -295,3 +296,185 @@ cycle by the scan of that QP's timer word, with the delays checked.
 withhold phase, the bank pointer and the bank round robin. This bound is a
 property of the model's sizes. The testbench checks the round-robin bounds
 that the specification states.
+
+Pick pointers
+-------------
+
+``model/pointers/pick_pointers.sv`` holds the round robins of bank 0's pick
+and the grant arbiter at reduced size, and proves the scheduling bound of the
+interface manual (Scheduling, Bounds) with ABC's PDR engine under
+SymbiYosys. One clock cycle is one cycle of the design. The pick of cycle t
+is registered in ``cand``, P2 loads ``grant_q`` at the end of t + 1, and the
+grant moves the pointers at the end of t + 2, so the picks of t + 1 and
+t + 2 still use the old pointers, as in the RTL. In every cycle the ready
+bits of all QPs, the withhold of either half, the other bank's request, a
+reload slot and the refusal of either candidate at P2 (a class or port mask,
+or the QP in ``grant_q`` that does not stay) are free. The watched QP is
+chosen at the start, becomes ready in any cycle and stays ready until its
+grant, and it is never refused. Reload slots and picks of the other bank are
+not counted, since the bound counts bank 0's grants.
+
+A half holds ``HALF_GROUPS`` groups of ``HALF_MEMBERS`` QPs, so n =
+``HALF_GROUPS`` × ``HALF_MEMBERS`` QPs, against 8 groups of 16 in the
+design. ``POINTER_RULE`` selects the pointer rule:
+
+.. list-table:: Pointer rules
+   :header-rows: 1
+
+   * - rule
+     - pick and pointers
+   * - 0
+     - released: one round robin over the bank in groups of neighbouring
+       QPs of both halves, the pointers moved to grant + 1
+   * - 1
+     - released search, pointers set to the first QP that the withhold hid
+       ahead of the granted one
+   * - 2
+     - released search, pointers left in place once after a grant from a
+       pick with a withhold, built from ``grant_q``, the withhold flags
+       delayed to the grant and the pointers alone
+   * - 3
+     - a round robin of its own in each half, the half not granted last
+       first (release 2.2)
+
+Two properties are asserted: the watched QP is granted before bank 0 has
+made ``BOUND`` grants from picks in which its half offers candidates, and,
+for rule 3, the other half takes at most three of those grants in a row.
+With ``FREE_WITHHOLD`` at 0 the withholds are the fixed ones alone, one
+pick in eleven for each half at phases chosen at the start, and with
+``QUIET`` at 1 there are no reload slots and a candidate is refused only as
+the QP in ``grant_q`` that does not stay.
+
+.. list-table:: ``make model-pointers``, one core
+   :header-rows: 1
+
+   * - run
+     - size (groups × QPs)
+     - rule, withholds
+     - bound
+     - time
+     - verdict
+   * - ``split_1x4``
+     - 1 × 4
+     - 3, free
+     - 21
+     - 13 s
+     - proved
+   * - ``split_4x1``
+     - 4 × 1
+     - 3, free
+     - 21
+     - 12 s
+     - proved
+   * - ``split_2x2``
+     - 2 × 2
+     - 3, free
+     - 21
+     - 15 s
+     - proved
+   * - ``split_2x2_tight``
+     - 2 × 2
+     - 3, free
+     - 20
+     - 4 s
+     - fails at cycle 29, as it must
+   * - ``released_fixed_withhold``
+     - 2 × 2
+     - 0, fixed only, quiet
+     - 100
+     - 31 s
+     - fails at cycle 154, as it must
+   * - ``hold_hidden``
+     - 2 × 2
+     - 1, free
+     - 100
+     - 4 s
+     - fails at cycle 151, as it must
+   * - ``hold_once``
+     - 2 × 2
+     - 2, free
+     - 100
+     - 5 s
+     - fails at cycle 223, as it must
+
+A run passes only on the verdict that it expects. An unknown answer, an
+error or a run past 600 s fails the target.
+
+The smallest bound that rule 3 holds was found at each size by proving one
+bound and finding a counterexample one below it.
+
+.. list-table:: Smallest bound of rule 3, free withholds
+   :header-rows: 1
+
+   * - size (groups × QPs)
+     - n
+     - smallest bound
+     - 6n − 3
+   * - 1 × 1
+     - 1
+     - 3
+     - 3
+   * - 1 × 2, 2 × 1
+     - 2
+     - 9
+     - 9
+   * - 1 × 3, 3 × 1
+     - 3
+     - 15
+     - 15
+   * - 1 × 4, 2 × 2, 4 × 1
+     - 4
+     - 21
+     - 21
+   * - 1 × 5, 5 × 1
+     - 5
+     - 27
+     - 27
+   * - 2 × 3, 3 × 2
+     - 6
+     - 33
+     - 33
+   * - 2 × 4, 4 × 2
+     - 8
+     - SIZE8
+     - 45
+
+At every size the smallest bound is 6n − 3, whatever the grouping, and the
+design's figure, 765, is that form at n = 128. It holds three grants of
+each other QP of the half (the grant and two more at zero delay, from the
+two picks that still use the pointers from before it), as many of the other
+half (the half in turn changes with the same delay), and three grants of the
+other half ahead of the first of the watched QP's half. A pick on old
+pointers can move a pointer back, so one QP can take more than three grants
+(the model shows up to six at n = 4), but the total does not exceed 6n − 3
+at any size checked. The proofs took from under a second at n = 1 to about
+25 minutes at n = 6 on one core, so the runs of ``make model-pointers`` stop
+at n = 4, and the larger sizes were run by hand with the same model. The
+full size, 8 groups of 16, is beyond the prover, and the pick's unit sweep
+checks the bound there instead (worst count 638 of 765).
+
+The released rule has no bound. With the fixed withhold alone and no reload
+or mask, the counterexample passes the watched QP 101 times, where rule 3
+holds 21. Its round of grants settles on a length that meets the watched
+QP's withheld cycle at every visit of its group, the fault of release 2.1
+(Bawku-TG design review, P9).
+
+No rule that keeps the released search can hold a bound counted in the
+picks in which the watched QP's half offers candidates, whatever it is built
+from. Take QPs q, x and y of one group, in that order, q in the even half
+and x and y zero-delay QPs of the odd half. Whenever the pointer lies where
+q would be the first candidate, the even half is withheld, so x is found
+instead, and otherwise the even half is offered and x or y comes first. To
+serve y, a rule must sooner or later move the pointer between x and y, and
+every such pick is one in which q's half offers candidates and q is not
+granted. The count therefore grows without end while q waits. Rule 2 is the
+rule of this kind that can be built from ``grant_q``, the delayed withhold
+flags and the pointers, and its counterexample is of this form. Rule 1
+fails in the other way. Under a sustained withhold of one half, one
+zero-delay QP of the other half takes every grant of the bank. The fix
+therefore changes the search itself, which an ECO on the routed layout
+cannot do within P1's slack, and it was made in the sources.
+
+Left out: the per-QP state (ready bits are free), the bank count beyond two
+(the other bank is one free request, and the bound counts bank 0's grants),
+the class of each QP (a refusal is free), and the data of the pipeline.
