@@ -26,8 +26,12 @@ test: bench
 # each configuration's runs in folders of their own
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
+# A run without the pick's bound monitor fails. Only a netlist lacks the pick
+# module that the monitor binds to
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME)_bench
+	@missing=$$(grep -L '^pick bound: bank ' build/signoff/$(SIGNOFF_NAME)_bench/bench/run.*.log); \
+	test -z "$$missing" || { echo "bench: no pick bound monitor in $$missing"; exit 1; }
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/$(SIGNOFF_NAME)_coverage

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/bench_relations.sh BENCH LIST FOLDER JOBS
 # Runs the built bench once for each line of LIST (test, core period, ring
-# period, first ring edge) and fails unless every run ends in BENCH PASS.
+# period, first ring edge) and fails unless every run ends in BENCH PASS and
+# reports the pick's bound monitor.
 set -uo pipefail
 bench=$1
 list=$2
@@ -16,6 +17,9 @@ run() {
   timeout 300 "$bench" +test="$1" +core_ns="$2" +ring_ns="$3" +ring_phase_ns="$4" > "$log" 2>&1
   local verdict
   verdict=$(tail -n 20 "$log" | grep -m1 '^BENCH PASS$\|^BENCH FAIL' || echo "no verdict")
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q '^pick bound: bank ' "$log"; then
+    verdict="BENCH PASS without the pick's bound monitor"
+  fi
   {
     echo "relations: $1 at core $2 ns, ring $3 ns, first ring edge $4 ns: $verdict"
     if [ "$verdict" != "BENCH PASS" ]; then
