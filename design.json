@@ -82,7 +82,7 @@
       "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
       "+test=saturate +ring_phase_ns=4.871",
-      "+test=scan_mode +scan_clock"
+      "+test=scan_mode+full_load+withhold +scan_clock +watchdog_ns=600000"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,8 @@
 # The design description of a copy of the sources (an ECO's patched copy, or a
 # bench's bad case): every RTL, model and bench file is taken from SOURCE_DIR,
 # which holds the copy, and the rest is as given. With TEST, the bench keeps
-# only the run whose +test argument is TEST.
+# only the run whose +test argument is TEST, or else the run that chains TEST
+# with others (as in +test=stall+clip), cut to TEST alone.
 
 import json
 import sys
@@ -13,7 +14,11 @@ design = json.load(open(design_file))
 
 if len(sys.argv) > 4:
     test = sys.argv[4]
-    kept = [run for run in design['bench']['plusargs'] if run.split()[0] == f'+test={test}']
+    runs = design['bench']['plusargs']
+    kept = [run for run in runs if run.split()[0] == f'+test={test}']
+    if not kept:
+        chained = [run for run in runs if test in run.split()[0].removeprefix('+test=').split('+')]
+        kept = [run.replace(run.split()[0], f'+test={test}', 1) for run in chained]
     if len(kept) != 1:
         sys.exit(f'copy_design: {len(kept)} runs of the bench have +test={test}')
     design['bench']['plusargs'] = kept
