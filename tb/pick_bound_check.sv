@@ -111,8 +111,8 @@ module pick_bound_check (
     // alignment here is wrong, and every count with it
     w = int'(grant_qp);
     if (!ready_then[w] || held_then[w % 2])
-      $error("pick bound: bank %0d qp 0x%03x granted in cycle %0d, not ready in the pick of cycle %0d",
-             bank, 256 * bank + w, cycle, p);
+      $error("pick bound: cycle %0d bank %0d qp 0x%03x granted, not ready in the pick of cycle %0d",
+             cycle, bank, 256 * bank + w, p);
 
     // the granted QP's wait ends before its own grant is counted
     if (open[w]) begin
@@ -137,13 +137,13 @@ module pick_bound_check (
         if (run > worst_other_half[bank]) worst_other_half[bank] = run;
         if (count > GRANT_LIMIT && !count_reported[q]) begin
           count_reported[q] = 1;
-          $error("pick bound: bank %0d qp 0x%03x ready from cycle %0d, not granted in %0d grants of its bank from picks in which the %s half offered candidates (bound %0d), cycle %0d",
-                 bank, 256 * bank + q, from[q], count, half_name(h), GRANT_LIMIT, cycle);
+          $error("pick bound: cycle %0d bank %0d qp 0x%03x, ready from cycle %0d: not granted in %0d grants of its bank from picks in which the %s half offered candidates, bound %0d",
+                 cycle, bank, 256 * bank + q, from[q], count, half_name(h), GRANT_LIMIT);
         end
         if (run > OTHER_HALF_LIMIT && !run_reported[q]) begin
           run_reported[q] = 1;
-          $error("pick bound: bank %0d qp 0x%03x ready from cycle %0d, %0d grants of its bank in a row to the %s half, after %0d grants from picks in which the %s half offered candidates (bound %0d in a row), cycle %0d",
-                 bank, 256 * bank + q, from[q], run, half_name(1 - h), count, half_name(h), OTHER_HALF_LIMIT, cycle);
+          $error("pick bound: cycle %0d bank %0d qp 0x%03x, ready from cycle %0d: %0d grants in a row to the %s half, bound %0d, within %0d grants from picks in which the %s half offered candidates",
+                 cycle, bank, 256 * bank + q, from[q], run, half_name(1 - h), OTHER_HALF_LIMIT, count, half_name(h));
         end
       end
     end
@@ -165,8 +165,8 @@ module pick_bound_check (
       for (q = 0; q < 256; q++)
         if (!out_of_step && ready_now[q] && !granted[q] && ready[q] == held_now[q % 2]) begin
           out_of_step = 1;
-          $error("pick bound: bank %0d qp 0x%03x ready %0d in the pick of cycle %0d, with the %s half's withhold copy at %0d",
-                 bank, 256 * bank + q, ready[q], cycle, half_name(q % 2), held_now[q % 2]);
+          $error("pick bound: cycle %0d bank %0d qp 0x%03x ready %0d in the pick, with the %s half's withhold copy at %0d",
+                 cycle, bank, 256 * bank + q, ready[q], half_name(q % 2), held_now[q % 2]);
         end
 
       if (picks_seen >= 2) pick_step(cycle - 2, ready_before[1], held_before[1]);
