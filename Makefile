@@ -77,17 +77,32 @@ layout-check: $(BUILD)/6_final.odb
 # adding credit without setting the bit, a QP_STATE write setting it for the
 # credit that it discards, and the model counting one grant too few ahead of
 # a record. The test-mode cases tie either clock mux's scan clock input to 0.
+#
+# The pick cases replace the pick by a patch to it, and must fail on the pick's
+# bound monitor: the pick of release 2.1 (released), whose one round robin
+# over both halves grants one half four or more times in a row, and that pick
+# with its pointers held at a QP that the withhold hid (hold_hidden), which
+# starves QPs of the odd half while the even half is withheld.
 BENCH_BAD := build/$(TOP)_bench_bad
 BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
 BENCH_BAD_JOBS ?= 8
 BENCH_BAD_CASES :=
 comma := ,
 
+# the monitor's errors for each rule of the bound
+PICK_COUNT_RULE := bound_check[^:]*: pick bound: .* not granted in
+PICK_ROW_RULE := bound_check[^:]*: pick bound: .* in a row to
+
 .PHONY: bench-bad
 
 # $(1) case, $(2) the file that it edits, $(3) the test of the run that must
 # fail, $(4) the assertion that must fail, or else $(5) a text of the ERROR
-# line that the run must show
+# line that the run must show, and $(6) the case's sed script or patch when it
+# is not tests/cases/bench_bad/$(1).sed. A patch goes through standard output,
+# since patch creates no file on a path through a link such as build/
+bench_bad_edit = $(if $(filter %.patch,$(1)),patch -s -r - -o - $(2) < $(1) > $(2).patched && mv $(2).patched $(2),\
+	sed -i -f $(1) $(2))
+
 define bench_bad_case
 BENCH_BAD_CASES += $(1)
 
@@ -97,8 +112,9 @@ bench-bad-$(1):
 	@rm -rf $(BENCH_BAD)/$(1) build/signoff/$(SIGNOFF_NAME)_bench_bad_$(1)
 	@mkdir -p $(BENCH_BAD)/$(1)/src
 	@cp --parents $(BENCH_SOURCES) $(BENCH_BAD)/$(1)/src/
-	@sed -i -f tests/cases/bench_bad/$(1).sed $(BENCH_BAD)/$(1)/src/$(2)
-	@! cmp -s $(2) $(BENCH_BAD)/$(1)/src/$(2) || { echo "bench-bad: $(1).sed changed nothing"; exit 1; }
+	@$(call bench_bad_edit,$(or $(6),tests/cases/bench_bad/$(1).sed),$(BENCH_BAD)/$(1)/src/$(2)) \
+	    || { echo "bench-bad: $(or $(6),tests/cases/bench_bad/$(1).sed) does not apply to $(2)"; exit 1; }
+	@! cmp -s $(2) $(BENCH_BAD)/$(1)/src/$(2) || { echo "bench-bad: $(or $(6),tests/cases/bench_bad/$(1).sed) changed nothing"; exit 1; }
 	@python3 scripts/copy_design.py design.json $(BENCH_BAD)/$(1)/src $(BENCH_BAD)/$(1)/design.json $(3)
 	@signoff run $(SIGNOFF_CONFIG) -D design=$(BENCH_BAD)/$(1)/design.json --only bench \
 	    --out build/signoff/$(SIGNOFF_NAME)_bench_bad_$(1) > $(BENCH_BAD)/$(1)/bench.log 2>&1; status=$$$$?; \
@@ -131,6 +147,11 @@ $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
+$(eval $(call bench_bad_case,released_saturate,rtl/bank_pick.sv,saturate,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
+$(eval $(call bench_bad_case,released_full_load,rtl/bank_pick.sv,full_load,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
+$(eval $(call bench_bad_case,released_withhold,rtl/bank_pick.sv,withhold,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
+$(eval $(call bench_bad_case,hold_hidden_full_load,rtl/bank_pick.sv,full_load,$(PICK_ROW_RULE),,tests/cases/pick_bad/hold_hidden.patch))
+$(eval $(call bench_bad_case,hold_hidden_withhold,rtl/bank_pick.sv,withhold,$(PICK_COUNT_RULE),,tests/cases/pick_bad/hold_hidden.patch))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
