@@ -353,11 +353,68 @@ Runs                            core_clk     ring_clk     First ring edge      P
 ``becn``, ``credit``,           0.80 ns      7.99 ns      0.217, 3.3 and       Other phases of the ring clock
 ``saturate``                                              4.871 ns
 ``ring``                        0.80 ns      8.37 ns      6.05 ns              A slower ring clock
-``scan_mode``                   10 ns        10 ns        with the core clock  Test mode, scan_clk through both
-                                                                               clock muxes
+``scan_mode``, ``full_load``,   10 ns        10 ns        with the core clock  Test mode, scan_clk through both
+``withhold``                                                                   clock muxes, and ring commands at the
+                                                                               core's rate for the pick's runs
 =============================== ============ ============ ==================== =====================================
 
 The runs at 0.75 ns check function only, since the block is timed at 0.8 ns. A core period of 0.75 ns against a ring period of 7.99 ns repeats its phase every 75 ring cycles, and 0.80 ns every 80. A relation within the manual's limits (Bawku-TG interface, Ports) needs no change to the bench.
+
+Scheduling bound
+~~~~~~~~~~~~~~~~
+
+The bench checks the interface manual's scheduling bound (Bawku-TG interface, Scheduling, Bounds) for every QP of every bank in every run. The bound counts picks by the withhold flags, which the ports do not show, so a monitor is bound into each bank's pick and reads the pick's own signals.
+
+=============================== ==========================================================================
+Signals                         Use
+=============================== ==========================================================================
+``en``, ``tz``, ``cl``, the     The QP is ready apart from the withhold while ``en`` and ``tz`` are set,
+registered class flag, the      ``cl`` is above 0, its class flag is set and its ``tz`` is not being
+``tz`` clear                    cleared
+``withhold_even``,              Registered as the pick registers them, they give the picks in which each
+``withhold_odd``                half offers candidates
+``ready``, ``grant_q`` decode   The pick's own ready vector, against which the registered flags are
+                                checked for every QP outside ``grant_q``
+``grant_hit``, ``grant_qp``     A grant of the bank, which comes from the pick two cycles before. A
+                                reload in ``grant_q`` is no grant of a pick
+=============================== ==========================================================================
+
+A QP's wait opens in the first pick in which it is ready apart from the withhold, and ends at its grant or in the first pick in which it is not ready. The monitor keeps each pick's ready vector and withhold flags for two cycles, so that the grant in ``grant_q`` in cycle g is taken with the pick of cycle g − 2. That grant ends its QP's wait before it is counted for the waits of other QPs. A QP in ``grant_q`` that does not stay ready is left out of that cycle's pick by its own grant, but its readiness apart from the withhold does not look at ``grant_q``, so its wait goes on.
+
+=============================== ==========================================================================
+Check                           Fails when
+=============================== ==========================================================================
+First rule                      A wait passes the manual's count of grants of its bank from picks in which
+                                its half offers candidates
+Second rule                     Four grants of the bank in a row within a wait go to the other half
+Alignment                       A granted QP was not ready, or its half was withheld, in the pick two
+                                cycles before
+Withhold copy                   A QP outside ``grant_q`` that is ready apart from the withhold is in the
+                                pick's ready vector while the registered flag of its half is set, or out
+                                of it while the flag is clear
+=============================== ==========================================================================
+
+A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. The monitor needs the pick module, which a netlist does not have, so sign-off's runs on netlists and its mutant runs go without it, as they go without the RTL's assertions. The bench then reports no monitor, and ``make bench`` and ``make bench-relations`` fail a run that does so.
+
+The model used to check a bound of 512 × ``NUM_BANKS`` cycles for a few QPs of some runs, from their readiness as the pins show it. That check is retired. The manual now bounds a wait in grants from picks in which the QP's half offers candidates, which the monitor counts for every QP. Its bound in cycles needs the QP's half to offer candidates in every pick, which the fixed withhold of one pick in eleven never allows for the length of a wait, so no limit in cycles is left for the model to check.
+
+Two runs load the pick beyond the others. They follow ``scan_mode`` in test mode because each enable is a ring command, and the 512 enables of ``full_load`` take about 25,000 cycles there, against some 290,000 core cycles at ring 12.37 ns.
+
+=============== ==========================================================================================
+Run             Load
+=============== ==========================================================================================
+``full_load``   Every QP of the block enabled and ready, with credit for the whole run. West records give the
+                credit and raise the table index of two QPs in three, so that a third of the QPs have zero
+                delay and the rest one or two visits. Every QP is granted within three rounds of the block,
+                at one grant per cycle
+``withhold``    16 even and 16 odd QPs of bank 0 ready at zero delay. One even QP takes a credit record in
+                every cycle and holds the lowest entry of the bank's credit table, which it drains in every
+                cycle, while four more even QPs keep an entry each. The table stays at its threshold, and
+                the even half is withheld in each of 1,500 picks while the odd half is granted. No even QP is
+                granted in that window, and each is granted within 400 cycles of the stream's end
+=============== ==========================================================================================
+
+Both runs print how many of their picks withheld each half. ``withhold`` also runs at the two clock relations of ``make bench-relations``, and ``full_load`` does not, for the time of its enables. Two bad cases of ``make bench-bad`` replace the pick by a patch. The pick of release 2.1 fails the second rule in ``saturate``, ``full_load`` and ``withhold``, and that pick with its pointers held at a QP that the withhold hid fails the first rule in ``withhold``.
 
 Change record
 -------------
