@@ -394,7 +394,7 @@ Withhold copy                   A QP outside ``grant_q`` that is ready apart fro
                                 of it while the flag is clear
 =============================== ==========================================================================
 
-A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. The monitor needs the pick module, which a netlist does not have, so sign-off's runs on netlists and its mutant runs go without it, as they go without the RTL's assertions. The bench then reports no monitor, and ``make bench`` and ``make bench-relations`` fail a run that does so.
+A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. The monitor needs the pick module, which a netlist does not have, so sign-off's runs on netlists and its mutant runs go without it, as they go without the RTL's assertions. The bench then reports no monitor, and ``make bench`` and ``make bench-relations`` fail a run that does so. Sign-off's design check takes the bind for a bench that reaches inside the design, and that item stands open on the sign-off's pending list.
 
 The model used to check a bound of 512 × ``NUM_BANKS`` cycles for a few QPs of some runs, from their readiness as the pins show it. That check is retired. The manual now bounds a wait in grants from picks in which the QP's half offers candidates, which the monitor counts for every QP. Its bound in cycles needs the QP's half to offer candidates in every pick, which the fixed withhold of one pick in eleven never allows for the length of a wait, so no limit in cycles is left for the model to check.
 
