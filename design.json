@@ -64,6 +64,7 @@
       "model/macros/fakeregfile_64x64.sv",
       "model/bawku_tg_model.sv",
       "tb/bawku_tg_ring_master.sv",
+      "tb/pick_bound_check.sv",
       "tb/bawku_tg_tb.sv"
     ],
     "inc": [],
@@ -81,7 +82,7 @@
       "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
       "+test=saturate +ring_phase_ns=4.871",
-      "+test=scan_mode +scan_clock"
+      "+test=scan_mode+full_load+withhold +scan_clock +watchdog_ns=600000"
     ]
   },
   "spec": "doc/spec.rst",
