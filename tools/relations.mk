@@ -1,20 +1,47 @@
-# The bench at clock relations beyond its run list, built once by the
-# simulator in its two-state mode, as sign-off builds it, with the kit cells
-# of the four-state check
+# The bench's run list and its runs at clock relations beyond it, built once
+# by the simulator in its two-state mode, as sign-off builds it, with the kit
+# cells of the four-state check and the pick's bound monitor, which sign-off's
+# bench leaves out because it reaches inside the design
 RELATIONS_BUILD := build/relations
 RELATIONS_LIST := tests/cases/bench_relations.txt
+RELATIONS_BAD_LIST := tests/cases/bench_relations_bad.txt
 RELATIONS_JOBS ?= 6
 RELATIONS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-RELATIONS_SOURCES = tests/xcheck/kit_cells.sv $(XCHECK_CELLS) $(FLOW_RTL) $(RELATIONS_BENCH_FILES)
+RELATIONS_MONITOR := tb/pick_bound_check.sv
+RELATIONS_SOURCES = tests/xcheck/kit_cells.sv $(XCHECK_CELLS) $(FLOW_RTL) $(RELATIONS_BENCH_FILES) $(RELATIONS_MONITOR)
 RELATIONS_SIM = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 8
+RELATIONS_BAD_PATCHES = $(sort $(shell grep -v '^\#' $(RELATIONS_BAD_LIST) | awk '{ print $$1 }'))
 
-.PHONY: bench-relations
+.PHONY: bench-relations bench-relations-bad
+
+# $(1) build folder, $(2) sources
+define relations_build
+	@mkdir -p $(1)
+	$(RELATIONS_SIM) --top-module bawku_tg_tb --Mdir $(1)/obj -o bench -Irtl -Imodel -Itb $(2) \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
 
 $(RELATIONS_BUILD)/obj/bench: $(RELATIONS_SOURCES)
-	@mkdir -p $(RELATIONS_BUILD)
-	$(RELATIONS_SIM) --top-module bawku_tg_tb --Mdir $(RELATIONS_BUILD)/obj -o bench -Irtl -Imodel -Itb $^ \
-	    > $(RELATIONS_BUILD)/build.log 2>&1 || { tail -20 $(RELATIONS_BUILD)/build.log; exit 1; }
+	$(call relations_build,$(RELATIONS_BUILD),$^)
 
-bench-relations: $(RELATIONS_BUILD)/obj/bench
-	scripts/bench_relations.sh $< $(RELATIONS_LIST) $(RELATIONS_BUILD) $(RELATIONS_JOBS)
+$(RELATIONS_BUILD)/runs.txt: design.json $(RELATIONS_LIST) scripts/run_list.py
+	@mkdir -p $(RELATIONS_BUILD)
+	python3 scripts/run_list.py design.json > $@.part
+	grep -v '^#' $(RELATIONS_LIST) | grep . >> $@.part
+	mv $@.part $@
+
+bench-relations: $(RELATIONS_BUILD)/obj/bench $(RELATIONS_BUILD)/runs.txt
+	scripts/bench_relations.sh $< $(RELATIONS_BUILD)/runs.txt $(RELATIONS_BUILD) $(RELATIONS_JOBS)
+
+# the bench built with each bad patch to the pick
+$(RELATIONS_BUILD)/bad/%/obj/bench: $(RELATIONS_SOURCES) tests/cases/pick_bad/%.patch
+	@rm -rf $(RELATIONS_BUILD)/bad/$*
+	@mkdir -p $(RELATIONS_BUILD)/bad/$*
+	@patch -s -r - -o - rtl/bank_pick.sv < tests/cases/pick_bad/$*.patch > $(RELATIONS_BUILD)/bad/$*/bank_pick.sv \
+	    || { echo "bench-relations-bad: $*.patch does not apply to rtl/bank_pick.sv"; exit 1; }
+	@! cmp -s rtl/bank_pick.sv $(RELATIONS_BUILD)/bad/$*/bank_pick.sv || { echo "bench-relations-bad: $*.patch changed nothing"; exit 1; }
+	$(call relations_build,$(RELATIONS_BUILD)/bad/$*,$(patsubst rtl/bank_pick.sv,$(RELATIONS_BUILD)/bad/$*/bank_pick.sv,$(RELATIONS_SOURCES)))
+
+bench-relations-bad: $(foreach patch,$(RELATIONS_BAD_PATCHES),$(RELATIONS_BUILD)/bad/$(patch)/obj/bench) $(RELATIONS_BUILD)/runs.txt
+	scripts/bench_relations_bad.sh $(RELATIONS_BAD_LIST) $(RELATIONS_BUILD)/runs.txt $(RELATIONS_BUILD)/bad $(RELATIONS_JOBS)
