@@ -28,12 +28,8 @@ test: bench
 # each configuration's runs in folders of their own
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-# A run without the pick's bound monitor fails. Only a netlist lacks the pick
-# module that the monitor binds to
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(SIGNOFF_NAME)_bench
-	@missing=$$(grep -L '^pick bound: bank ' build/signoff/$(SIGNOFF_NAME)_bench/bench/run.*.log); \
-	test -z "$$missing" || { echo "bench: no pick bound monitor in $$missing"; exit 1; }
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/$(SIGNOFF_NAME)_coverage
@@ -80,20 +76,14 @@ layout-check: $(BUILD)/6_final.odb
 # credit that it discards, and the model counting one grant too few ahead of
 # a record. The test-mode cases tie either clock mux's scan clock input to 0.
 #
-# The pick cases replace the pick by a patch to it, and must fail on the pick's
-# bound monitor: the pick of release 2.1 (released), whose one round robin
-# over both halves grants one half four or more times in a row, and that pick
-# with its pointers held at a QP that the withhold hid (hold_hidden), which
-# starves QPs of the odd half while the even half is withheld.
+# The bad cases of the pick need the pick's bound monitor, which only the
+# project's own build of the bench holds, so they run in make
+# bench-relations-bad (tests/cases/bench_relations_bad.txt).
 BENCH_BAD := build/$(TOP)_bench_bad
 BENCH_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv model/macros/*.sv tb/*.sv))
 BENCH_BAD_JOBS ?= 8
 BENCH_BAD_CASES :=
 comma := ,
-
-# the monitor's errors for each rule of the bound
-PICK_COUNT_RULE := bound_check[^:]*: pick bound: .* not granted in
-PICK_ROW_RULE := bound_check[^:]*: pick bound: .* in a row to
 
 .PHONY: bench-bad
 
@@ -149,11 +139,6 @@ $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
-$(eval $(call bench_bad_case,released_saturate,rtl/bank_pick.sv,saturate,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
-$(eval $(call bench_bad_case,released_full_load,rtl/bank_pick.sv,full_load,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
-$(eval $(call bench_bad_case,released_withhold,rtl/bank_pick.sv,withhold,$(PICK_ROW_RULE),,tests/cases/pick_bad/released.patch))
-$(eval $(call bench_bad_case,hold_hidden_full_load,rtl/bank_pick.sv,full_load,$(PICK_ROW_RULE),,tests/cases/pick_bad/hold_hidden.patch))
-$(eval $(call bench_bad_case,hold_hidden_withhold,rtl/bank_pick.sv,withhold,$(PICK_COUNT_RULE),,tests/cases/pick_bad/hold_hidden.patch))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
@@ -214,7 +199,7 @@ pick-sweep-bad:
 	    && echo "pick-sweep-bad: every bad case fails the sweep" \
 	    || { echo "pick-sweep-bad: FAILED: a bad case passed the sweep or could not run"; exit 1; }
 
-CI_STEPS := bench bench-bad-ci bench-relations pick-sweep xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+CI_STEPS := bench bench-bad-ci bench-relations bench-relations-bad pick-sweep pick-sweep-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
@@ -228,7 +213,7 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # The layout from the sources to GDS, its sign-off run, the project's own
 # checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
 # only while a change is open.
-SIGNOFF_STEPS := bench-relations bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
+SIGNOFF_STEPS := bench-relations bench-relations-bad pick-sweep pick-sweep-bad bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
 	equivalence equivalence-bad equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 

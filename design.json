@@ -64,7 +64,7 @@
       "model/macros/fakeregfile_64x64.sv",
       "model/bawku_tg_model.sv",
       "tb/bawku_tg_ring_master.sv",
-      "tb/pick_bound_check.sv",
+      "tb/pick_bound_pkg.sv",
       "tb/bawku_tg_tb.sv"
     ],
     "inc": [],

@@ -365,7 +365,7 @@ The runs at 0.75 ns check function only, since the block is timed at 0.8 ns. A c
 Scheduling bound
 ~~~~~~~~~~~~~~~~
 
-The bench checks the interface manual's scheduling bound (Bawku-TG interface, Scheduling, Bounds) for every QP of every bank in every run. The bound counts picks by the withhold flags, which the ports do not show, so a monitor is bound into each bank's pick and reads the pick's own signals.
+The bench checks the interface manual's scheduling bound (Bawku-TG interface, Scheduling, Bounds) for every QP of every bank in every run. The bound counts picks by the withhold flags, which the ports do not show, so a monitor is bound into each bank's pick and reads the pick's own signals. Sign-off's bench must not reach inside the design, so the monitor is left out of the bench that sign-off runs, and the project's own build of the bench (``make bench-relations``) binds it and runs every run of the list, as sign-off runs it, and every run at two more clock relations.
 
 =============================== ==========================================================================
 Signals                         Use
@@ -396,7 +396,7 @@ Withhold copy                   A QP outside ``grant_q`` that is ready apart fro
                                 of it while the flag is clear
 =============================== ==========================================================================
 
-A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. The monitor needs the pick module, which a netlist does not have, so sign-off's runs on netlists and its mutant runs go without it, as they go without the RTL's assertions. The bench then reports no monitor, and ``make bench`` and ``make bench-relations`` fail a run that does so. Sign-off's design check takes the bind for a bench that reaches inside the design, and that item stands open on the sign-off's pending list.
+A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. Sign-off's bench runs, on the RTL and on netlists, and its mutant runs go without the monitor and report none, and ``make bench-relations`` fails a run that reports none. ``make bench-relations-bad`` builds the bench with the released pick and with a pick that holds its pointers at a hidden QP, and each of the cases of tests/cases/bench_relations_bad.txt must fail on the rule that it names. The released pick fails ``saturate`` at the relation of design review P9 and in the run list, ``full_load`` and ``withhold``, each on the second rule, and the other pick fails ``full_load`` on the second rule and ``withhold`` on the first.
 
 The model used to check a bound of 512 × ``NUM_BANKS`` cycles for a few QPs of some runs, from their readiness as the pins show it. That check is retired. The manual now bounds a wait in grants from picks in which the QP's half offers candidates, which the monitor counts for every QP. Its bound in cycles needs the QP's half to offer candidates in every pick, which the fixed withhold of one pick in eleven never allows for the length of a wait, so no limit in cycles is left for the model to check.
 

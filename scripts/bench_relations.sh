@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/bench_relations.sh BENCH LIST FOLDER JOBS
 # Runs the built bench once for each line of LIST (test, core period, ring
-# period, first ring edge) and fails unless every run ends in BENCH PASS and
+# period, first ring edge, then any further plusargs; a period or edge given
+# as - is left to the bench) and fails unless every run ends in BENCH PASS and
 # reports the pick's bound monitor.
 set -uo pipefail
 bench=$1
@@ -12,20 +13,26 @@ mkdir -p "$folder/runs"
 rm -f "$folder"/runs/*
 
 run() {
-  local name="$1.core_$2.ring_$3.phase_$4"
-  local log="$5/runs/$name.log"
-  timeout 300 "$bench" +test="$1" +core_ns="$2" +ring_ns="$3" +ring_phase_ns="$4" > "$log" 2>&1
+  local folder=$1 test=$2 core=$3 ring=$4 phase=$5
+  shift 5
+  local name="$test.core_$core.ring_$ring.phase_$phase"
+  local log="$folder/runs/$name.log"
+  local args=(+test="$test")
+  [ "$core" = - ] || args+=(+core_ns="$core")
+  [ "$ring" = - ] || args+=(+ring_ns="$ring")
+  [ "$phase" = - ] || args+=(+ring_phase_ns="$phase")
+  timeout 300 "$bench" "${args[@]}" "$@" > "$log" 2>&1
   local verdict
   verdict=$(tail -n 20 "$log" | grep -m1 '^BENCH PASS$\|^BENCH FAIL' || echo "no verdict")
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q '^pick bound: bank ' "$log"; then
     verdict="BENCH PASS without the pick's bound monitor"
   fi
   {
-    echo "relations: $1 at core $2 ns, ring $3 ns, first ring edge $4 ns: $verdict"
+    echo "relations: $test at core $core ns, ring $ring ns, first ring edge $phase ns${*:+, $*}: $verdict"
     if [ "$verdict" != "BENCH PASS" ]; then
-      grep -m1 '^ERROR\|Assertion failed' "$log" | cut -c1-200 | sed 's/^/relations:   /'
+      grep -m1 '^ERROR\|Assertion failed\|%Error' "$log" | cut -c1-200 | sed 's/^/relations:   /'
     fi
-  } > "$5/runs/$name.txt"
+  } > "$folder/runs/$name.txt"
 }
 export -f run
 export bench
@@ -33,12 +40,10 @@ export bench
 runs=$(grep -v '^#' "$list" | grep .)
 lines=$(printf '%s\n' "$runs" | grep -c .)
 test "$lines" -gt 0 || { echo "relations: $list lists no run"; exit 1; }
-printf '%s\n' "$runs" | while read -r test core ring phase; do
-  printf '%s %s %s %s %s\n' "$test" "$core" "$ring" "$phase" "$folder"
-done | xargs -P "$jobs" -L 1 bash -c 'run "$@"' _
+printf '%s\n' "$runs" | sed "s|^|$folder |" | xargs -P "$jobs" -L 1 bash -c 'run "$@"' _
 
 passed=0
-while read -r test core ring phase; do
+while read -r test core ring phase rest; do
   result="$folder/runs/$test.core_$core.ring_$ring.phase_$phase.txt"
   if [ -f "$result" ]; then
     cat "$result"
