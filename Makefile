@@ -199,7 +199,10 @@ pick-sweep-bad:
 	    && echo "pick-sweep-bad: every bad case fails the sweep" \
 	    || { echo "pick-sweep-bad: FAILED: a bad case passed the sweep or could not run"; exit 1; }
 
-CI_STEPS := bench bench-bad-ci bench-relations bench-relations-bad pick-sweep pick-sweep-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
+# make ci leaves the bench's bad cases of the pick (make bench-relations-bad,
+# two more builds of the bench) to make signoff, and runs the pick's unit
+# sweep with its bad cases
+CI_STEPS := bench bench-bad-ci bench-relations pick-sweep pick-sweep-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
 	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
 
