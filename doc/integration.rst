@@ -16,6 +16,8 @@ The change is in the pick's search, so the block is a new layout, as release 2.0
 * Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, mostly by tens of ps, and the scan outputs' clock to output by up to 229 ps earlier in shift at SS, since the chains were stitched anew. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.36 ps in functional mode and 0.83 ps in shift.
 * Power and static drop. POWER_SENTENCE
 
+.. include:: integration_changes.rst
+
 Erratum of releases 2.0 and 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -37,13 +39,12 @@ Release 2.0
 Release 2.0 gates the clocks of the block's SRAM macros, so that each macro clock pin that can idle runs only on the cycles with an access. Its function, registers and ID (version 2, with ERRORS bit 5 ``credit_clipped`` of release 1.2) are those of release 1.2, and so are the outline, the pins and their table, and the supply straps and bumps. The block is a new layout, though, with a new clock tree, so the timing views and the integration constraints change.
 
 * Clock arrival. The mean arrival at the registers is later than in release 1.2 by 13.9 ps for core_clk at SS (8.6 ps at TT, 4.9 ps at FF), 18.1 ps for ring_clk at SS (14.4 and 12.1 ps), and 13.6 ps for scan_clk in shift at SS (4.8 ps at FF). The chip's tree must deliver each clock that much earlier than before, and the integration constraints carry the new figures (Clocks).
-* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by a few ps to about 90 ps, since the block's port logic was placed anew. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port still meets its budget in sign-off, and the views match the block within 0.56 ps.
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by a few ps to about 90 ps, since the block's port logic was placed anew. ``make view-changes OLD_HANDOFF=... OLD_RELEASE=1.2 NEW_RELEASE=2.0`` on release 1.2's and 2.0's views gives each port group's range. Every port still met its budget in sign-off, and the views matched the block within 0.56 ps.
 * Power. In the sustained phase of the workload run (7,504 to 10,504 ns, one descriptor a cycle) the block draws 102.07 mW at TT, against 133.65 mW for release 1.2, and 81.1 mW over the whole run against 129.2 mW. The supply current falls from 191 to 146 mA a rail in the sustained phase (at 0.7 V). These figures rest on the kit's typical-only macro views and are estimates.
 * Static drop. 0.73% on VDD and 0.69% on VSS at the sustained phase's power, against 0.92% on each in release 1.2.
 
 Nothing changes at the pins or the outline. The pin table below is checked against the new layout by ``make signoff``.
 
-.. include:: integration_changes.rst
 
 Views
 -----
