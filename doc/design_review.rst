@@ -383,12 +383,12 @@ The fix of P9 was reviewed before its layout, on the requirements, the plan, the
      - Holding the pointers at a QP that a withhold hid lets one zero-delay QP of the other half take every grant of the bank under a sustained withhold, and re-grants QPs that an older-pointer pick already took.
      - high
      - Not used. Each half has a round robin of its own, whose pointers move only on grants of that half, so a hidden QP is never passed and no hold is needed.
-     - Pointer model ``hold_hidden`` (fails); bad case ``hold_hidden`` fails the unit sweep and the ``withhold`` run
+     - Pointer model ``hold_hidden`` (fails); bad case ``hold_hidden`` fails the unit sweep, ``full_load`` and ``withhold``
    * - K3
      - Clock relations only shift the withhold's phase, while the round's length follows the number of ready QPs, so a relation sweep cannot show the fault or its fix. No run filled the banks or sustained an on-demand withhold.
      - medium
      - A pointer model with ready bits, withholds, refusals, reloads and the other bank free; a unit sweep of the pick and grant arbiter over 1 to 256 ready QPs, every phase of the fixed withhold, a round of 44 cycles and sustained withholds; bench runs at full load and under a sustained withhold.
-     - Pointer model; ``make pick-sweep``; ``full_load``, ``withhold``; the released pick fails all three (``make pick-sweep-bad``, ``make bench-bad``)
+     - Pointer model; ``make pick-sweep``; ``full_load``, ``withhold``; the released pick fails all three (``make pick-sweep-bad``, ``make bench-relations-bad``)
    * - K4
      - A rule that needs P1's view cannot be built as an ECO: the ready nets start P1 at +24 ps, and copying their cones reached −151 ps in an earlier trial.
      - high
@@ -398,4 +398,4 @@ The fix of P9 was reviewed before its layout, on the requirements, the plan, the
      - Relation runs that build the released RTL would fail once P9 left signoff/pending, so CI and ``make signoff`` would turn red.
      - medium
      - The sources hold the fix, so the relation runs and the unit sweep pass on them, and the released pick is a bad case that must fail.
-     - ``make bench-relations``, ``make pick-sweep`` and ``make pick-sweep-bad`` in CI and ``make signoff``
+     - ``make bench-relations``, ``make pick-sweep`` and ``make pick-sweep-bad`` in CI and ``make signoff``, and ``make bench-relations-bad`` in ``make signoff``

@@ -41,12 +41,54 @@ Runs
 
 One run of the flow built the layout from the changed sources (``make gds``, 5 min 40 s on eight threads), with no setting changed, and sign-off's slack, electrical and clock checks passed on it at the first try. Synthesis gave 85,882 cells (2.1: 85,999). The worst setup path stays in the QP-state loop of bank 0's odd half.
 
-FIGURES_TABLE
+Figures of the 2.2 run against release 2.1's (the 2.0 layout):
+
+===================================== =========================== ===========================
+Figure                                2.1                         2.2
+===================================== =========================== ===========================
+Setup, func, SS / TT / FF             +21.1 / +107.3 / +145.5 ps  +9.7 / +97.9 / +137.9 ps
+Hold, func, SS / TT / FF              +47.3 / +25.1 / +12.3 ps    +53.4 / +28.1 / +15.2 ps
+Setup, shift, SS / TT / FF            +699.8 / +733.2 / +749.9 ps +680.7 / +724.8 / +746.7 ps
+Hold, shift, SS / TT / FF             +54.6 / +40.7 / +16.8 ps    +51.5 / +32.7 / +19.2 ps
+Insertion delay, core, SS / FF        369.6 / 227.2 ps            359.5 / 225.5 ps
+Skew, core tree, SS / FF              21.6 / 17.0 ps              25.5 / 16.4 ps
+Offset ``cand``, SS / FF              +59.6 / +33.5 ps            +58.6 / +35.2 ps
+Offset ``timer_read``, SS / FF        −59.9 / −33.0 ps            −53.4 / −32.5 ps
+Offset ``state_read``, SS / FF        −62.7 / −36.2 ps            −62.8 / −36.8 ps
+Gated macro clock pin slew, SS / FF   55.5 / 40.3 ps              55.6 / 40.3 ps
+Hold cells, share of cell area        3.68%                       3.69%
+SLVT share of cells                   24.07%                      23.86%
+Cells synthesized, placed             85,999, 104,373             85,868, 102,774
+Utilization, final                    69.5%                       68.9%
+Wire length                           790,336 um                  771,717 um
+Power in the window, TT               102.08 mW                   POWER_WINDOW mW
+Static drop, VDD / VSS                0.73% / 0.69%               0.73% / 0.69%
+Mean clock arrival, core_clk, SS      277.6 ps                    269.4 ps
+Views against the block, func / shift 0.56 / 0.87 ps              0.36 / 0.83 ps
+===================================== =========================== ===========================
+
+Power by group in the window, from sign-off's per-instance report: the four QP-state memories rose from 20.30 to 21.61 mW, the skid buffers of port 0 by 0.61 mW and of port 1 by 0.58 mW less, and the CCTs by 0.01 mW in sum. The other memories are unchanged, and the clock tree and logic add about 0.8 mW. The state memories' clock pins run only on an access, so they were accessed more often. The likely cause is drains: with the halves in turn, a half has a free slot every other cycle, and a pending record drains in it on its own, where in release 2.1 it more often waited and merged into a later grant's state read. The drains were not counted.
 
 Checks
 ------
 
-CHECKS_TEXT
+The bound monitor in the project's own build of the bench (``make bench-relations``) passed all 36 runs: the twelve of the run list and twelve at each of two more clock relations. The worst counts against 765 were 308 in ``full_load``, 78 in ``withhold`` and 78 in ``saturate`` at P9's relation, where release 2.1 left QP 0x022 ungranted for 1,227 cycles. ``full_load`` made 1,000 grants in 1,000 cycles with all 512 QPs ready, and ``withhold`` held the even half withheld in all 1,500 picks of its window while the odd half was granted. The other half never took more than three grants in a row.
+
+The pick's unit sweep (``make pick-sweep``) passed 662 cases in 15 s, with a worst count of 638 (256 QPs ready in a bank, both halves). Its longest waits under sustained withholds reached 3,876 cycles, which the bound allows, since it counts only picks in which the QP's half offers candidates.
+
+Bad cases, each failing as it must:
+
+=============================== =================================================== ===================================================
+Case                            Released pick                                       Pointers held at a hidden QP
+=============================== =================================================== ===================================================
+Pointer model (2 × 2)           no bound with the fixed withhold alone              fails under free withholds
+``make pick-sweep-bad``         227 of 662 cases, 28 on the count (up to 2,200)     232 of 662 cases, 28 on the count (up to 3,100)
+``saturate`` at P9's relation   fails, four grants in a row to the other half       not run
+``saturate``, ``full_load``     fails, four grants in a row to the other half       ``full_load`` fails, four in a row
+``withhold``                    fails, four grants in a row to the other half       fails, QP 0x0e7 passes 766 grants
+=============================== =================================================== ===================================================
+
+With the monitor's stop at the first error lifted by hand, the released pick also passed the count in ``saturate`` at P9's relation: QP 0x022 reached 766 grants in cycle 40,972, and the worst count of that run was 828.
 
 Not checked
 -----------
