@@ -39,7 +39,7 @@ Layout       Path                                                         Slack
 Runs
 ----
 
-One run of the flow built the layout from the changed sources (``make gds``, 5 min 40 s on eight threads), with no setting changed, and sign-off's slack, electrical and clock checks passed on it at the first try. Synthesis gave 85,882 cells (2.1: 85,999). The worst setup path stays in the QP-state loop of bank 0's odd half.
+One run of the flow built the layout from the changed sources (``make gds``, 5 min 40 s on eight threads), with no setting changed, and sign-off's slack, electrical and clock checks passed on it at the first try. A second sign-off run on that layout took every other check but the bench, coverage, mutants and gate simulation, and all passed, with 104.22 mW in the window, but for the goals check, which could not find the bench's figure that the run did not make. The 2.2 run rebuilt the same layout from a clean checkout. Synthesis gave 85,882 cells (2.1: 85,999). The worst setup path stays in the QP-state loop of bank 0's odd half.
 
 Figures of the 2.2 run against release 2.1's (the 2.0 layout):
 

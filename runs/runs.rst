@@ -32,6 +32,8 @@ power_recovery.rst, second layout   GDS, flow only  −4.5 fl   not read    +13.
 power_recovery.rst, third layout    GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
 power_recovery.rst, 2.0 run         GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
 bench_clock_relations.rst, 2.1 run  GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
+pick_fairness.rst, first run        GDS, sign-off   +9.7      0           +15.2     0          0 / 0      17,909
+pick_fairness.rst, 2.2 run          GDS, sign-off   +9.7      0           +15.2     0          0 / 0      17,909
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.
