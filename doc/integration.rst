@@ -14,7 +14,7 @@ The change is in the pick's search, so the block is a new layout, as release 2.0
 
 * Clock arrival. The mean arrival at the registers moved against release 2.1 by −8.2 ps for core_clk at SS (−5.3 ps at TT, −3.6 ps at FF), +10.0 ps for ring_clk at SS (+5.8 and +3.2 ps), and −7.6 ps for scan_clk in shift at SS (−3.2 ps at FF). The chip's tree must deliver each clock that much later or earlier than before, and the integration constraints carry the new figures (Clocks).
 * Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, mostly by tens of ps, and the scan outputs' clock to output by up to 229 ps earlier in shift at SS, since the chains were stitched anew. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.36 ps in functional mode and 0.83 ps in shift.
-* Power and static drop. POWER_SENTENCE
+* Power and static drop. In the sustained phase of the workload run the block draws 104.22 mW at TT, against 102.08 mW for release 2.1, and 82.10 mW over the whole run against 81.10 mW, because the QP-state memories are accessed more often with the halves in turn. These figures rest on the kit's typical-only macro views and are estimates. The static drop is 0.73% on VDD and 0.69% on VSS, as before (Supply).
 
 .. include:: integration_changes.rst
 
@@ -125,7 +125,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.73% (5.13 mV) on VDD and 0.69% (4.81 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 102.07 mW there, 146 mA a rail, of which the 14 macros take 72.8 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 81.1 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.73% (5.14 mV) on VDD and 0.69% (4.82 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 104.22 mW there, 149 mA a rail, of which the 14 macros take 74.2 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 82.1 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
 
 Clocks
 ------
@@ -164,9 +164,9 @@ Three groups of sinks inside the block run at a scheduled offset from the nomina
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +59.6 ps    +33.0 ps +33.5 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −59.9 ps    −33.0 ps −33.0 ps
-``state_read`` state read, charge, write-back −60.0 ps −62.7 ps    −33.0 ps −36.2 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +58.6 ps    +33.0 ps +35.2 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −53.4 ps    −33.0 ps −32.5 ps
+``state_read`` state read, charge, write-back −60.0 ps −62.8 ps    −33.0 ps −36.8 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -278,7 +278,7 @@ The view check's largest difference between each view and the block's netlist ti
 
 The check passes on the release 2.2 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.36 ps in functional mode (the late clock to output of ``east0_valid`` at SS) and 0.83 ps in shift (the late clock to output of ``scan_out[7]`` at SS), against 0.56 and 0.87 ps on the release 2.0 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.0 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 228.8 ps in the FF view against 389.8 ps in the netlist at SS.
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.2 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 228.1 ps in the FF view against 384.5 ps in the netlist at SS.
 
 Not checked
 -----------

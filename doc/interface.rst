@@ -127,7 +127,7 @@ Bounds
    1. q is granted before that count exceeds 6n − 3 = 765, with n = 128 QPs in a half.
    2. Within that count, bank b grants the other half at most three times in a row.
 
-   The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size from one to six QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
+   The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size that it was run at, one to six and eight QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
 
    The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
 

@@ -434,7 +434,7 @@ bound and finding a counterexample one below it.
      - 6
      - 33
      - 33
-   * - 2 × 4
+   * - 2 × 4, 4 × 2
      - 8
      - 45
      - 45
@@ -448,10 +448,9 @@ other half ahead of the first of the watched QP's half. A pick on old
 pointers can move a pointer back, so one QP can take more than three grants
 (the model shows up to six at n = 4), but the total does not exceed 6n − 3
 at any size checked. The proofs took from under a second at n = 1 to about
-25 minutes at n = 6 and 22 minutes at n = 8 on one core, so the runs of
-``make model-pointers`` stop at n = 4, and the larger sizes were run by hand
-with the same model (4 × 2 fails at 44, and its proof at 45 had not ended
-when this table was written). The
+25 minutes at n = 6 and 22 and 32 minutes at n = 8 on one core, so the runs
+of ``make model-pointers`` stop at n = 4, and the larger sizes were run by
+hand with the same model. The
 full size, 8 groups of 16, is beyond the prover, and the pick's unit sweep
 checks the bound there instead (worst count 638 of 765).
 

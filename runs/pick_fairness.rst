@@ -61,7 +61,7 @@ SLVT share of cells                   24.07%                      23.86%
 Cells synthesized, placed             85,999, 104,373             85,868, 102,774
 Utilization, final                    69.5%                       68.9%
 Wire length                           790,336 um                  771,717 um
-Power in the window, TT               102.08 mW                   POWER_WINDOW mW
+Power in the window, TT               102.08 mW                   104.22 mW
 Static drop, VDD / VSS                0.73% / 0.69%               0.73% / 0.69%
 Mean clock arrival, core_clk, SS      277.6 ps                    269.4 ps
 Views against the block, func / shift 0.56 / 0.87 ps              0.36 / 0.83 ps
@@ -89,6 +89,34 @@ Pointer model (2 × 2)           no bound with the fixed withhold alone         
 =============================== =================================================== ===================================================
 
 With the monitor's stop at the first error lifted by hand, the released pick also passed the count in ``saturate`` at P9's relation: QP 0x022 reached 766 grants in cycle 40,972, and the worst count of that run was 828.
+
+The 2.2 run
+-----------
+
+``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of 88bf1b7 with an empty build folder ran its 24 steps in 4,517 s, and all passed. Its DEF equals that of the first run of the flow, byte for byte. From the log:
+
+.. code-block:: text
+
+   step bench-relations passed in 50 s
+   step bench-relations-bad passed in 9 s
+   step pick-sweep passed in 22 s
+   step pick-sweep-bad passed in 17 s
+   step bench-bad passed in 257 s
+   step gds passed in 291 s
+   PASS  bench        17 of 17 items passed, 137 s
+           note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 213 s
+   PASS  mutants      2 of 2 items passed, 1232 s
+   PASS  slack        36 of 36 items passed, 572 s
+   PASS  power        4 of 4 items passed, 1285 s
+   PASS  ir           2 of 2 items passed, 1452 s
+   SIGNOFF PASS bawku_tg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   step signoff-run passed in 2228 s
+   steps: 24 passed, 0 failed and listed as open, 0 failed
+
+Coverage is 99.858% of lines (1,407 of 1,409) and 99.19% of branches (490 of 494), against 99.857% and 99.189% in release 2.1. Mutants: 28 of 30 caught, all of control, and the two survivors are of the same two kinds as in release 2.1 (a timer memory's write clock gate not held open in reset, and a CCT clock gate's test enable inverted), which change no output (README). The workload run now takes 24,061 cycles with 11,005 descriptors, against 23,133 and 10,222, because its QPs are granted in another order. The power window still holds one descriptor a cycle: 3,750 in cycles 9,380 to 13,129, counted in the east port trace of the workload run in the bench's own build. Over the whole run the block draws 82.10 mW (81.10 mW in release 2.1).
+
+``signoff run signoff/bawku_tg.toml --release`` on that build gave SIGNOFF PASS, 29 passed (the record of runs/signoff.csv among them) and 5 not applicable, in 2,065 s.
 
 Not checked
 -----------
