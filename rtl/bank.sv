@@ -170,6 +170,7 @@ module bank #(
   logic [1:0][6:0]  rich_row;
   logic [1:0][2:0]  rich_count;
   logic [1:0][2:0]  refresh_extra;
+  logic [1:0]       refresh_grant;
   logic             withhold_even;
   logic             withhold_odd;
   logic             expire_valid;
@@ -247,7 +248,8 @@ module bank #(
   // sweeps per half
   logic [1:0][6:0]  sweep_pointer;
   logic [1:0][1:0]  sweep_running;
-  logic [1:0][1:0]  sweep_again;
+  logic [1:0][1:0][8:0] sweep_pending;
+  logic [1:0][1:0][8:0] sweep_amount;
   logic [1:0][1:0][6:0] sweep_first;
 
   // drains
@@ -283,19 +285,32 @@ module bank #(
     end
   end
 
-  // sweep ports travel with the access to G2
-  logic [1:0][1:0]  g2_sweep;
+  // sweep ports, tick counts and floors travel with the access to G2
+  logic [1:0][1:0]       g2_sweep;
+  logic [1:0][1:0][8:0]  g2_sweep_amount;
+  logic [1:0][1:0][9:0]  g2_sweep_floor;
 
   always_ff @(posedge clk) begin
-    g2_sweep <= sweep_running;
+    g2_sweep        <= sweep_running;
+    g2_sweep_amount <= sweep_amount;
+    for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < 2; p++) begin
+        g2_sweep_floor[h][p] <= {1'b0, ccti_min[p]} + {1'b0, sweep_amount[h][p]};
+      end
+    end
   end
 
   // sweep pointers
+  // A sweep lowers every index by the ticks counted before it began. Ticks
+  // during a sweep are counted for the next one, which begins where it ends,
+  // so no tick is lost however long a sweep waits for slots. A count of 511
+  // takes any index to ccti_min, so the count saturates there.
   always_ff @(posedge clk) begin
     if (rst || init_active) begin
       sweep_pointer <= '0;
       sweep_running <= '0;
-      sweep_again   <= '0;
+      sweep_pending <= '0;
+      sweep_amount  <= '0;
       sweep_first   <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
@@ -308,14 +323,19 @@ module bank #(
           sweep_pointer[h] <= next_pointer;
         end
         for (int p = 0; p < 2; p++) begin
+          logic [9:0] counted;
+
+          counted = {1'b0, sweep_pending[h][p]} + {9'd0, sweep_start[p]};
           if (stepped && sweep_running[h][p] && next_pointer == sweep_first[h][p]) begin
-            sweep_running[h][p] <= sweep_again[h][p] || sweep_start[p];
-            sweep_again[h][p]   <= 1'b0;
+            sweep_running[h][p] <= counted != 10'd0;
+            sweep_amount[h][p]  <= counted[9] ? 9'd511 : counted[8:0];
+            sweep_pending[h][p] <= '0;
           end else if (sweep_start[p]) begin
             if (sweep_running[h][p]) begin
-              sweep_again[h][p] <= 1'b1;
+              sweep_pending[h][p] <= counted[9] ? 9'd511 : counted[8:0];
             end else begin
               sweep_running[h][p] <= 1'b1;
+              sweep_amount[h][p]  <= 9'd1;
               sweep_first[h][p]   <= stepped ? next_pointer : sweep_pointer[h];
             end
           end
@@ -349,6 +369,8 @@ module bank #(
     .grant_port             (stage_class[2][3]),
     .ring_enabled           (ring_enabled),
     .sweep_active           (g2_sweep),
+    .sweep_amount           (g2_sweep_amount),
+    .sweep_floor            (g2_sweep_floor),
     .max_blocks             (max_blocks),
     .ccti_increase          (ccti_increase),
     .ccti_limit             (ccti_limit),
@@ -369,6 +391,7 @@ module bank #(
     .result_level           (refresh_level),
     .result_zero_delay      (refresh_zero_delay),
     .result_extra           (refresh_extra),
+    .result_grant           (refresh_grant),
     .grant_result_oversize  (grant_result_oversize),
     .grant_result_psn       (grant_result_psn),
     .grant_result_length    (grant_result_length),
@@ -455,21 +478,48 @@ module bank #(
     .expire_lanes  (expire_lanes)
   );
 
-  // credit beyond the level for the last refreshed QP of each half, so a
-  // missing refresh does not drop a rich QP's level below three
+  // Credit beyond the level, kept for one QP of each half, so a missing
+  // refresh does not drop a rich QP's level below three. A grant's refresh
+  // takes the row. Any other access (drain, sweep step, ring access) takes
+  // it only from a holder that has no credit left, or that has not been
+  // granted for 64 cycles or had its timer loaded since, so a drain of an
+  // idle QP cannot cost the QP being granted its level. An access of the
+  // holder itself always replaces its count.
+  localparam logic [6:0] RICH_IDLE = 7'd64;
+
+  logic [1:0][6:0] rich_idle;
+  logic            cleared_valid;
+  logic [7:0]      cleared_qp;
 
   assign grant_hold = g0_grant && rich_row[grant_q_qp[0]] == grant_q_qp[7:1] && rich_count[grant_q_qp[0]] != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rich_row   <= '0;
       rich_count <= '0;
+      rich_idle  <= {2{RICH_IDLE}};
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (refresh_valid[h]) begin
+        logic holder;
+        logic taken;
+
+        holder = refresh_row[h] == rich_row[h];
+        taken  = refresh_valid[h] && (refresh_grant[h] || holder || rich_idle[h] == RICH_IDLE || rich_count[h] == 3'd0);
+        if (taken) begin
           rich_row[h]   <= refresh_row[h];
           rich_count[h] <= refresh_extra[h];
         end else if (grant_hold && grant_q_qp[0] == h[0]) begin
           rich_count[h] <= rich_count[h] - 3'd1;
+        end
+
+        if (taken && refresh_grant[h]) begin
+          rich_idle[h] <= '0;
+        end else if ((taken && !holder) || (cleared_valid && cleared_qp == {rich_row[h], h[0]})) begin
+          rich_idle[h] <= RICH_IDLE;
+        end else if (g0_grant && grant_q_qp == {rich_row[h], h[0]}) begin
+          rich_idle[h] <= '0;
+        end else if (rich_idle[h] != RICH_IDLE) begin
+          rich_idle[h] <= rich_idle[h] + 7'd1;
         end
       end
     end
@@ -682,6 +732,8 @@ module bank #(
       clear_high[k] <= (clear_valid && clear_qp[7:4] == 4'(k)) || rst;
       clear_low[k]  <= clear_qp[3:0] == 4'(k) || rst;
     end
+    cleared_valid <= clear_valid && !rst;
+    cleared_qp    <= clear_qp;
   end
 
   always_comb begin

@@ -20,6 +20,8 @@ module qp_state (
   input  logic             grant_port,
   input  logic             ring_enabled,
   input  logic [1:0][1:0]  sweep_active,
+  input  logic [1:0][1:0][8:0] sweep_amount,
+  input  logic [1:0][1:0][9:0] sweep_floor,
 
   input  logic [1:0][7:0]  max_blocks,
   input  logic [1:0][7:0]  ccti_increase,
@@ -48,6 +50,7 @@ module qp_state (
   output logic [1:0][1:0]  result_level,
   output logic [1:0]       result_zero_delay,
   output logic [1:0][2:0]  result_extra,
+  output logic [1:0]       result_grant,
 
   // G3 result of the grant or reload, from registers
   output logic             grant_result_oversize,
@@ -223,9 +226,14 @@ module qp_state (
             word_out[h][39:24] = credit_wide[16] ? 16'hfffe : ((credit_wide[15:0] == 16'd0) ? 16'd0 : credit_less);
           end
         end
+        // a sweep takes every tick counted before it began, down to ccti_min
         KIND_SWEEP: begin
           if (sweep_active[h][port] && index > ccti_min[port]) begin
-            word_out[h][48:40] = index - 9'd1;
+            if ({1'b0, index} >= sweep_floor[h][port]) begin
+              word_out[h][48:40] = index - sweep_amount[h][port];
+            end else begin
+              word_out[h][48:40] = ccti_min[port];
+            end
           end
         end
         // the bank holds the ring data until the command ends, so G2 takes it unregistered
@@ -276,6 +284,7 @@ module qp_state (
   logic [1:0]       g3_valid;
   logic [1:0][6:0]  g3_row;
   logic [1:0][3:0]  g3_credit_small;
+  logic [1:0]       g3_grant;
   logic [1:0]       g3_no_late_becn;
   logic [1:0][8:0]  g3_index;
   logic [1:0]       g3_port;
@@ -292,6 +301,7 @@ module qp_state (
     g3_row             <= g2_row;
     g3_credit_small    <= g2_credit_small;
     for (int h = 0; h < 2; h++) begin
+      g3_grant[h]        <= g2_kind[h] == KIND_GRANT;
       g3_no_late_becn[h] <= !g2_late_becn[h];
       g3_index[h]      <= word_out[h][48:40];
       g3_port[h]       <= g2_port[h];
@@ -338,6 +348,7 @@ module qp_state (
       result_row[h]        = g3_row[h];
       result_level[h]      = (net > 4'd3) ? 2'd3 : net[1:0];
       result_extra[h]      = (net > 4'd10) ? 3'd7 : ((net > 4'd3) ? 3'(net - 4'd3) : 3'd0);
+      result_grant[h]      = g3_grant[h];
       // the zero-delay test runs on the written index at G3, off the read path
       result_zero_delay[h] = g3_no_late_becn[h] && {1'b0, g3_index[h]} < first_nonzero[g3_port[h]]
                              && !zero_delay_clear[g3_port[h]];
@@ -616,7 +627,8 @@ module qp_state (
     assign becn_qp[e]    = becn_owner;
   end
 
-  // drain requests: any pending entry of each half
+  // drain requests: any pending entry of each half that no access clears
+  // in this cycle, so the next entry drains in the cycle after a drain
   always_comb begin
     int used_count;
     int becn_count_used;
@@ -625,13 +637,13 @@ module qp_state (
     drain_row   = '0;
     for (int h = 0; h < 2; h++) begin
       for (int e = 7; e >= 0; e--) begin
-        if (becn_used[e] && becn_qp[e][0] == h[0]) begin
+        if (becn_keep[e] && becn_qp[e][0] == h[0]) begin
           drain_valid[h] = 1'b1;
           drain_row[h]   = becn_qp[e][7:1];
         end
       end
       for (int e = 7; e >= 0; e--) begin
-        if (credit_used[e] && credit_qp[e][0] == h[0]) begin
+        if (credit_keep[e] && credit_qp[e][0] == h[0]) begin
           drain_valid[h] = 1'b1;
           drain_row[h]   = credit_qp[e][7:1];
         end

@@ -311,12 +311,12 @@ module ring_node #(
     end
   end
 
-  // likewise the response is held while the acknowledge is up
+  // likewise the response is held while the acknowledge is up. It has no
+  // reset: the ring side sees a core reset two ring cycles late and may still
+  // take the words on the acknowledge from before it, so a reset must leave
+  // them as the finished command wrote them
   always_ff @(posedge core_clk) begin
-    if (core_side_rst) begin
-      response_status <= STATUS_DONE;
-      response_data   <= '0;
-    end else if (core_state == CORE_BUSY && command_done) begin
+    if (!core_side_rst && core_state == CORE_BUSY && command_done) begin
       response_status <= command_status;
       response_data   <= command_read_data;
     end
