@@ -29,6 +29,8 @@ module bank #(
   input  logic [1:0]       record_becn,
   input  logic [1:0][11:0] record_qp,
   input  logic [1:0][15:0] record_credit,
+  input  logic [1:0]       early_valid,
+  input  logic [1:0][11:0] early_qp,
 
   input  logic [1:0][14:0] delay,
 
@@ -580,6 +582,41 @@ module bank #(
   logic [2:0]      shared_waited;
   logic            shared_wanted;
 
+  // Every record for a QP of a half withholds one grant cycle of that half,
+  // from the cycle after the west input register, so that its drain finds a
+  // free slot by the time its entry is written. Records beyond one a cycle
+  // are booked in the cycles that follow.
+  logic [1:0][3:0] slots_booked;
+  logic [1:0][4:0] slots_wanted;
+  logic [1:0]      withhold_record;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [1:0] arriving;
+
+      arriving = '0;
+      for (int p = 0; p < 2; p++) begin
+        arriving[p] = early_valid[p] && early_qp[p][11:8] == 4'(BANK) && early_qp[p][0] == h[0];
+      end
+      slots_wanted[h]    = {1'b0, slots_booked[h]} + {4'd0, arriving[0]} + {4'd0, arriving[1]};
+      withhold_record[h] = slots_wanted[h] != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      slots_booked <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (slots_wanted[h] > 5'd15) begin
+          slots_booked[h] <= 4'd15;
+        end else if (withhold_record[h]) begin
+          slots_booked[h] <= 4'(slots_wanted[h] - 5'd1);
+        end
+      end
+    end
+  end
+
   assign shared_wanted = ring_template_wanted || ring_enable_pending;
 
   always_ff @(posedge clk) begin
@@ -606,8 +643,10 @@ module bank #(
 
   // registered in the pick unit, so P1 starts from flops
   always_comb begin
-    withhold_even = withhold_phase == 4'd10 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[0]);
-    withhold_odd  = withhold_phase == 4'd4 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[1]);
+    withhold_even = withhold_phase == 4'd10 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[0])
+                    || withhold_record[0];
+    withhold_odd  = withhold_phase == 4'd4 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[1])
+                    || withhold_record[1];
   end
 
   // BECNs that find the QP's last grant past its table read

@@ -216,6 +216,8 @@ module bawku_tg #(
   logic [1:0]        record_becn;
   logic [1:0][11:0]  record_qp;
   logic [1:0][15:0]  record_credit;
+  logic [1:0]        early_valid;
+  logic [1:0][11:0]  early_qp;
   logic [1:0][95:0]  blocks_sent_next;
   logic [1:0][95:0]  blocks_sent;
   logic [1:0][14:0]  delay;
@@ -271,6 +273,8 @@ module bawku_tg #(
       .qp_number        (record_qp[p]),
       .qp_credit        (record_credit[p]),
       .unknown_record   (unknown_record[p]),
+      .early_valid      (early_valid[p]),
+      .early_qp         (early_qp[p]),
       .blocks_sent_next (blocks_sent_next[p]),
       .west_blocks_sent (blocks_sent[p])
     );
@@ -400,6 +404,8 @@ module bawku_tg #(
       .record_becn       (record_becn),
       .record_qp         (record_qp),
       .record_credit     (record_credit),
+      .early_valid       (early_valid),
+      .early_qp          (early_qp),
       .delay             (delay),
       .ring_valid        (bank_ring_valid[b]),
       .ring_write        (bank_ring_write),

@@ -15,6 +15,8 @@ module event_receiver (
   output logic [11:0] qp_number,
   output logic [15:0] qp_credit,
   output logic        unknown_record,
+  output logic        early_valid,
+  output logic [11:0] early_qp,
   input  logic [95:0] blocks_sent_next,
   output logic [95:0] west_blocks_sent
 );
@@ -56,6 +58,10 @@ module event_receiver (
   assign take_link      = take & (record_type == TYPE_LINK_CREDIT);
   assign take_qp_credit = take & (record_type == TYPE_QP_CREDIT);
   assign take_becn      = take & (record_type == TYPE_BECN);
+
+  // the banks book a drain slot for each QP record a cycle before it is decoded
+  assign early_valid = take_qp_credit | take_becn;
+  assign early_qp    = west_qp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
