@@ -227,10 +227,12 @@ module qp_state (
           end
         end
         // a sweep takes every tick counted before it began, down to ccti_min
+        // a sweep takes every tick counted before it began, down to ccti_min,
+        // from the stored index, since a sweep step merges no BECN
         KIND_SWEEP: begin
-          if (sweep_active[h][port] && index > ccti_min[port]) begin
-            if ({1'b0, index} >= sweep_floor[h][port]) begin
-              word_out[h][48:40] = index - sweep_amount[h][port];
+          if (sweep_active[h][port] && word[48:40] > ccti_min[port]) begin
+            if ({1'b0, word[48:40]} >= sweep_floor[h][port]) begin
+              word_out[h][48:40] = word[48:40] - sweep_amount[h][port];
             end else begin
               word_out[h][48:40] = ccti_min[port];
             end
@@ -263,7 +265,7 @@ module qp_state (
 
       // a BECN arriving now stays pending and hides the zero-delay path; its
       // table read is left to a reload
-      g2_late_becn[h] = 1'b0;
+      g2_late_becn[h] = becn_held[h];
       for (int p = 0; p < 2; p++) begin
         if (record_valid[p] && record_becn[p] && record_qp[p] == qp) begin
           g2_late_becn[h] = 1'b1;
@@ -499,6 +501,27 @@ module qp_state (
     end
   end
 
+  // A sweep step leaves the QP's pending BECN to a later access, so that its
+  // G2 lowers the stored index without the raise ahead of it. The step then
+  // clears zd, as a BECN arriving at G2 does.
+  logic [1:0] becn_held;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic held;
+
+      held = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (becn_keep[e] || becn_target[0][e] || becn_target[1][e]) begin
+          if ((becn_keep[e] ? becn_qp[e] : (becn_target[0][e] ? record_qp[0] : record_qp[1])) == {access_row[h], h[0]}) begin
+            held = 1'b1;
+          end
+        end
+      end
+      becn_held[h] <= access_valid[h] && access_kind[h] == KIND_SWEEP && held;
+    end
+  end
+
   // the entries that a G2 read will merge, found at G1 from the tables as
   // they will be after this cycle
   always_ff @(posedge clk) begin
@@ -516,8 +539,8 @@ module qp_state (
 
         credit_hit[h][e] <= !rst && !init_active && access_valid[h] && credit_next_used
                             && credit_next_qp == {access_row[h], h[0]};
-        becn_hit[h][e]   <= !rst && !init_active && access_valid[h] && becn_next_used
-                            && becn_next_qp == {access_row[h], h[0]};
+        becn_hit[h][e]   <= !rst && !init_active && access_valid[h] && access_kind[h] != KIND_SWEEP
+                            && becn_next_used && becn_next_qp == {access_row[h], h[0]};
       end
     end
   end
