@@ -30,6 +30,7 @@ module bank #(
   input  logic [1:0][11:0] record_qp,
   input  logic [1:0][15:0] record_credit,
   input  logic [1:0]       early_valid,
+  input  logic [1:0]       early_becn,
   input  logic [1:0][11:0] early_qp,
 
   input  logic [1:0][14:0] delay,
@@ -383,6 +384,9 @@ module bank #(
     .record_qp              (local_qp),
     .record_credit          (local_credit),
     .record_dropped         (record_dropped),
+    .early_becn             (early_becn),
+    .early_qp               ({early_qp[1][7:0], early_qp[0][7:0]}),
+    .early_pending          (early_pending),
     .credit_clipped         (credit_clipped),
     .drain_valid            (drain_valid),
     .drain_row              (drain_row),
@@ -582,13 +586,37 @@ module bank #(
   logic [2:0]      shared_waited;
   logic            shared_wanted;
 
-  // Every record for a QP of a half withholds one grant cycle of that half,
-  // from the cycle after the west input register, so that its drain finds a
-  // free slot by the time its entry is written. Records beyond one a cycle
-  // are booked in the cycles that follow.
+  // Every record that will take a new entry withholds one grant cycle of its
+  // QP's half, from the cycle after the west input register, so that its
+  // drain finds a free slot by the time its entry is written. Records beyond
+  // one a cycle are booked in the cycles that follow. A record that will
+  // merge into an entry of its kind, one in the table or one of the two
+  // records of that QP and kind ahead of it, books nothing.
+  logic [1:0]      early_pending;
+  logic [1:0]      early_new;
   logic [1:0][3:0] slots_booked;
   logic [1:0][4:0] slots_wanted;
   logic [1:0]      withhold_record;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic ahead;
+
+      ahead = early_pending[p];
+      for (int q = 0; q < 2; q++) begin
+        if (record_valid[q] && record_becn[q] == early_becn[p] && record_qp[q] == early_qp[p]) begin
+          ahead = 1'b1;
+        end
+        if (local_valid[q] && local_becn[q] == early_becn[p] && local_qp[q] == early_qp[p][7:0]) begin
+          ahead = 1'b1;
+        end
+      end
+      if (p == 1 && early_valid[0] && early_becn[0] == early_becn[1] && early_qp[0] == early_qp[1]) begin
+        ahead = 1'b1;
+      end
+      early_new[p] = early_valid[p] && early_qp[p][11:8] == 4'(BANK) && !ahead;
+    end
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -596,7 +624,7 @@ module bank #(
 
       arriving = '0;
       for (int p = 0; p < 2; p++) begin
-        arriving[p] = early_valid[p] && early_qp[p][11:8] == 4'(BANK) && early_qp[p][0] == h[0];
+        arriving[p] = early_new[p] && early_qp[p][0] == h[0];
       end
       slots_wanted[h]    = {1'b0, slots_booked[h]} + {4'd0, arriving[0]} + {4'd0, arriving[1]};
       withhold_record[h] = slots_wanted[h] != 5'd0;
@@ -641,12 +669,14 @@ module bank #(
     end
   end
 
-  // registered in the pick unit, so P1 starts from flops
+  // registered in the pick unit, so P1 starts from flops; a half's fixed
+  // cycle gives way to a cycle that records book for the other half, so a
+  // bank with ready QPs in both halves keeps one half to grant
   always_comb begin
-    withhold_even = withhold_phase == 4'd10 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[0])
-                    || withhold_record[0];
-    withhold_odd  = withhold_phase == 4'd4 || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT) || (table_high && drain_valid[1])
-                    || withhold_record[1];
+    withhold_even = (withhold_phase == 4'd10 && !withhold_record[1]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT)
+                    || (table_high && drain_valid[0]) || withhold_record[0];
+    withhold_odd  = (withhold_phase == 4'd4 && !withhold_record[0]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT)
+                    || (table_high && drain_valid[1]) || withhold_record[1];
   end
 
   // BECNs that find the QP's last grant past its table read

@@ -217,6 +217,7 @@ module bawku_tg #(
   logic [1:0][11:0]  record_qp;
   logic [1:0][15:0]  record_credit;
   logic [1:0]        early_valid;
+  logic [1:0]        early_becn;
   logic [1:0][11:0]  early_qp;
   logic [1:0][95:0]  blocks_sent_next;
   logic [1:0][95:0]  blocks_sent;
@@ -274,6 +275,7 @@ module bawku_tg #(
       .qp_credit        (record_credit[p]),
       .unknown_record   (unknown_record[p]),
       .early_valid      (early_valid[p]),
+      .early_becn       (early_becn[p]),
       .early_qp         (early_qp[p]),
       .blocks_sent_next (blocks_sent_next[p]),
       .west_blocks_sent (blocks_sent[p])
@@ -405,6 +407,7 @@ module bawku_tg #(
       .record_qp         (record_qp),
       .record_credit     (record_credit),
       .early_valid       (early_valid),
+      .early_becn        (early_becn),
       .early_qp          (early_qp),
       .delay             (delay),
       .ring_valid        (bank_ring_valid[b]),

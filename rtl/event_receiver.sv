@@ -16,6 +16,7 @@ module event_receiver (
   output logic [15:0] qp_credit,
   output logic        unknown_record,
   output logic        early_valid,
+  output logic        early_becn,
   output logic [11:0] early_qp,
   input  logic [95:0] blocks_sent_next,
   output logic [95:0] west_blocks_sent
@@ -61,6 +62,7 @@ module event_receiver (
 
   // the banks book a drain slot for each QP record a cycle before it is decoded
   assign early_valid = take_qp_credit | take_becn;
+  assign early_becn  = take_becn;
   assign early_qp    = west_qp;
 
   always_ff @(posedge clk) begin

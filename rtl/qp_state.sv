@@ -35,6 +35,11 @@ module qp_state (
   input  logic [1:0][7:0]  record_qp,
   input  logic [1:0][15:0] record_credit,
   output logic [1:0]       record_dropped,
+
+  // records in the west input register, and whether each will merge into an entry
+  input  logic [1:0]       early_becn,
+  input  logic [1:0][7:0]  early_qp,
+  output logic [1:0]       early_pending,
   output logic             credit_clipped,
 
   // drain requests and table pressure
@@ -650,8 +655,38 @@ module qp_state (
     assign becn_qp[e]    = becn_owner;
   end
 
-  // drain requests: any pending entry of each half that no access clears
-  // in this cycle, so the next entry drains in the cycle after a drain
+  // an entry of the record's kind and QP that no access clears now
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      early_pending[p] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (early_becn[p] ? (becn_keep[e] && becn_qp[e] == early_qp[p]) : (credit_keep[e] && credit_qp[e] == early_qp[p])) begin
+          early_pending[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Drain requests: the lowest pending entry of each half that no access
+  // clears in this cycle, so the next entry drains in the cycle after a
+  // drain. The table that held more such entries in the cycle before goes
+  // first, credit on a tie, so that a burst of each kind drains both tables
+  // in turn and neither fills behind the other.
+  logic becn_first;
+
+  always_ff @(posedge clk) begin
+    int credit_waiting;
+    int becn_waiting;
+
+    credit_waiting = 0;
+    becn_waiting   = 0;
+    for (int e = 0; e < 8; e++) begin
+      credit_waiting = credit_waiting + int'(credit_keep[e]);
+      becn_waiting   = becn_waiting + int'(becn_keep[e]);
+    end
+    becn_first <= !rst && becn_waiting > credit_waiting;
+  end
+
   always_comb begin
     int used_count;
     int becn_count_used;
@@ -659,17 +694,30 @@ module qp_state (
     drain_valid = '0;
     drain_row   = '0;
     for (int h = 0; h < 2; h++) begin
+      logic       credit_found;
+      logic       becn_found;
+      logic [6:0] credit_row;
+      logic [6:0] becn_row;
+
+      credit_found = 1'b0;
+      becn_found   = 1'b0;
+      credit_row   = '0;
+      becn_row     = '0;
       for (int e = 7; e >= 0; e--) begin
         if (becn_keep[e] && becn_qp[e][0] == h[0]) begin
-          drain_valid[h] = 1'b1;
-          drain_row[h]   = becn_qp[e][7:1];
+          becn_found = 1'b1;
+          becn_row   = becn_qp[e][7:1];
+        end
+        if (credit_keep[e] && credit_qp[e][0] == h[0]) begin
+          credit_found = 1'b1;
+          credit_row   = credit_qp[e][7:1];
         end
       end
-      for (int e = 7; e >= 0; e--) begin
-        if (credit_keep[e] && credit_qp[e][0] == h[0]) begin
-          drain_valid[h] = 1'b1;
-          drain_row[h]   = credit_qp[e][7:1];
-        end
+      drain_valid[h] = credit_found || becn_found;
+      if (becn_found && (becn_first || !credit_found)) begin
+        drain_row[h] = becn_row;
+      end else begin
+        drain_row[h] = credit_row;
       end
     end
 
