@@ -64,7 +64,7 @@ Latency
    A grant's descriptor appears exactly 8 cycles after the grant cycle (the cycle in which the grant register holds it), when the port's skid buffer is empty and ``east{p}_stall`` has been 0. Otherwise it waits in the skid buffer, which holds 64 descriptors per port.
 
 Stall
-   If ``east{p}_stall`` is at the pins in cycle t and was 0 in cycle t − 1, at most 4 descriptors appear in cycles t + 1 onwards before the port stops. The port then presents nothing while ``east{p}_stall`` stays 1, and resumes at most 4 cycles after the first cycle in which it is 0 again. No descriptor is lost or repeated. While a port's skid buffer lacks room for the grants in flight, the port's classes are not granted.
+   If ``east{p}_stall`` is at the pins in cycle t and was 0 in cycle t − 1, at most 4 descriptors appear in cycles t + 1 onwards before the port stops. The port then presents nothing while ``east{p}_stall`` stays 1, and resumes at most 4 cycles after the first cycle in which it is 0 again, and then presents one descriptor in every cycle until its skid buffer is empty. No descriptor is lost or repeated. While a port's skid buffer lacks room for the grants in flight, the port's classes are not granted.
 
 West event ports
 ----------------
@@ -93,12 +93,12 @@ End-to-end credit
    A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from four cycles after the slot reads the QP's state (from d + 4 for a drain in cycle d, as under Cycle timing), which is three cycles after its G2 (Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
-   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
+   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. An index above ``ccti_limit`` becomes ``ccti_limit``. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. A second reload (Cycle timing) replaces that delay with the entry at the index after both BECNs. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
 
 Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
 Blocks-sent totals
-   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0.
+   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0 from 4 cycles after ``core_rst_n`` falls.
 
    The totals count descriptors accepted by the packet builder, not blocks on the wire. The receive MAC forms FCTBS for each VL by subtracting the blocks that the packet builder still holds for that VL.
 
@@ -158,7 +158,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 and reaches the next entry in cycle d + 2. That second drain takes a record that entered the entry at the end of cycle d + 1, and has no effect when none did. A half also withholds grant cycle x when in cycle x − 2 a drain of the half has waited four cycles, or its bank's credit or BECN table holds five entries or more with one for a QP of the half.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 and reaches the next entry in cycle d + 2. That second drain takes a record that entered the entry at the end of cycle d + 1, and has no effect when none did. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
@@ -183,7 +183,7 @@ Status    Name         Meaning
 ========= ============ ===========================================================
 0         done         The command was carried out
 1         not ready    The core is in reset or clearing its memories; nothing was done. ID and STATUS are answered by the node itself and never give this status
-2         refused      Unknown address, read-only register, or a change refused by the rules below; nothing was done
+2         refused      Unknown command, unknown address, read-only register, or a change refused by the rules below; nothing was done
 ========= ============ ===========================================================
 
 The ring master keeps one frame on the ring at a time: it sends the next frame only after the response or the forwarded frame has come back. A frame that starts while the node is still handling an earlier one is dropped, and the node's ``ring_overrun`` status bit is set.
@@ -206,7 +206,7 @@ Address                         Name           Acc   Content
 0x100000 + 16 × qp              QP_CONTROL     R/W   Bit 0 enable, bit 1 port, bits 4:2 VL; read only: bit 8 timer expired, bits 10:9 credit level, bit 11 zero delay
 0x100001 + 16 × qp              QP_STATE       R/W   Bits 23:0 PSN, 39:24 credit, 48:40 table index, 61:49 length; bits 63:62 read 0
 0x100002 + 16 × qp              QP_TEMPLATE    R/W   Header template
-0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit
+0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit, both counted from the end of the memory sweep
 0x200000 + 4096 × p + w         CCT p          R/W   Word w (0 to 127): entry 4w + k in bits 16k + 15 to 16k, delay in bits 14:0 in visits
 =============================== ============== ===== =====================================================
 
@@ -224,7 +224,7 @@ ERRORS bit       Set by
 Version 1 (release 1.1 and earlier) has bits 4:0 only, and bit 5 reads 0.
 
 Field notes
-   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
+   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER counts visits from the end of the memory sweep, so both of its fields read 4 less than the visits of Cycle timing. A read in cycle x gives current visit V(x) − 4, and an expiry of V(g + 5) + D reads V(g + 5) + D − 4. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
 
 Reset values
    Every QP disabled, every state, template, timer and CCT word 0, every port disabled with ``max_blocks`` 66, ``holdoff`` 2048, ``ccti_timer`` 0, ``ccti_increase`` 1, ``ccti_limit`` 511, ``ccti_min`` 0, every class masked, ERRORS 0.
@@ -235,14 +235,15 @@ Rules where requests meet
 ============================================ =========================================================================
 Requests                                     Outcome
 ============================================ =========================================================================
-QP_CONTROL write to an enabled QP            Only the enable bit takes effect. A change of port or VL is refused
+QP_CONTROL write to an enabled QP            A write that changes port or VL is refused as a whole, its enable bit included. One that keeps them sets the enable bit
 QP_STATE write to a disabled QP              Every field is written
 QP_STATE write to an enabled QP              Credit and table index are written, PSN and length are kept. Grants whose charge came before the write are counted in the old credit, later ones in the written credit, which saturates at 0. The descriptors keep PSN order
 QP_STATE write and a credit record           Ordered by arrival at the memory slot. A record that reaches the pins after the ring response has been sent is added to the written credit
 QP_STATE write and a BECN                    Ordered in the same way
+QP_CONTROL port change and a BECN            Ordered by arrival at the memory slot. A BECN merged at or before the change's slot is capped by the old port's ``ccti_limit``
 QP_TEMPLATE write during traffic             Descriptors of grants after the write's slot carry the new template, earlier ones the old
-PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A change of ``max_blocks`` is refused
-CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait up to one visit before its next grant, until its state is next read
+PORT_CONFIG write to an enabled port         A write that changes ``max_blocks`` is refused as a whole, its enable bit included. One that keeps it sets the enable bit
+CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait for its timer word's next compare, up to 73 cycles between two of its grants, until its state is next read
 Two records for one QP in one cycle          Both take effect, port 0 first
 Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
 Credit clip and an ERRORS write              The write acts in one core cycle w between the last byte of its frame and the first byte of its response, and w is not fixed further. A clip in ERRORS from cycle w or earlier is cleared, and one from w + 1 on (a clip made in cycle w among them) leaves bit 5 set
