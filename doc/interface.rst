@@ -95,7 +95,7 @@ End-to-end credit
 BECN
    The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. An index above ``ccti_limit`` becomes ``ccti_limit``. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. A second reload (Cycle timing) replaces that delay with the entry at the index after both BECNs. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
 
-Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
+Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port, also when every record is for a QP of one memory half and that half is granted in every cycle. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
 Blocks-sent totals
    ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0 from 4 cycles after ``core_rst_n`` falls.
@@ -140,7 +140,7 @@ Enable
 Cycle timing
 ~~~~~~~~~~~~
 
-The grant cycles follow exactly from the rules below while no ring command reaches a bank or port register, no east port is stalled, every ``ccti_timer`` is 0, the classes hold link credit beyond the reservations, no two ready QPs share a bank, and no BECN meets a grant of a QP with zero delay. Cycle R is the cycle at whose end ``core_rst_n`` is first sampled high. QP q has the timer word w = (q mod 256) div 4, and cycle x lies in visit V(x) = ⌊(x − R − 3) / 64⌋. A QP is dry while its credit is 0.
+The grant cycles follow exactly from the rules below while no ring command reaches a bank or port register, no east port is stalled, every ``ccti_timer`` is 0 and no CCTI sweep is left to run, the classes hold link credit beyond the reservations, no two ready QPs share a bank, and no BECN meets a grant of a QP with zero delay. Cycle R is the cycle at whose end ``core_rst_n`` is first sampled high. QP q has the timer word w = (q mod 256) div 4, and cycle x lies in visit V(x) = ⌊(x − R − 3) / 64⌋. A QP is dry while its credit is 0.
 
 =========================================== ==========================================================================
 Event                                       Rule
@@ -158,7 +158,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 and reaches the next entry in cycle d + 2. That second drain takes a record that entered the entry at the end of cycle d + 1, and has no effect when none did. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
@@ -224,7 +224,7 @@ ERRORS bit       Set by
 Version 1 (release 1.1 and earlier) has bits 4:0 only, and bit 5 reads 0.
 
 Field notes
-   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER counts visits from the end of the memory sweep, so both of its fields read 4 less than the visits of Cycle timing. A read in cycle x gives current visit V(x) − 4, and an expiry of V(g + 5) + D reads V(g + 5) + D − 4. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
+   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER counts visits from the end of the memory sweep, so both of its fields read 4 less than the visits of Cycle timing. A read in cycle x gives current visit V(x) − 4, and an expiry of V(g + 5) + D reads V(g + 5) + D − 4. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. The CCTI timer of a port ticks every ``ccti_timer`` visits. Each memory half of each bank counts the port's ticks, and a sweep of the half lowers the index of every QP of the port in that half by the ticks counted when the sweep began, down to ``ccti_min``. A sweep takes one QP per free memory slot, so it lasts at least 128 cycles, and longer while grants, drains and ring accesses take the slots. Ticks that come while a sweep runs are counted for the next sweep, which begins when the running one ends, so no tick is lost, and an index lags its ticks by at most the ticks of two sweeps. Stopping the timer (``ccti_timer`` 0) leaves the ticks already counted to be applied. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
 
 Reset values
    Every QP disabled, every state, template, timer and CCT word 0, every port disabled with ``max_blocks`` 66, ``holdoff`` 2048, ``ccti_timer`` 0, ``ccti_increase`` 1, ``ccti_limit`` 511, ``ccti_min`` 0, every class masked, ERRORS 0.
@@ -249,7 +249,7 @@ Credit record and a grant of the same QP     Both take effect. The credit after 
 Credit clip and an ERRORS write              The write acts in one core cycle w between the last byte of its frame and the first byte of its response, and w is not fixed further. A clip in ERRORS from cycle w or earlier is cleared, and one from w + 1 on (a clip made in cycle w among them) leaves bit 5 set
 Credit clip and a QP_STATE write             The write replaces the credit pending at its slot, which sets no bit there. A clip in an earlier merge into that entry has set it already
 BECN and a grant of the same QP              As under BECN above
-CCTI timer tick and a BECN                   Both take effect. The index stays within ``ccti_min`` and ``ccti_limit``
+CCTI timer tick and a BECN                   Both take effect. A tick takes effect at the sweep step that applies it, so a BECN merged at or before that step is added, up to ``ccti_limit``, before the counted ticks are taken off, down to ``ccti_min``
 Two banks ready in one cycle                 Round robin among banks
 Two QPs of one bank ready in one cycle       Round robin within the bank
 Stall and the skid buffer                    The buffer holds every granted descriptor; the port is masked before it can overflow
@@ -284,7 +284,7 @@ The three free cycles cover the synchronizer's sampling window and the crossing'
 
 After ``ring_rst_n`` rises the node accepts a frame that starts 4 ring_clk cycles later or after. A frame being received or sent when the ring reset is asserted is lost, and no response is sent for it. A command that had been passed to the core before the reset is carried out there exactly once. A command whose frame had not been completely received is not carried out.
 
-While either reset is asserted, both sides of the ring crossing are held in reset. So a command in the crossing when ``core_rst_n`` falls is either answered ``not ready`` or not answered at all, and a ring reset never makes the core carry out a command that the ring did not send.
+While either reset is asserted, both sides of the ring crossing are held in reset, and the ring side sees a core reset two ring cycles after the pin. So a command in the crossing when ``core_rst_n`` falls is answered ``not ready``, not answered, or, if the core had carried it out, answered ``done`` with its result (for a read, the register's value when the core served it). A ring reset never makes the core carry out a command that the ring did not send.
 
 Scan
 ----

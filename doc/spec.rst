@@ -45,6 +45,8 @@ class     4     Port and VL
 
 A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl``. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
 
+Each memory half also keeps the credit beyond the level, up to seven, for one QP, so that a QP with more than three credits keeps ``cl`` at 3 between refreshes. A grant of that QP is paid from the count while it lasts and leaves ``cl`` as it is. Every grant's refresh takes the count for its QP. Any other access of the half (reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) takes it only from a holder that has no credit beyond its level, has not been granted for 64 cycles, or has had its timer loaded with a nonzero delay or frozen for a BECN reload since. An access of the holder itself always replaces the count, so a QP_STATE write that lowers the holder's credit lowers its level. A zero-delay QP with credit therefore stays ready for the next cycle when another QP of its half is accessed (Bawku-TG interface, Cycle timing).
+
 Pick and grant
 ~~~~~~~~~~~~~~
 
@@ -96,11 +98,13 @@ Each timer lane holds the visit number at which its QP's delay ends. A visit cou
 QP state and events
 ~~~~~~~~~~~~~~~~~~~
 
-The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain.
+The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain. Each half drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry, and leaves out the entries that an access already in the pipeline clears at the end of that cycle (an access at G1 in cycle d clears them at the end of d + 1). So a half reaches its next entry in the cycle after a drain, and drains one entry in every slot that its grants, reloads and ring accesses leave free. A record that merges into an entry being cleared keeps the entry, and the next free slot drains it.
 
-A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle. Until release 2.1 a withhold could pass a ready QP of the withheld half, since one round robin covered both halves, and a bank whose round of grants lasted a multiple of eleven cycles met the same withheld cycle at every visit of a group (Bawku-TG design review, P9). The round's length follows the number of ready QPs, so the argument that eleven shares no factor with the bank count did not hold, and each half now has a round robin of its own.
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle. Until release 2.1 a withhold could pass a ready QP of the withheld half, since one round robin covered both halves, and a bank whose round of grants lasted a multiple of eleven cycles met the same withheld cycle at every visit of a group (Bawku-TG design review, P9). The round's length follows the number of ready QPs, so the argument that eleven shares no factor with the bank count did not hold, and each half now has a round robin of its own.
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
+
+These rules give the rate that the interface manual allows a bank (Bawku-TG interface, West event ports). The slowest case has every record for QPs of one half, no ring access, and that half granted in every cycle, so that it drains only in withheld cycles. When a table holds five entries in cycle s, the threshold withhold takes grant cycles from s + 3 on, the grant of s + 2 takes the slot of s + 3, and the half drains from s + 4, one entry per cycle while it stays withheld. The first entry is cleared at the end of s + 5 and can take another QP's record from the end of s + 6, so the three free entries must hold the records that enter at the end of cycles s to s + 5, which at one record every two cycles are three. From then on the table loses one entry per cycle and gains one every two cycles. After a burst of eight records at two per cycle into an empty table, an entry is free at the latest for a record that reaches the pins six cycles after the burst's last.
 
 Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each pending credit entry has a flag, set at the end of t + 3 when a record merges into the entry, or two records share a new one, and the entry's sum passes 65,535. Each memory half registers the carry out of 16 bits of its G2 add of pending credit to the stored or forwarded credit, as it is, at the end of G2, and sets its flag at the end of G3 if the access was valid and was not a ring write of QP_STATE, which replaces the credit. Every other access of a half counts (grant, reload, drain, CCTI sweep step, ring read, port change). The reset sweep writes without a read, and a slot without pending credit has no carry. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 5, and a merge's from t + 5. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
 
@@ -114,7 +118,7 @@ A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every 
 Congestion control
 ~~~~~~~~~~~~~~~~~~
 
-Each port's CCT holds 512 entries of 16 bits, four to a memory word. A BECN raises the QP's table index by ``ccti_increase`` up to ``ccti_limit``. A timer tick every ``ccti_timer`` visits lowers the index of every QP of the port by one, not below ``ccti_min``, in a sweep through the state memories. The congestion unit tracks the first nonzero CCT entry, from which each QP's ``zd`` is derived.
+Each port's CCT holds 512 entries of 16 bits, four to a memory word. A BECN raises the QP's table index by ``ccti_increase`` up to ``ccti_limit``. The congestion unit ticks every ``ccti_timer`` visits, and sweeps through the state memories apply the ticks. Each half of each bank keeps a sweep pointer, and for each port a running flag, the row at which the port's sweep began, the ticks that the running sweep applies and a count of the ticks that have come since it began. A tick that finds no sweep of its port running starts one at the half's pointer, which applies that tick. A step reads one QP's state in a slot that no grant, reload, drain or ring access of the half takes, and lowers the index of a QP of a sweeping port by that port's ticks, not below ``ccti_min``. An index at or below ``ccti_min`` is left as it is. When the pointer comes back to the row at which the sweep began, the next sweep begins there with the ticks counted meanwhile, so no tick is lost. A sweep takes at least 128 cycles, and an index lags its ticks by at most the ticks of two sweeps. The count saturates at 511, which takes any index to ``ccti_min``. Stopping the timer stops the ticks, and those already counted are still applied. A BECN merged at a step is added, up to ``ccti_limit``, before the step lowers the index. The congestion unit tracks the first nonzero CCT entry, from which each QP's ``zd`` is derived.
 
 East side
 ~~~~~~~~~
@@ -125,6 +129,8 @@ Ring node and crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ring node runs on ring_clk. A command (operation, address and data) is held in ring-side flops and passed to the core by a four-phase request and acknowledge, each synchronized into the other domain by two flops.
+
+The core side writes its reply words (status and read data) when it finishes a command and holds them while the acknowledge is up. They have no reset. The ring side sees a core reset two ring cycles after the pin, and may still take the words on an acknowledge from before the reset, so a core reset must leave them as the finished command wrote them. A command in the crossing when the core reset comes is therefore answered ``not ready``, or ``done`` with its result if the core had finished it. The words are written before the first acknowledge, so their value before the first command is never sent.
 
 Memories
 --------
@@ -242,7 +248,7 @@ Each reset pin is synchronized into both domains by two flops, and the registers
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset alone clears the whole core: every QP is disabled, every class is masked, the east ports present nothing, west records are ignored, and the blocks-sent totals read 0. The core side of the ring crossing is held, and the ring node answers every command except ID and STATUS with ``not ready`` until the core has cleared its memories. A command caught in the crossing is answered ``not ready`` or not at all, and its effect, if any, is cleared by the memory sweep.
+A core reset alone clears the whole core: every QP is disabled, every class is masked, the east ports present nothing, west records are ignored, and the blocks-sent totals read 0. The core side of the ring crossing is held, and the ring node answers every command except ID and STATUS with ``not ready`` until the core has cleared its memories. A command caught in the crossing is answered ``not ready``, or ``done`` with its result if the core had finished it (Ring node and crossing), and its effect, if any, is cleared by the memory sweep.
 
 A ring reset alone clears the ring node and holds both sides of the crossing. Grants, records and descriptors go on unchanged. A frame being received or sent is lost without a response. A command already passed to the core is carried out there once, and a command whose frame was incomplete is not carried out.
 
@@ -428,6 +434,7 @@ Version   Release   Change
 2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
 2         2.0       Macro clock gates; function, registers and ID unchanged
 2         2.2       A round robin of its own in each memory half; registers and ID unchanged
+2         2.3       A drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
 ========= ========= ==============================================================================
 
 Release 2.2 fixes the pick's starvation of a QP whose group is visited in its half's withheld cycle every round (Bawku-TG design review, P9). The search itself changes, which an ECO on the routed layout could not do within P1's slack (Bawku-TG protocol models, Pick pointers), so the change is laid out as a new base with the outline, pins, supply straps and bumps of release 2.1, as release 2.0 was. The order of grants between QPs changes, and the interface manual restates the scheduling bound. No register or field changes, so the ID is unchanged, and a design that reads it cannot tell release 2.2 from 2.1. The integration notes list the fault as an erratum of releases 2.0 and 2.1.
