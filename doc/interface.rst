@@ -129,10 +129,10 @@ Bounds
 
    The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size that it was run at, one to six and eight QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
 
-   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
+   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven, less one cycle for each credit or BECN record for a QP of its half. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, in one cycle for each such record, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
 
 Memory halves
-   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
+   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless records, a table or a waiting operation withhold a half.
 
 Enable
    Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
@@ -158,7 +158,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken. So two records for one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle withheld for another reason counts as taken all the same. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
@@ -249,7 +249,7 @@ Credit record and a grant of the same QP     Both take effect. The credit after 
 Credit clip and an ERRORS write              The write acts in one core cycle w between the last byte of its frame and the first byte of its response, and w is not fixed further. A clip in ERRORS from cycle w or earlier is cleared, and one from w + 1 on (a clip made in cycle w among them) leaves bit 5 set
 Credit clip and a QP_STATE write             The write replaces the credit pending at its slot, which sets no bit there. A clip in an earlier merge into that entry has set it already
 BECN and a grant of the same QP              As under BECN above
-CCTI timer tick and a BECN                   Both take effect. A tick takes effect at the sweep step that applies it, so a BECN merged at or before that step is added, up to ``ccti_limit``, before the counted ticks are taken off, down to ``ccti_min``
+CCTI timer tick and a BECN                   Both take effect. A tick takes effect at the sweep step that applies it, which merges no BECN. A BECN merged at an earlier access is added, up to ``ccti_limit``, before the counted ticks are taken off, down to ``ccti_min``. One still pending at the step is added at a later access
 Two banks ready in one cycle                 Round robin among banks
 Two QPs of one bank ready in one cycle       Round robin within the bank
 Stall and the skid buffer                    The buffer holds every granted descriptor; the port is masked before it can overflow

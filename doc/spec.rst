@@ -100,11 +100,11 @@ QP state and events
 
 The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain. Each half drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry, and leaves out the entries that an access already in the pipeline clears at the end of that cycle (an access at G1 in cycle d clears them at the end of d + 1). So a half reaches its next entry in the cycle after a drain, and drains one entry in every slot that its grants, reloads and ring accesses leave free. A record that merges into an entry being cleared keeps the entry, and the next free slot drains it.
 
-A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. A single ready QP is therefore granted in ten cycles out of eleven, and a bank with ready QPs in both halves in every cycle. Until release 2.1 a withhold could pass a ready QP of the withheld half, since one round robin covered both halves, and a bank whose round of grants lasted a multiple of eleven cycles met the same withheld cycle at every visit of a group (Bawku-TG design review, P9). The round's length follows the number of ready QPs, so the argument that eleven shares no factor with the bank count did not hold, and each half now has a round robin of its own.
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Every credit or BECN record for a QP of a half also withholds one grant cycle of that half. The event receiver passes each record's QP from the west input register (t + 1), a cycle before the decoded record, and each bank counts the records of each half in a count of booked cycles. A half with a booked cycle, or a record arriving, withholds the pick of that cycle, which frees its memory slot four cycles after the pins, when the record's entry has been written. A single ready QP is therefore granted in ten cycles out of eleven, less one for each record of its half, and a bank with ready QPs in both halves in every cycle.
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
 
-These rules give the rate that the interface manual allows a bank (Bawku-TG interface, West event ports). The slowest case has every record for QPs of one half, no ring access, and that half granted in every cycle, so that it drains only in withheld cycles. When a table holds five entries in cycle s, the threshold withhold takes grant cycles from s + 3 on, the grant of s + 2 takes the slot of s + 3, and the half drains from s + 4, one entry per cycle while it stays withheld. The first entry is cleared at the end of s + 5 and can take another QP's record from the end of s + 6, so the three free entries must hold the records that enter at the end of cycles s to s + 5, which at one record every two cycles are three. From then on the table loses one entry per cycle and gains one every two cycles. After a burst of eight records at two per cycle into an empty table, an entry is free at the latest for a record that reaches the pins six cycles after the burst's last.
+These rules give the rate that the interface manual allows a bank (Bawku-TG interface, West event ports). The slowest case has every record for QPs of one half, no ring access, and that half granted in every cycle, so that it drains only in withheld cycles. A record at the pins in cycle t books a withheld grant cycle from t + 4 on, whose slot at t + 5 or later drains one entry, and the half reaches a new entry in every slot. A burst of eight records at two per cycle from cycle t books eight cycles in a row from t + 4, so its first entry is cleared at the end of t + 6 and the eighth by the end of t + 13, while at most eight of its entries are held at once. Records that follow the burst at one every two cycles book cycles behind it, and each finds an entry free, since the table loses one entry per cycle until its bookings are served. A sweep step or ring access that takes a booked slot is served instead of a drain, and the table threshold and the four-cycle wait then add slots.
 
 Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each pending credit entry has a flag, set at the end of t + 3 when a record merges into the entry, or two records share a new one, and the entry's sum passes 65,535. Each memory half registers the carry out of 16 bits of its G2 add of pending credit to the stored or forwarded credit, as it is, at the end of G2, and sets its flag at the end of G3 if the access was valid and was not a ring write of QP_STATE, which replaces the credit. Every other access of a half counts (grant, reload, drain, CCTI sweep step, ring read, port change). The reset sweep writes without a read, and a slot without pending credit has no carry. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 5, and a merge's from t + 5. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
 
@@ -118,7 +118,7 @@ A BECN at the pins in cycle t is in its bank's table at the end of t + 3. Every 
 Congestion control
 ~~~~~~~~~~~~~~~~~~
 
-Each port's CCT holds 512 entries of 16 bits, four to a memory word. A BECN raises the QP's table index by ``ccti_increase`` up to ``ccti_limit``. The congestion unit ticks every ``ccti_timer`` visits, and sweeps through the state memories apply the ticks. Each half of each bank keeps a sweep pointer, and for each port a running flag, the row at which the port's sweep began, the ticks that the running sweep applies and a count of the ticks that have come since it began. A tick that finds no sweep of its port running starts one at the half's pointer, which applies that tick. A step reads one QP's state in a slot that no grant, reload, drain or ring access of the half takes, and lowers the index of a QP of a sweeping port by that port's ticks, not below ``ccti_min``. An index at or below ``ccti_min`` is left as it is. When the pointer comes back to the row at which the sweep began, the next sweep begins there with the ticks counted meanwhile, so no tick is lost. A sweep takes at least 128 cycles, and an index lags its ticks by at most the ticks of two sweeps. The count saturates at 511, which takes any index to ``ccti_min``. Stopping the timer stops the ticks, and those already counted are still applied. A BECN merged at a step is added, up to ``ccti_limit``, before the step lowers the index. The congestion unit tracks the first nonzero CCT entry, from which each QP's ``zd`` is derived.
+Each port's CCT holds 512 entries of 16 bits, four to a memory word. A BECN raises the QP's table index by ``ccti_increase`` up to ``ccti_limit``. The congestion unit ticks every ``ccti_timer`` visits, and sweeps through the state memories apply the ticks. Each half of each bank keeps a sweep pointer, and for each port a running flag, the row at which the port's sweep began, the ticks that the running sweep applies and a count of the ticks that have come since it began. A tick that finds no sweep of its port running starts one at the half's pointer, which applies that tick. A step reads one QP's state in a slot that no grant, reload, drain or ring access of the half takes, and lowers the index of a QP of a sweeping port by that port's ticks, not below ``ccti_min``. An index at or below ``ccti_min`` is left as it is. When the pointer comes back to the row at which the sweep began, the next sweep begins there with the ticks counted meanwhile, so no tick is lost. A sweep takes at least 128 cycles, and an index lags its ticks by at most the ticks of two sweeps. The count saturates at 511, which takes any index to ``ccti_min``. Stopping the timer stops the ticks, and those already counted are still applied. A step merges no pending BECN of its QP, so that its G2 lowers the stored index without the raise ahead of it. The BECN stays pending for a later access, and the step clears the QP's ``zd`` as a BECN arriving at G2 does. The congestion unit tracks the first nonzero CCT entry, from which each QP's ``zd`` is derived.
 
 East side
 ~~~~~~~~~
@@ -434,8 +434,10 @@ Version   Release   Change
 2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
 2         2.0       Macro clock gates; function, registers and ID unchanged
 2         2.2       A round robin of its own in each memory half; registers and ID unchanged
-2         2.3       A drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
+2         2.3       Every QP record books a withheld grant cycle of its half and a drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
 ========= ========= ==============================================================================
+
+Release 2.3 changes the drain and withhold rules, the CCTI sweep, the extra credit of a half and the ring node's reply words (Bawku-TG interface, Cycle timing, Field notes and Resets). It is laid out as a new base with the outline, pins, supply straps and bumps of release 2.2. No register or field changes, so the ID is unchanged. The integration notes list the faults that it mends as errata of the earlier releases.
 
 Release 2.2 fixes the pick's starvation of a QP whose group is visited in its half's withheld cycle every round (Bawku-TG design review, P9). The search itself changes, which an ECO on the routed layout could not do within P1's slack (Bawku-TG protocol models, Pick pointers), so the change is laid out as a new base with the outline, pins, supply straps and bumps of release 2.1, as release 2.0 was. The order of grants between QPs changes, and the interface manual restates the scheduling bound. No register or field changes, so the ID is unchanged, and a design that reads it cannot tell release 2.2 from 2.1. The integration notes list the fault as an erratum of releases 2.0 and 2.1.
 
