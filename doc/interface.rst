@@ -93,7 +93,7 @@ End-to-end credit
    A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from four cycles after the slot reads the QP's state (from d + 4 for a drain in cycle d, as under Cycle timing), which is three cycles after its G2 (Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
-   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. An index above ``ccti_limit`` becomes ``ccti_limit``. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. A second reload (Cycle timing) replaces that delay with the entry at the index after both BECNs. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
+   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. An index above ``ccti_limit`` becomes ``ccti_limit``. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5, except a cycle that the BECN takes for the QP's half (Cycle timing). A second reload (Cycle timing) replaces that delay with the entry at the index after both BECNs. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
 
 Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port, also when every record is for a QP of one memory half and that half is granted in every cycle. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
@@ -129,10 +129,10 @@ Bounds
 
    The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size that it was run at, one to six and eight QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
 
-   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven, less one cycle for each credit or BECN record for a QP of its half. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, in one cycle for each such record, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
+   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven, less one cycle for each credit or BECN record that takes a cycle of its half (Cycle timing). Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, in one cycle for each such record, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
 
 Memory halves
-   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless records, a table or a waiting operation withhold a half.
+   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), and a half's fixed cycle gives way to a cycle that a record takes for the other half. So a bank with ready QPs in both halves is granted in every cycle unless records take a cycle of both halves, or a table or a waiting operation withholds a half.
 
 Enable
    Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
@@ -145,7 +145,7 @@ The grant cycles follow exactly from the rules below while no ring command reach
 =========================================== ==========================================================================
 Event                                       Rule
 =========================================== ==========================================================================
-Withheld cycles                             An even QP is never granted in a cycle g with (g − R) mod 11 = 4, an odd QP never in one with (g − R) mod 11 = 9
+Withheld cycles                             An even QP is never granted in a cycle g with (g − R) mod 11 = 4, an odd QP never in one with (g − R) mod 11 = 9, unless a record takes that cycle for the other half of the bank (below)
 Timer compares                              The timer of QP q is compared with visit k in cycle R + 4 + w + 64k
 Grant g with the zero-delay flag set        The QP stays ready for cycle g + 1 if it has credit left
 Grant g without the zero-delay flag         The expiry becomes V(g + 5) + D, D the CCT entry at the index. The compares in cycles g to g + 6 leave the QP waiting, and the first later compare whose visit has reached the expiry ends the wait
@@ -158,7 +158,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken. So two records for one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle withheld for another reason counts as taken all the same. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry or when in the cycle before the bank's BECN table held more entries that no access was clearing than its credit table. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken, unless it will merge into an entry. It will merge when in cycle t + 1 its QP has an entry of the record's kind that no access clears at the end of that cycle, or when a record of that kind for the QP was at the pins in cycle t − 1 or t − 2, or, for a record on port 1, on port 0 in cycle t. So two records for two QPs of one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle withheld for another reason counts as taken all the same. A half's fixed withheld cycle gives way to a cycle taken in this way for the other half of the bank. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 

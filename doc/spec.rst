@@ -100,7 +100,7 @@ QP state and events
 
 The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain. Each half drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry, and leaves out the entries that an access already in the pipeline clears at the end of that cycle (an access at G1 in cycle d clears them at the end of d + 1). So a half reaches its next entry in the cycle after a drain, and drains one entry in every slot that its grants, reloads and ring accesses leave free. A record that merges into an entry being cleared keeps the entry, and the next free slot drains it.
 
-A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Every credit or BECN record for a QP of a half also withholds one grant cycle of that half. The event receiver passes each record's QP from the west input register (t + 1), a cycle before the decoded record, and each bank counts the records of each half in a count of booked cycles. A half with a booked cycle, or a record arriving, withholds the pick of that cycle, which frees its memory slot four cycles after the pins, when the record's entry has been written. A single ready QP is therefore granted in ten cycles out of eleven, less one for each record of its half, and a bank with ready QPs in both halves in every cycle.
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Every credit or BECN record that will take a new entry also withholds one grant cycle of its QP's half. The event receiver passes each record's kind and QP from the west input register (t + 1), a cycle before the decoded record, and each bank counts the records of each half in a count of booked cycles. A record books nothing when its QP already has an entry of its kind that no access clears, or one of the two records ahead of it in the bank is of that QP and kind. A half with a booked cycle, or a record arriving, withholds the pick of that cycle, which frees its memory slot four cycles after the pins, when the record's entry has been written. A half's fixed cycle gives way to a booked cycle of the other half, so that a bank with ready QPs in both halves keeps one half to grant, and the workload's sustained window keeps one grant per cycle. The drain takes the BECN table first when, in the cycle before, it held more waiting entries than the credit table, so that bursts of both kinds drain in turn. A single ready QP is therefore granted in ten cycles out of eleven, less one for each record of its half, and a bank with ready QPs in both halves in every cycle.
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
 
@@ -434,7 +434,7 @@ Version   Release   Change
 2         1.2       ERRORS bit 5 ``credit_clipped`` (QP state and events), and ID bits 15:8 read 2
 2         2.0       Macro clock gates; function, registers and ID unchanged
 2         2.2       A round robin of its own in each memory half; registers and ID unchanged
-2         2.3       Every QP record books a withheld grant cycle of its half and a drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
+2         2.3       A QP record that takes a new entry books a withheld grant cycle of its half, and a drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
 ========= ========= ==============================================================================
 
 Release 2.3 changes the drain and withhold rules, the CCTI sweep, the extra credit of a half and the ring node's reply words (Bawku-TG interface, Cycle timing, Field notes and Resets). It is laid out as a new base with the outline, pins, supply straps and bumps of release 2.2. No register or field changes, so the ID is unchanged. The integration notes list the faults that it mends as errata of the earlier releases.
