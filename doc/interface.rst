@@ -64,7 +64,7 @@ Latency
    A grant's descriptor appears exactly 8 cycles after the grant cycle (the cycle in which the grant register holds it), when the port's skid buffer is empty and ``east{p}_stall`` has been 0. Otherwise it waits in the skid buffer, which holds 64 descriptors per port.
 
 Stall
-   If ``east{p}_stall`` is at the pins in cycle t and was 0 in cycle t − 1, at most 4 descriptors appear in cycles t + 1 onwards before the port stops. The port then presents nothing while ``east{p}_stall`` stays 1, and resumes at most 4 cycles after the first cycle in which it is 0 again. No descriptor is lost or repeated. While a port's skid buffer lacks room for the grants in flight, the port's classes are not granted.
+   If ``east{p}_stall`` is at the pins in cycle t and was 0 in cycle t − 1, at most 4 descriptors appear in cycles t + 1 onwards before the port stops. The port then presents nothing while ``east{p}_stall`` stays 1, and resumes at most 4 cycles after the first cycle in which it is 0 again, and then presents one descriptor in every cycle until its skid buffer is empty. No descriptor is lost or repeated. While a port's skid buffer lacks room for the grants in flight, the port's classes are not granted.
 
 West event ports
 ----------------
@@ -93,12 +93,12 @@ End-to-end credit
    A clip in a merge of a record that reached the pins in cycle t is in ERRORS from cycle t + 5. A clip at the slot of a grant in cycle g is in ERRORS from cycle g + 5, and at any other slot from four cycles after the slot reads the QP's state (from d + 4 for a drain in cycle d, as under Cycle timing), which is three cycles after its G2 (Bawku-TG specification, Grant pipeline). A ring reset alone leaves ERRORS as it is.
 
 BECN
-   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
+   The QP's table index rises by the ``ccti_increase`` of the port that carried the record, up to the ``ccti_limit`` of the QP's port. An index above ``ccti_limit`` becomes ``ccti_limit``. A BECN at the pins in cycle t takes effect from cycle t + 6. Let g be the QP's last grant cycle at or before t + 5. If g is t − 4 or later, the QP's next grant comes at least (D − 1) × 64 + 1 cycles after g, where D is the CCT entry at the raised index; a QP with zero delay can still be granted in every cycle up to t + 5, except a cycle that the BECN takes for the QP's half (Cycle timing). A second reload (Cycle timing) replaces that delay with the entry at the index after both BECNs. Grants before t − 4 keep the delay that they had. Every later grant reads its delay from the raised index. Through the pending tables a BECN needs no memory slot to take effect. Where a grant of the QP made in cycles t − 4 to t + 1 had already read its delay, the block reloads that grant's timer, which takes one grant cycle from the whole block.
 
-Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
+Records that reach one bank are held in that bank's pending tables until a memory slot drains them. A bank accepts without loss one record every two cycles on average, from both ports together, with bursts of up to 8 records of each kind (credit and BECN) for different QPs at up to one per cycle per port, also when every record is for a QP of one memory half and that half is granted in every cycle. Records for a QP that already has a pending entry of the same kind merge into that entry and take no room. A record that finds its table full is dropped and sets ``record_dropped[p]`` in ERRORS, for the port on which it arrived.
 
 Blocks-sent totals
-   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0.
+   ``west{p}_blocks_sent`` carries eight 12-bit totals, VL v in bits 12v + 11 to 12v. Each counts, modulo 4096, the blocks of the descriptors of VL v that have left at ``east{p}_desc``. A descriptor that appears in cycle t is counted in the value presented from cycle t + 2. A core reset sets the totals to 0 from 4 cycles after ``core_rst_n`` falls.
 
    The totals count descriptors accepted by the packet builder, not blocks on the wire. The receive MAC forms FCTBS for each VL by subtracting the blocks that the packet builder still holds for that VL.
 
@@ -129,10 +129,10 @@ Bounds
 
    The count is made of three grants of each other QP of the half (the grant, and two more at zero delay from the two picks that still use the pointers from before it), as many grants of the other half, whose turn changes with the same delay, and three grants of the other half ahead of the first of q's half. A pick on old pointers can move a pointer back, so one QP can take more than three grants, but the pointer model proves the total of 6n − 3 at every size that it was run at, one to six and eight QPs in a half, in every grouping (Bawku-TG protocol models, Pick pointers).
 
-   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven. Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
+   The bound is not stated in cycles. A withheld half offers no candidates, and a steady stream of records to one half can keep that half withheld in every pick while the stream lasts. With the fixed withhold alone, the pick's unit sweep (Bawku-TG specification, Verification) saw waits of up to 995 cycles at two banks, with 200 QPs of a bank ready. One bank alone can be granted in every cycle while it has ready QPs in both memory halves. A single ready QP is granted in ten cycles out of eleven, less one cycle for each credit or BECN record that takes a cycle of its half (Cycle timing). Each half of a bank's QP-state memory (even and odd QPs) offers no candidate in one cycle out of eleven, in one cycle for each such record, and in further cycles while its pending table passes its threshold or a memory operation has waited four cycles.
 
 Memory halves
-   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), so a bank with ready QPs in both halves is granted in every cycle unless a table or a waiting operation withholds a half.
+   The two halves of a bank never withhold in the same cycle of the one-in-eleven pattern (phases 4 and 9 under Cycle timing), and a half's fixed cycle gives way to a cycle that a record takes for the other half. So a bank with ready QPs in both halves is granted in every cycle unless records take a cycle of both halves, or a table or a waiting operation withholds a half.
 
 Enable
    Enabling a QP makes it ready from its next timer visit, at most 64 cycles later (if it has credit). Disabling a QP stops new grants from the cycle after the write takes effect; grants already made complete.
@@ -140,12 +140,12 @@ Enable
 Cycle timing
 ~~~~~~~~~~~~
 
-The grant cycles follow exactly from the rules below while no ring command reaches a bank or port register, no east port is stalled, every ``ccti_timer`` is 0, the classes hold link credit beyond the reservations, no two ready QPs share a bank, and no BECN meets a grant of a QP with zero delay. Cycle R is the cycle at whose end ``core_rst_n`` is first sampled high. QP q has the timer word w = (q mod 256) div 4, and cycle x lies in visit V(x) = ⌊(x − R − 3) / 64⌋. A QP is dry while its credit is 0.
+The grant cycles follow exactly from the rules below while no ring command reaches a bank or port register, no east port is stalled, every ``ccti_timer`` is 0 and no CCTI sweep is left to run, the classes hold link credit beyond the reservations, no two ready QPs share a bank, and no BECN meets a grant of a QP with zero delay. Cycle R is the cycle at whose end ``core_rst_n`` is first sampled high. QP q has the timer word w = (q mod 256) div 4, and cycle x lies in visit V(x) = ⌊(x − R − 3) / 64⌋. A QP is dry while its credit is 0.
 
 =========================================== ==========================================================================
 Event                                       Rule
 =========================================== ==========================================================================
-Withheld cycles                             An even QP is never granted in a cycle g with (g − R) mod 11 = 4, an odd QP never in one with (g − R) mod 11 = 9
+Withheld cycles                             An even QP is never granted in a cycle g with (g − R) mod 11 = 4, an odd QP never in one with (g − R) mod 11 = 9, unless a record takes that cycle for the other half of the bank (below)
 Timer compares                              The timer of QP q is compared with visit k in cycle R + 4 + w + 64k
 Grant g with the zero-delay flag set        The QP stays ready for cycle g + 1 if it has credit left
 Grant g without the zero-delay flag         The expiry becomes V(g + 5) + D, D the CCT entry at the index. The compares in cycles g to g + 6 leave the QP waiting, and the first later compare whose visit has reached the expiry ends the wait
@@ -158,7 +158,7 @@ Grant g                                     The descriptor appears in cycle g + 
 
 A QP is granted in the first cycle that both its credit and its timer allow and that its half does not withhold. A drain in cycle d reads its QP's state in that cycle, and a grant or reload in cycle g reads it in cycle g + 1. From three cycles after each read, the QP's zero-delay flag shows whether its table index lies below its port's first nonzero CCT entry. A BECN clears the flag as given below.
 
-A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. Each half of a bank that has an entry for one of its QPs drains in every cycle unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry. A drain in cycle d, like a grant in cycle d − 1, clears every entry of its QP at the end of cycle d + 1, so the half drains the same entry again in cycle d + 1 and reaches the next entry in cycle d + 2. That second drain takes a record that entered the entry at the end of cycle d + 1, and has no effect when none did. A half also withholds grant cycle x when in cycle x − 2 a drain of the half has waited four cycles, or its bank's credit or BECN table holds five entries or more with one for a QP of the half.
+A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry or when in the cycle before the bank's BECN table held more entries that no access was clearing than its credit table. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot. Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken, unless it will merge into an entry. It will merge when in cycle t + 1 its QP has an entry of the record's kind that no access clears at the end of that cycle, or when a record of that kind for the QP was at the pins in cycle t − 1 or t − 2, or, for a record on port 1, on port 0 in cycle t. So two records for two QPs of one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle withheld for another reason counts as taken all the same. A half's fixed withheld cycle gives way to a cycle taken in this way for the other half of the bank. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle, and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 
@@ -183,7 +183,7 @@ Status    Name         Meaning
 ========= ============ ===========================================================
 0         done         The command was carried out
 1         not ready    The core is in reset or clearing its memories; nothing was done. ID and STATUS are answered by the node itself and never give this status
-2         refused      Unknown address, read-only register, or a change refused by the rules below; nothing was done
+2         refused      Unknown command, unknown address, read-only register, or a change refused by the rules below; nothing was done
 ========= ============ ===========================================================
 
 The ring master keeps one frame on the ring at a time: it sends the next frame only after the response or the forwarded frame has come back. A frame that starts while the node is still handling an earlier one is dropped, and the node's ``ring_overrun`` status bit is set.
@@ -206,7 +206,7 @@ Address                         Name           Acc   Content
 0x100000 + 16 × qp              QP_CONTROL     R/W   Bit 0 enable, bit 1 port, bits 4:2 VL; read only: bit 8 timer expired, bits 10:9 credit level, bit 11 zero delay
 0x100001 + 16 × qp              QP_STATE       R/W   Bits 23:0 PSN, 39:24 credit, 48:40 table index, 61:49 length; bits 63:62 read 0
 0x100002 + 16 × qp              QP_TEMPLATE    R/W   Header template
-0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit
+0x100003 + 16 × qp              QP_TIMER       R     Bits 15:0 expiry visit, bits 31:16 current visit, both counted from the end of the memory sweep
 0x200000 + 4096 × p + w         CCT p          R/W   Word w (0 to 127): entry 4w + k in bits 16k + 15 to 16k, delay in bits 14:0 in visits
 =============================== ============== ===== =====================================================
 
@@ -224,7 +224,7 @@ ERRORS bit       Set by
 Version 1 (release 1.1 and earlier) has bits 4:0 only, and bit 5 reads 0.
 
 Field notes
-   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. Each CCTI timer tick lowers every index of the port by one, down to ``ccti_min``, every ``ccti_timer`` visits. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
+   QP_CONTROL bit 8 is the QP's ``tz`` flop (timer expired) and bits 10:9 its credit level (0 to 3, 3 for three and more), both as they stand when the read is served. CCT words read back as written, bit 15 of each entry too, though only bits 14:0 are used. QP_TIMER counts visits from the end of the memory sweep, so both of its fields read 4 less than the visits of Cycle timing. A read in cycle x gives current visit V(x) − 4, and an expiry of V(g + 5) + D reads V(g + 5) + D − 4. QP_TIMER's expiry after a grant with zero delay is the visit count when its timer was written. The CCTI timer of a port ticks every ``ccti_timer`` visits. Each memory half of each bank counts the port's ticks, and a sweep of the half lowers the index of every QP of the port in that half by the ticks counted when the sweep began, down to ``ccti_min``. A sweep takes one QP per free memory slot, so it lasts at least 128 cycles, and longer while grants, drains and ring accesses take the slots. Ticks that come while a sweep runs are counted for the next sweep, which begins when the running one ends, so no tick is lost, and an index lags its ticks by at most the ticks of two sweeps. Stopping the timer (``ccti_timer`` 0) leaves the ticks already counted to be applied. PORT_HOLDOFF is compared with a count that runs from the end of the core reset, so a write during the hold-off moves its end.
 
 Reset values
    Every QP disabled, every state, template, timer and CCT word 0, every port disabled with ``max_blocks`` 66, ``holdoff`` 2048, ``ccti_timer`` 0, ``ccti_increase`` 1, ``ccti_limit`` 511, ``ccti_min`` 0, every class masked, ERRORS 0.
@@ -235,20 +235,21 @@ Rules where requests meet
 ============================================ =========================================================================
 Requests                                     Outcome
 ============================================ =========================================================================
-QP_CONTROL write to an enabled QP            Only the enable bit takes effect. A change of port or VL is refused
+QP_CONTROL write to an enabled QP            A write that changes port or VL is refused as a whole, its enable bit included. One that keeps them sets the enable bit
 QP_STATE write to a disabled QP              Every field is written
 QP_STATE write to an enabled QP              Credit and table index are written, PSN and length are kept. Grants whose charge came before the write are counted in the old credit, later ones in the written credit, which saturates at 0. The descriptors keep PSN order
 QP_STATE write and a credit record           Ordered by arrival at the memory slot. A record that reaches the pins after the ring response has been sent is added to the written credit
 QP_STATE write and a BECN                    Ordered in the same way
+QP_CONTROL port change and a BECN            Ordered by arrival at the memory slot. A BECN merged at or before the change's slot is capped by the old port's ``ccti_limit``
 QP_TEMPLATE write during traffic             Descriptors of grants after the write's slot carry the new template, earlier ones the old
-PORT_CONFIG write to an enabled port         Only the enable bit takes effect. A change of ``max_blocks`` is refused
-CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait up to one visit before its next grant, until its state is next read
+PORT_CONFIG write to an enabled port         A write that changes ``max_blocks`` is refused as a whole, its enable bit included. One that keeps it sets the enable bit
+CCT write during traffic                     Delays read after the write's slot use the new word. Each zero-delay QP of the port may wait for its timer word's next compare, up to 73 cycles between two of its grants, until its state is next read
 Two records for one QP in one cycle          Both take effect, port 0 first
 Credit record and a grant of the same QP     Both take effect. The credit after both is the sum
 Credit clip and an ERRORS write              The write acts in one core cycle w between the last byte of its frame and the first byte of its response, and w is not fixed further. A clip in ERRORS from cycle w or earlier is cleared, and one from w + 1 on (a clip made in cycle w among them) leaves bit 5 set
 Credit clip and a QP_STATE write             The write replaces the credit pending at its slot, which sets no bit there. A clip in an earlier merge into that entry has set it already
 BECN and a grant of the same QP              As under BECN above
-CCTI timer tick and a BECN                   Both take effect. The index stays within ``ccti_min`` and ``ccti_limit``
+CCTI timer tick and a BECN                   Both take effect. A tick takes effect at the sweep step that applies it, which merges no BECN. A BECN merged at an earlier access is added, up to ``ccti_limit``, before the counted ticks are taken off, down to ``ccti_min``. One still pending at the step is added at a later access
 Two banks ready in one cycle                 Round robin among banks
 Two QPs of one bank ready in one cycle       Round robin within the bank
 Stall and the skid buffer                    The buffer holds every granted descriptor; the port is masked before it can overflow
@@ -283,7 +284,7 @@ The three free cycles cover the synchronizer's sampling window and the crossing'
 
 After ``ring_rst_n`` rises the node accepts a frame that starts 4 ring_clk cycles later or after. A frame being received or sent when the ring reset is asserted is lost, and no response is sent for it. A command that had been passed to the core before the reset is carried out there exactly once. A command whose frame had not been completely received is not carried out.
 
-While either reset is asserted, both sides of the ring crossing are held in reset. So a command in the crossing when ``core_rst_n`` falls is either answered ``not ready`` or not answered at all, and a ring reset never makes the core carry out a command that the ring did not send.
+While either reset is asserted, both sides of the ring crossing are held in reset, and the ring side sees a core reset two ring cycles after the pin. So a command in the crossing when ``core_rst_n`` falls is answered ``not ready``, not answered, or, if the core had carried it out, answered ``done`` with its result (for a read, the register's value when the core served it). A ring reset never makes the core carry out a command that the ring did not send.
 
 Scan
 ----
