@@ -78,7 +78,7 @@
       "+test=random_start+even_qp",
       "+test=stall+clip",
       "+test=resets +core_ns=0.75",
-      "+test=ring +ring_ns=8.37 +ring_phase_ns=6.05",
+      "+test=ring+reset_read +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
       "+test=overflow",
       "+test=saturate +ring_phase_ns=4.871",
