@@ -76,6 +76,11 @@ layout-check: $(BUILD)/6_final.odb
 # credit that it discards, and the model counting one grant too few ahead of
 # a record. The test-mode cases tie either clock mux's scan clock input to 0.
 #
+# Two cases put back faults of release 2.2: the ring node's reply words
+# cleared by a core reset, which the ring side can still take as a done
+# answer (reply_words_reset), and a sweep that keeps a single flag for the
+# ticks that come while it runs (sweep_tick_flag).
+#
 # The bad cases of the pick need the pick's bound monitor, which only the
 # project's own build of the bench holds, so they run in make
 # bench-relations-bad (tests/cases/bench_relations_bad.txt).
@@ -139,6 +144,8 @@ $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
+$(eval $(call bench_bad_case,reply_words_reset,rtl/ring_node.sv,reset_read,,answered done with 0x0000000000000000$(comma) the register held))
+$(eval $(call bench_bad_case,sweep_tick_flag,rtl/bank.sv,ccti_tick,,tick periods lowered the index of qp))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
