@@ -71,7 +71,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload+rich_refresh",
       "+test=zero_delay",
       "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
       "+test=becn +ring_phase_ns=0.217",
@@ -80,7 +80,7 @@
       "+test=resets +core_ns=0.75",
       "+test=ring +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
-      "+test=overflow",
+      "+test=overflow+drain_rate",
       "+test=saturate +ring_phase_ns=4.871",
       "+test=scan_mode+full_load+withhold +scan_clock +watchdog_ns=600000"
     ]
