@@ -76,8 +76,11 @@ layout-check: $(BUILD)/6_final.odb
 # credit that it discards, and the model counting one grant too few ahead of
 # a record. The drain cases put back release 2.2's drain of the used entries,
 # which drops records within the acceptance rate, and its rich row taken by
-# every refresh, which costs a zero-delay QP three grant cycles after a drain
-# of another QP of its half. Neither applies to release 2.2's own sources. The test-mode cases tie either clock mux's scan clock input to 0.
+# every refresh, which costs a zero-delay QP grant cycles after a drain of
+# another QP of its half. Neither applies to release 2.2's own sources. A
+# third leaves the records' bookings out of the withhold, so a half granted
+# in every cycle drops records within the acceptance rate. The test-mode
+# cases tie either clock mux's scan clock input to 0.
 #
 # The bad cases of the pick need the pick's bound monitor, which only the
 # project's own build of the bench holds, so they run in make
@@ -141,7 +144,8 @@ $(eval $(call bench_bad_case,port_slot_no_clip,rtl/qp_state.sv,stall+clip,,after
 $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after a QP_STATE write over pending credit of 65$(comma)535$(comma) bit 5 expected 0))
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
 $(eval $(call bench_bad_case,drain_used_entries,rtl/qp_state.sv,drain_rate,,records dropped))
-$(eval $(call bench_bad_case,rich_row_any_refresh,rtl/bank.sv,rich_refresh,,rich_refresh: qp 0x012 granted 21 times in cycles t to t + 30))
+$(eval $(call bench_bad_case,rich_row_any_refresh,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after a))
+$(eval $(call bench_bad_case,records_unbooked,rtl/bank.sv,drain_rate,,records dropped))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
 
