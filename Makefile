@@ -79,7 +79,12 @@ layout-check: $(BUILD)/6_final.odb
 # every refresh, which costs a zero-delay QP grant cycles after a drain of
 # another QP of its half. Neither applies to release 2.2's own sources. A
 # third leaves the records' bookings out of the withhold, so a half granted
-# in every cycle drops records within the acceptance rate. The test-mode
+# in every cycle drops records within the acceptance rate. A drain that
+# always takes the credit table first drops a BECN of drain_rate's pattern d.
+# A record that merges and still books a cycle, and a half's fixed cycle
+# kept against a cycle booked for the other half, each cost the granted QP
+# of rich_refresh a cycle of its exact window; the workload's power window
+# misses a descriptor only with both. The test-mode
 # cases tie either clock mux's scan clock input to 0.
 #
 # The bad cases of the pick need the pick's bound monitor, which only the
@@ -146,6 +151,10 @@ $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+cl
 $(eval $(call bench_bad_case,drain_used_entries,rtl/qp_state.sv,drain_rate,,records dropped))
 $(eval $(call bench_bad_case,rich_row_any_refresh,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after a))
 $(eval $(call bench_bad_case,records_unbooked,rtl/bank.sv,drain_rate,,records dropped))
+$(eval $(call bench_bad_case,drain_credit_first,rtl/qp_state.sv,drain_rate,,after pattern d to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,records_all_booked,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after two credit records for qp))
+$(eval $(call bench_bad_case,fixed_cycle_kept,rtl/bank.sv,rich_refresh,,of the other half in cycle t = ))
+$(eval $(call bench_bad_case,fixed_cycle_kept_all_booked,rtl/bank.sv,workload,,of the power window with one descriptor$(comma) the first without in cycle))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
 
