@@ -74,7 +74,18 @@ layout-check: $(BUILD)/6_final.odb
 # credit, ERRORS cleared by a ring reset alone, each kind of memory slot
 # adding credit without setting the bit, a QP_STATE write setting it for the
 # credit that it discards, and the model counting one grant too few ahead of
-# a record. The test-mode cases tie either clock mux's scan clock input to 0.
+# a record. The drain cases put back release 2.2's drain of the used entries,
+# which drops records within the acceptance rate, and its rich row taken by
+# every refresh, which costs a zero-delay QP grant cycles after a drain of
+# another QP of its half. Neither applies to release 2.2's own sources. A
+# third leaves the records' bookings out of the withhold, so a half granted
+# in every cycle drops records within the acceptance rate. A drain that
+# always takes the credit table first drops a BECN of drain_rate's pattern d.
+# A record that merges and still books a cycle, and a half's fixed cycle
+# kept against a cycle booked for the other half, each cost the granted QP
+# of rich_refresh a cycle of its exact window; the workload's power window
+# misses a descriptor only with both. The test-mode
+# cases tie either clock mux's scan clock input to 0.
 #
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
@@ -142,6 +153,13 @@ $(eval $(call bench_bad_case,sweep_slot_no_clip,rtl/qp_state.sv,stall+clip,,afte
 $(eval $(call bench_bad_case,port_slot_no_clip,rtl/qp_state.sv,stall+clip,,after a port change past 65$(comma)535$(comma) bit 5 expected 1))
 $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after a QP_STATE write over pending credit of 65$(comma)535$(comma) bit 5 expected 0))
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
+$(eval $(call bench_bad_case,drain_used_entries,rtl/qp_state.sv,drain_rate,,records dropped))
+$(eval $(call bench_bad_case,rich_row_any_refresh,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after a))
+$(eval $(call bench_bad_case,records_unbooked,rtl/bank.sv,drain_rate,,records dropped))
+$(eval $(call bench_bad_case,drain_credit_first,rtl/qp_state.sv,drain_rate,,after pattern d to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,records_all_booked,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after two credit records for qp))
+$(eval $(call bench_bad_case,fixed_cycle_kept,rtl/bank.sv,rich_refresh,,of the other half in cycle t = ))
+$(eval $(call bench_bad_case,fixed_cycle_kept_all_booked,rtl/bank.sv,workload,,of the power window with one descriptor$(comma) the first without in cycle))
 $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,STATUS ready 0 for a last byte taken in cycle))
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
 $(eval $(call bench_bad_case,reply_words_reset,rtl/ring_node.sv,reset_read,,answered done with 0x0000000000000000$(comma) the register held))
