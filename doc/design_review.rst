@@ -399,3 +399,33 @@ The fix of P9 was reviewed before its layout, on the requirements, the plan, the
      - medium
      - The sources hold the fix, so the relation runs and the unit sweep pass on them, and the released pick is a bad case that must fail.
      - ``make bench-relations``, ``make pick-sweep`` and ``make pick-sweep-bad`` in CI and ``make signoff``, and ``make bench-relations-bad`` in ``make signoff``
+
+Release 2.3 change
+------------------
+
+The mends of release 2.3 (the drain rate of one half, the ring read cut by a core reset, the CCTI ticks during a sweep and the rich row of a half) were reviewed on the requirements, the specification and interface manual of release 2.2, and the changed RTL, before its last layout. Each finding was reproduced in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With every record booking a withheld cycle of its half, the workload ran at 999 grants per 1,000 cycles, and its sustained window lost one descriptor every 770 cycles (5 of 3,750), where a booked cycle of bank 0's even half met the fixed cycle of both odd halves and bank 1's even half had no ready QP.
+     - high
+     - A half's fixed cycle gives way to a cycle booked for the other half, so a bank with ready QPs in both halves keeps one half to grant, and a record that will merge into an entry books nothing. The workload is back at 1,000 per 1,000 cycles with 3,750 descriptors in the window, and the even-QP run at 649 per 1,000 cycles (636 in release 2.2, 455 with every record booking).
+     - ``workload`` checks its rate and every cycle of the window; bad cases ``fixed_cycle_kept``, ``records_all_booked`` and ``fixed_cycle_kept_all_booked``
+   * - S2
+     - Eight credit records on port 0 and eight BECNs on port 1 in eight cycles, then a ninth BECN two cycles later, all for one half under a stream of its own grants: the drains took every credit entry first, and the ninth BECN found its table full.
+     - high
+     - The drain takes the BECN table first when, in the cycle before, it held more waiting entries than the credit table.
+     - ``drain_rate`` pattern d; bad case ``drain_credit_first``
+   * - S3
+     - A BECN books a withheld cycle of its QP's half, so a zero-delay QP alone in its half is not granted in that cycle (t + 4 when nothing else is booked), where the manual said it could be granted in every cycle up to t + 5.
+     - low
+     - The manual names the BECN's own booked cycle as the exception (Bawku-TG interface, BECN).
+     - The exact grant model in ``becn`` and ``rich_refresh``
