@@ -8,8 +8,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode: both clock muxes pass scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop loads SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: every scan flop loads SI
+# The case stands on the scan flops' SE pins and not on scan_en, which also
+# holds every clock gate open. Held at 1 on a gate's SE, it makes OpenSTA
+# with the kit's Liberty drop the gate's clock arc and leave the registers
+# behind the gate unclocked; left free there, the gates pass scan_clk with
+# the kit's Liberty and with sign-off's alike.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 # shift mode: the tester holds the functional clocks low
 set_case_analysis 0 [get_ports {core_clk ring_clk}]
 
@@ -56,6 +61,12 @@ set_false_path -hold -from $data_inputs
 set_max_delay 10000 -ignore_clock_latency -to $data_outputs
 # an output not read in shift has no hold relation to the shift clock
 set_false_path -hold -to $data_outputs
+
+# scan_en: the tester holds it at 1 through the shift, so its wires to the
+# clock gates and the scan-out gates are only bounded
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+# a held input has no hold relation to the shift clock
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 # both resets are asynchronous at the pins and reach only synchronizers

@@ -333,7 +333,7 @@ About 25 gate levels fit in a plain stage. A memory read gives its data 240 ps a
 Test
 ----
 
-Full scan. Flops are swapped to scan flops after the floorplan and stitched by location after global placement, into 15 core_clk chains and one ring_clk chain, ordered within each offset group. In shift mode both clock muxes select scan_clk, and ``scan_en`` and ``test_mode`` are 1 by case analysis.
+Full scan. Flops are swapped to scan flops after the floorplan and stitched by location after global placement, into 15 core_clk chains and one ring_clk chain, ordered within each offset group. In shift mode both clock muxes select scan_clk, and ``test_mode`` and the scan flops' SE pins are 1 by case analysis. ``scan_en`` itself is only bounded, because held at 1 on the clock gates' test enables it makes OpenSTA with the kit's Liberty drop the clock through every gate.
 
 Verification
 ------------
