@@ -3,10 +3,6 @@
 # cells here, from the shift constraints alone
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# scan_en is left free here: held at 1, it stops the rising edge at every
-# clock gate in this timer, and the registers behind the gates would get no
-# hold repair in shift
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {

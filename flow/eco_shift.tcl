@@ -1,14 +1,13 @@
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# Shift hold on the routed wires, from the shift constraints with scan_en
-# left free as in the tree step; the functional rounds before time the
-# functional mode alone.
-unset_case_analysis [get_ports scan_en]
+# Shift hold on the routed wires, from the shift constraints as sign-off
+# reads them; the functional rounds before time the functional mode alone.
 extract_corners $build_dir/5_4_eco_shift.spef
 set hold [sta::worst_slack -min]
 puts [format "eco shift: hold %.1f ps before repair" $hold]
 set hold_record [open $build_dir/hold_cells_eco_shift.txt w]
-if {$hold < $hold_margin} {
+set repaired [expr {$hold < $hold_margin}]
+if {$repaired} {
     set before [footprints]
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -copy_registers off
@@ -22,3 +21,19 @@ if {$hold < $hold_margin} {
 }
 close $hold_record
 write_db $build_dir/5_4_eco_shift.odb
+
+# Shift hold as the layout leaves this stage, for make check-shift-hold.
+# The routes are extracted again only after the database is written, since
+# extraction drops the router's patches.
+if {$repaired} {
+    extract_corners $build_dir/5_4_eco_shift.spef
+}
+set figure_record [open $build_dir/shift_hold_eco_shift.txt w]
+set figures {}
+foreach corner $::env(CORNERS) {
+    set slack [sta::worst_slack -min -corner $corner]
+    puts $figure_record [format "%s %.1f" $corner $slack]
+    lappend figures [format "%s %.1f" $corner $slack]
+}
+close $figure_record
+puts [format "eco shift: hold %.1f ps after repair (%s)" [sta::worst_slack -min] [join $figures {, }]]
