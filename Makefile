@@ -204,7 +204,7 @@ pick-sweep-bad:
 # sweep with its bad cases
 CI_STEPS := bench bench-bad-ci bench-relations pick-sweep pick-sweep-bad xcheck xcheck-bad coverage mutants place early check-floorplan check-floorplan-bad check-floorplan-pins-bad \
 	check-bump-sources check-bump-sources-bad final layout-check equivalence scan-check-final \
-	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad
+	scan-check-bad check-clocks check-clocks-bad check-cells check-cells-bad check-shift-hold check-shift-hold-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -216,7 +216,7 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # The layout from the sources to GDS, its sign-off run, the project's own
 # checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
 # only while a change is open.
-SIGNOFF_STEPS := bench-relations bench-relations-bad pick-sweep pick-sweep-bad bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells scan-check-final xcheck \
+SIGNOFF_STEPS := bench-relations bench-relations-bad pick-sweep pick-sweep-bad bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells check-shift-hold scan-check-final xcheck \
 	equivalence equivalence-bad equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 

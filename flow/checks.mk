@@ -7,9 +7,11 @@ CELLS_BAD := $(FLOW_BUILD)/cells_bad
 CELLS_BAD_CASES := tests/cases/cells_bad
 HOLD_RECORDS ?= $(FLOW_BUILD)
 HOLD_STAGES ?= cts cts_shift grt eco eco_shift
+SHIFT_HOLD_STAGES ?= eco_shift
+SHIFT_HOLD_BAD := $(FLOW_BUILD)/shift_hold_bad
 CELL_REPORT = HOLD_STAGES="$(HOLD_STAGES)" $(FLOW_TCL) scripts/cell_report.tcl
 
-.PHONY: check-clocks check-clocks-bad check-cells check-cells-bad
+.PHONY: check-clocks check-clocks-bad check-cells check-cells-bad check-shift-hold check-shift-hold-bad
 
 # One session per corner, because the clock figures of a session with two
 # corners mix them; the four run side by side. Every report is removed
@@ -75,3 +77,30 @@ check-cells-bad: $(CHECK_DEF)
 	@mkdir -p $(CELLS_BAD)/eco_missing; cp $(HOLD_RECORDS)/hold_cells_*.txt $(CELLS_BAD)/eco_missing/
 	@rm $(CELLS_BAD)/eco_missing/hold_cells_eco.txt
 	$(call cells_bad_run,eco_missing,$(CHECK_DEF),hold-cell records)
+
+# $(1) folder of the figure records. Each stage of SHIFT_HOLD_STAGES writes
+# its worst shift hold at each corner once it has routed its repair; a
+# missing record, one older than the stage's database, or a negative figure
+# fails.
+define shift_hold_run
+	status=0; for stage in $(SHIFT_HOLD_STAGES); do \
+	    record=$(1)/shift_hold_$$stage.txt; \
+	    if test ! -s $$record || test $$record -ot $(FLOW_BUILD)/5_4_eco_shift.odb; then \
+	        echo "FAIL shift hold, $$stage: $$record is missing or older than the layout"; status=1; continue; fi; \
+	    awk -v stage=$$stage 'NF != 2 || $$2 !~ /^-?[0-9.]+$$/ { print "FAIL shift hold, " stage ": unreadable line " NR ": " $$0; bad = 1; next } \
+	        { line = line sprintf(" %s %+.1f ps", $$1, $$2); if ($$2 < 0) bad = 1 } \
+	        END { if (NR == 0) bad = 1; print (bad ? "FAIL" : "PASS") " shift hold, " stage ":" line; exit bad }' $$record || status=1; \
+	done; exit $$status
+endef
+
+check-shift-hold: $(FLOW_BUILD)/5_3_eco.odb
+	@$(call shift_hold_run,$(HOLD_RECORDS))
+
+# must fail on the records with one figure made negative
+check-shift-hold-bad: $(FLOW_BUILD)/5_3_eco.odb
+	@rm -rf $(SHIFT_HOLD_BAD); mkdir -p $(SHIFT_HOLD_BAD)
+	@for stage in $(SHIFT_HOLD_STAGES); do \
+	    sed '1s/ [-0-9.]*$$/ -0.1/' $(HOLD_RECORDS)/shift_hold_$$stage.txt > $(SHIFT_HOLD_BAD)/shift_hold_$$stage.txt; done
+	@( $(call shift_hold_run,$(SHIFT_HOLD_BAD)) ) > $(SHIFT_HOLD_BAD)/check.log 2>&1; \
+	status=$$?; cat $(SHIFT_HOLD_BAD)/check.log; \
+	test $$status -ne 0 && grep -q '^FAIL shift hold, .* -0.1 ps' $(SHIFT_HOLD_BAD)/check.log
