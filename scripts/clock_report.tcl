@@ -70,12 +70,6 @@ read_def $def_file
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc_file
-# The kit's clock gates lose their rising clock arc when SE is held at 1 (the
-# conditional fall arc then replaces the default arc), so the shift session
-# lifts the case on scan_en. No clock arrival depends on it.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 
 if {$spef_file eq "estimate"} {
     source $platform/setRC.tcl
