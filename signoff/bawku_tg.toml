@@ -100,4 +100,4 @@ reason = "the command words stay in the ring-side frame while the request is up,
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.response_data", "u_ring_node.response_status"]
-reason = "the reply words stay in the core while the acknowledge is up, and the ring side loads them when the synchronized acknowledge rises"
+reason = "the reply words stay in the core while the acknowledge is up, and the ring side loads them when the synchronized acknowledge rises; they have no reset, so a core reset, which the ring side sees two ring cycles late, leaves them as the finished command wrote them"
