@@ -33,9 +33,9 @@ foreach port [get_ports scan_in*] {
 foreach port [get_ports -quiet {east* west* ring_in* ring_out* scan_in* scan_out* core_rst_n ring_rst_n}] {
     set_dont_touch [get_nets -of_objects $port]
 }
-# buffer_ports leaves the clock inputs out, and each port that switches
-# needs a buffer
-foreach port {core_clk ring_clk scan_clk} {
+# buffer_ports leaves the clock inputs out, and scan_en, which the
+# functional constraints hold at 0; each port that switches needs a buffer
+foreach port {core_clk ring_clk scan_clk scan_en} {
     insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name ${port}_port_buffer -net_name ${port}_buffered
     buffers_to_pin $port
 }
