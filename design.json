@@ -72,9 +72,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload+rich_refresh",
-      "+test=zero_delay",
+      "+test=zero_delay+idle_drain",
       "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
-      "+test=becn +ring_phase_ns=0.217",
+      "+test=becn+becn_table +ring_phase_ns=0.217",
       "+test=random_start+even_qp",
       "+test=stall+clip",
       "+test=resets +core_ns=0.75",
