@@ -3,7 +3,35 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 2.2 layout, which ``make signoff`` builds from the sources of release 2.2 (run record Pick fairness), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 2.3 layout, which ``make signoff`` builds from the sources of release 2.3 (run record Release 2.3), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+
+Release 2.3
+-----------
+
+Release 2.3 mends four faults of release 2.2 (errata below) and changes no register, field or ID (version 2). Its outline, pins and their table, supply straps and bumps are those of release 2.2. Three rules seen at the pins change (Bawku-TG interface, Cycle timing, Field notes and Resets):
+
+* Every credit or BECN record that will take a new pending entry withholds one grant cycle of its QP's half, the first from four cycles after the pins, and a half drains one entry in every free slot. A single zero-delay QP therefore loses one grant cycle for each such record to its half. A bank with ready QPs in both halves keeps its rate, since a half's fixed withheld cycle gives way to a booked cycle of the other half, and the workload keeps one grant per cycle.
+* A CCTI sweep applies every tick counted before it began, so an index falls by one per tick, with a lag of at most the ticks of two sweeps.
+* A command in the ring crossing when ``core_rst_n`` falls is answered ``not ready``, or ``done`` with its result if the core had finished it.
+
+The RTL change reaches every bank, so the block is a new layout, as releases 2.0 and 2.2 were, and its clock tree and port logic were placed anew:
+
+* Clock arrival. The mean arrival at the registers moved against release 2.2 by +8.9 ps for core_clk at SS (+6.1 ps at TT, +5.0 ps at FF), −1.7 ps for ring_clk at SS (−0.9 and −0.3 ps), and +8.5 ps for scan_clk in shift at SS (+4.7 ps at FF). The chip's tree must deliver core_clk and scan_clk that much earlier than before, and ring_clk that much later, and the integration constraints carry the new figures (Clocks).
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, mostly by tens of ps and most at the ring outputs, whose clock to output is up to 66.4 ps earlier at SS. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.48 ps in functional mode and 1.45 ps in shift.
+* Power and static drop. In the sustained phase of the workload run the block draws 103.44 mW at TT, against 104.22 mW for release 2.2, and 79.15 mW over the whole run against 82.10 mW. These figures rest on the kit's typical-only macro views and are estimates. The static drop is 0.73% on VDD and 0.69% on VSS, as before (Supply).
+* Scan. ``scan_en`` now has a buffer at its pin, and the shift views carry its arcs to the clock gates and the scan-out gates, which the integration constraints, holding it at 1 in shift, do not use.
+
+.. include:: integration_changes.rst
+
+Errata of release 2.2 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four faults below are in every release from 1.0 to 2.2, whose drain, sweep, ring node and extra credit are the same.
+
+* Records for one memory half are dropped within the acceptance rate that the interface manual states, when that half is granted in every cycle: a burst of eight records of one kind followed by one record every two cycles sets ``record_dropped`` and loses the records' credit or BECN. A lost credit record can leave its QP without credit for good. Keep the records of one half below about 0.4 per cycle in a bank, or avoid a zero-delay QP that is granted in every cycle in a half that receives bursts.
+* A ring read cut by a core reset two to three ring cycles before the ring node takes the answer can be answered ``done`` with data 0, and in silicon with any mix of the old and cleared bits. Discard a ``done`` answer to a command whose crossing overlapped a core reset.
+* CCTI timer ticks that come while a sweep of the port runs are lost, so at ``ccti_timer`` 1, or under load, indices fall more slowly than the timer says, with no error or status bit.
+* A zero-delay QP alone in its bank loses three grant cycles after an access to another QP of its half (a drain, a sweep step, a ring access or a port change).
 
 Release 2.2
 -----------
@@ -125,7 +153,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.73% (5.14 mV) on VDD and 0.69% (4.82 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 104.22 mW there, 149 mA a rail, of which the 14 macros take 74.2 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 82.1 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.73% (5.14 mV) on VDD and 0.69% (4.82 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 103.44 mW there, 148 mA a rail, of which the 14 macros take 72.4 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 79.15 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
 
 Clocks
 ------
@@ -143,30 +171,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 269.4 / 206.0 / 171.8 ps
-     - 359.5 / 225.5 ps (a ``cand`` register)
-     - 25.5 / 16.4 ps
+     - 278.3 / 212.1 / 176.8 ps
+     - 379.5 / 234.8 ps (a ``cand`` register)
+     - 19.1 / 17.0 ps
    * - ``ring_clk``
      - 8 ns
-     - 274.6 / 205.7 / 166.3 ps
-     - 301.8 / 181.7 ps
-     - 1.7 / 1.7 ps
+     - 272.9 / 204.8 / 166.0 ps
+     - 299.9 / 181.9 ps
+     - 3.1 / 3.0 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 246.9 / 188.0 / 156.2 ps
-     - 336.2 / 209.4 ps (a ``cand`` register)
-     - 25.5 / 16.4 ps over the core tree, 1.7 / 1.7 ps over the ring tree
+     - 255.4 / 193.9 / 160.9 ps
+     - 355.8 / 218.5 ps (a ``cand`` register)
+     - 19.1 / 17.0 ps over the core tree, 3.1 / 3.0 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (269.4 ps at SS, 171.8 ps at FF), and ring_clk earlier than to the ring's registers by 274.6 ps at SS and 166.3 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.2 views, which lie between 8.2 ps earlier and 10.0 ps later than release 2.1's (Release 2.2).
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (278.3 ps at SS, 176.8 ps at FF), and ring_clk earlier than to the ring's registers by 272.9 ps at SS and 166.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.3 views, which lie between 1.7 ps earlier and 8.9 ps later than release 2.2's (Release 2.3).
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +58.6 ps    +33.0 ps +35.2 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −53.4 ps    −33.0 ps −32.5 ps
-``state_read`` state read, charge, write-back −60.0 ps −62.8 ps    −33.0 ps −36.8 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +66.6 ps    +33.0 ps +39.3 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −57.8 ps    −33.0 ps −34.1 ps
+``state_read`` state read, charge, write-back −60.0 ps −71.7 ps    −33.0 ps −42.6 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -209,7 +237,7 @@ A budget is the share of the period left outside the block, counted from the mea
      - 4,000 ps (40%)
      - The tester or the chip's scan routing takes 40% of the 10 ns period each way
 
-The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.2 layout:
+The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.3 layout:
 
 .. list-table::
    :header-rows: 1
@@ -222,63 +250,63 @@ The view check's largest difference between each view and the block's netlist ti
      - FF
    * - East inputs
      - setup / hold slack
-     - +0.06 / +0.18
-     - −0.06 / +0.17
-     - −0.03 / +0.14
+     - −0.07 / +0.32
+     - −0.04 / +0.17
+     - −0.03 / +0.10
    * - East outputs
      - clock to output, late / early
-     - +0.36 / −0.31
-     - +0.17 / −0.29
-     - +0.18 / −0.16
+     - +0.29 / −0.32
+     - +0.21 / −0.23
+     - +0.19 / −0.11
    * - West inputs
      - setup / hold slack
-     - −0.19 / +0.31
-     - −0.21 / +0.34
-     - −0.17 / +0.23
+     - −0.27 / +0.48
+     - −0.25 / +0.39
+     - −0.19 / +0.25
    * - West outputs
      - clock to output, late / early
-     - +0.21 / −0.23
-     - +0.20 / −0.19
-     - +0.21 / −0.13
+     - +0.41 / −0.10
+     - +0.26 / −0.21
+     - +0.23 / −0.19
    * - Ring inputs
      - setup / hold slack
-     - +0.19 / +0.12
-     - +0.07 / +0.14
-     - +0.07 / +0.09
+     - +0.16 / +0.16
+     - +0.10 / +0.15
+     - +0.08 / +0.12
    * - Ring outputs
      - clock to output, late / early
-     - +0.17 / +0.17
-     - +0.09 / −0.12
-     - +0.02 / −0.09
+     - +0.14 / +0.19
+     - +0.15 / −0.11
+     - −0.02 / −0.08
    * - Resets
      - setup slack
-     - +0.03
-     - +0.04
-     - +0.07
+     - +0.14
+     - +0.06
+     - +0.06
    * - ``scan_in`` (functional, static)
      - setup slack
-     - +0.24
-     - −0.16
-     - +0.10
+     - +0.15
+     - +0.08
+     - +0.07
    * - ``scan_in``, shift
      - setup / hold slack
-     - −0.08 / +0.04
+     - −0.07 / +0.03
      - not written
-     - −0.06 / +0.03
+     - −0.05 / +0.03
    * - ``scan_out``, shift
      - clock to output, late / early
-     - −0.83 / −0.57
+     - +1.45 / −0.56
      - not written
-     - +0.32 / −0.26
+     - +0.93 / −0.30
    * - Resets, shift
      - setup slack
      - −0.04
      - not written
-     - −0.02
+     - −0.03
 
-The check passes on the release 2.2 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.36 ps in functional mode (the late clock to output of ``east0_valid`` at SS) and 0.83 ps in shift (the late clock to output of ``scan_out[7]`` at SS), against 0.56 and 0.87 ps on the release 2.0 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
+The check passes on the release 2.3 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.48 ps in functional mode (the hold slack of ``west1_event[1]`` at SS) and 1.45 ps in shift (the late clock to output of ``scan_out[12]`` at SS), against 0.36 and 0.83 ps on the release 2.2 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.2 layout both fail as they must, for example at ``east0_desc[0]``, whose early clock to output reads 228.1 ps in the FF view against 384.5 ps in the netlist at SS.
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.3 layout both fail as they must (``make signoff`` runs both).
 
 Not checked
 -----------

@@ -34,6 +34,11 @@ power_recovery.rst, 2.0 run         GDS, sign-off   +21.1     0           +12.3 
 bench_clock_relations.rst, 2.1 run  GDS, sign-off   +21.1     0           +12.3     0          0 / 0      18,051
 pick_fairness.rst, first run        GDS, sign-off   +9.7      0           +15.2     0          0 / 0      17,909
 pick_fairness.rst, 2.2 run          GDS, sign-off   +9.7      0           +15.2     0          0 / 0      17,909
+release_2_3.rst, first trial        GDS, flow only  −38.1 fl  −432.0 fl   +10.3 fl  0          0 / -      18,272 fl
+release_2_3.rst, second trial       GDS, flow only  +14.9 fl  0           +11.3 fl  0          0 / -      not read
+release_2_3.rst, third trial        GDS, flow only  +5.1 fl   0           +9.5 fl   0          0 / -      18,322 fl
+release_2_3.rst, first 2.3 run      GDS, sign-off   +10.5     0           +8.5      0          0 / 0      18,322 fl
+release_2_3.rst, 2.3 run            GDS, sign-off   +7.7      0           +11.1     0          0 / 0      18,298 fl
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.
