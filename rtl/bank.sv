@@ -186,6 +186,8 @@ module bank #(
   logic [1:0][6:0]  refresh_row;
   logic [1:0][1:0]  refresh_level;
   logic [1:0]       refresh_zero_delay;
+  logic [1:0]       refresh_runnable;
+  logic [1:0]       holder_runnable;
   logic             control_write;
   logic [7:0]       control_qp;
   logic             control_enable;
@@ -212,6 +214,9 @@ module bank #(
     .refresh_row        (refresh_row),
     .refresh_level      (refresh_level),
     .refresh_zero_delay (refresh_zero_delay),
+    .holder_row         (rich_row),
+    .refresh_runnable   (refresh_runnable),
+    .holder_runnable    (holder_runnable),
     .becn_valid         (local_valid & local_becn),
     .becn_in_flight     (becn_in_flight),
     .becn_qp            (local_qp),
@@ -255,9 +260,24 @@ module bank #(
   logic [1:0][1:0][8:0] sweep_amount;
   logic [1:0][1:0][6:0] sweep_first;
 
+  // records judged against the tables
+  logic [1:0]       early_here;
+  logic [1:0]       record_here;
+  logic [1:0]       early_pending;
+  logic [1:0]       record_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      early_here[p]  = early_valid[p] && early_qp[p][11:8] == 4'(BANK);
+      record_here[p] = record_valid[p] && record_qp[p][11:8] == 4'(BANK);
+    end
+  end
+
   // drains
   logic [1:0]       drain_valid;
   logic [1:0][6:0]  drain_row;
+  logic [1:0]       drain_held;
+  logic [1:0]       slot_withheld;
   logic             table_high;
 
   // state accesses wait for the control word of the held QP, which the
@@ -384,12 +404,19 @@ module bank #(
     .record_qp              (local_qp),
     .record_credit          (local_credit),
     .record_dropped         (record_dropped),
+    .early_valid            (early_here),
     .early_becn             (early_becn),
     .early_qp               ({early_qp[1][7:0], early_qp[0][7:0]}),
     .early_pending          (early_pending),
+    .incoming_valid         (record_here),
+    .incoming_becn          (record_becn),
+    .incoming_qp            ({record_qp[1][7:0], record_qp[0][7:0]}),
+    .incoming_entry         (record_entry),
     .credit_clipped         (credit_clipped),
     .drain_valid            (drain_valid),
     .drain_row              (drain_row),
+    .drain_held             (drain_held),
+    .slot_withheld          (slot_withheld),
     .table_high             (table_high),
     .zero_delay_clear       (zero_delay_clear),
     .result_valid           (refresh_valid),
@@ -486,10 +513,13 @@ module bank #(
 
   // Credit beyond the level, kept for one QP of each half, so a missing
   // refresh does not drop a rich QP's level below three. A grant's refresh
-  // takes the row. Any other access (drain, sweep step, ring access) takes
-  // it only from a holder that has no credit left, or that has not been
-  // granted for 64 cycles or had its timer loaded since, so a drain of an
-  // idle QP cannot cost the QP being granted its level. An access of the
+  // takes the row. Any other access (drain, sweep step, ring access) takes it
+  // only for a QP that can be granted back to back (enabled, timer expired,
+  // zero delay, class ready), and only from a holder that has no credit left,
+  // cannot itself be granted back to back, has not been granted for 64
+  // cycles since it took the row, or had its timer loaded since. Such an
+  // access restarts the holder's 64 cycles, so a drain of another QP right
+  // after cannot take the credit of a QP just given it. An access of the
   // holder itself always replaces its count.
   localparam logic [6:0] RICH_IDLE = 7'd64;
 
@@ -507,10 +537,14 @@ module bank #(
     end else begin
       for (int h = 0; h < 2; h++) begin
         logic holder;
+        logic free;
         logic taken;
+        logic renewed;
 
-        holder = refresh_row[h] == rich_row[h];
-        taken  = refresh_valid[h] && (refresh_grant[h] || holder || rich_idle[h] == RICH_IDLE || rich_count[h] == 3'd0);
+        holder  = refresh_row[h] == rich_row[h];
+        free    = rich_count[h] == 3'd0 || rich_idle[h] == RICH_IDLE || !holder_runnable[h];
+        taken   = refresh_valid[h] && (refresh_grant[h] || holder || (refresh_runnable[h] && free));
+        renewed = taken && (refresh_grant[h] || refresh_runnable[h]);
         if (taken) begin
           rich_row[h]   <= refresh_row[h];
           rich_count[h] <= refresh_extra[h];
@@ -518,9 +552,9 @@ module bank #(
           rich_count[h] <= rich_count[h] - 3'd1;
         end
 
-        if (taken && refresh_grant[h]) begin
+        if (renewed) begin
           rich_idle[h] <= '0;
-        end else if ((taken && !holder) || (cleared_valid && cleared_qp == {rich_row[h], h[0]})) begin
+        end else if (cleared_valid && cleared_qp == {rich_row[h], h[0]}) begin
           rich_idle[h] <= RICH_IDLE;
         end else if (g0_grant && grant_q_qp == {rich_row[h], h[0]}) begin
           rich_idle[h] <= '0;
@@ -589,44 +623,113 @@ module bank #(
   // Every record that will take a new entry withholds one grant cycle of its
   // QP's half, from the cycle after the west input register, so that its
   // drain finds a free slot by the time its entry is written. Records beyond
-  // one a cycle are booked in the cycles that follow. A record that will
-  // merge into an entry of its kind, one in the table or one of the two
-  // records of that QP and kind ahead of it, books nothing.
-  logic [1:0]      early_pending;
+  // one a cycle are booked in the cycles that follow. A record books nothing
+  // when its QP's entry of its kind is sure to be held when the record is
+  // written: a table entry or the record two ahead that no access of this
+  // cycle clears, or the record one ahead, and no grant of the QP in grant_q.
+  // An access issued in the next cycle can still clear that entry, so the
+  // record is judged again one cycle later, from the tables as the record
+  // will find them, and books then if it was passed over. A booked cycle
+  // whose slot makes no drain while the half holds an entry is booked again.
   logic [1:0]      early_new;
+  logic [1:0]      early_booked;
+  logic [1:0]      record_new;
   logic [1:0][3:0] slots_booked;
   logic [1:0][4:0] slots_wanted;
   logic [1:0]      withhold_record;
+  logic [1:0][3:0] booked_slot;
+  logic [1:0]      slot_missed;
+
+  function automatic logic access_clears(input logic [1:0] valid, input logic [1:0][6:0] row, input logic [1:0][2:0] kind,
+                                         input logic [7:0] qp, input logic becn);
+    return valid[qp[0]] && row[qp[0]] == qp[7:1] && !(becn && kind[qp[0]] == KIND_SWEEP);
+  endfunction
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      logic held;
       logic ahead;
 
-      ahead = early_pending[p];
+      held = early_pending[p];
+      for (int q = 0; q < 2; q++) begin
+        if (local_valid[q] && local_becn[q] == early_becn[p] && local_qp[q] == early_qp[p][7:0]) begin
+          held = 1'b1;
+        end
+      end
+      ahead = held && !access_clears(access_valid, access_row, access_kind, early_qp[p][7:0], early_becn[p]);
       for (int q = 0; q < 2; q++) begin
         if (record_valid[q] && record_becn[q] == early_becn[p] && record_qp[q] == early_qp[p]) begin
           ahead = 1'b1;
         end
-        if (local_valid[q] && local_becn[q] == early_becn[p] && local_qp[q] == early_qp[p][7:0]) begin
-          ahead = 1'b1;
-        end
+      end
+      if (g0_valid && grant_q_qp == early_qp[p][7:0]) begin
+        ahead = 1'b0;
       end
       if (p == 1 && early_valid[0] && early_becn[0] == early_becn[1] && early_qp[0] == early_qp[1]) begin
         ahead = 1'b1;
       end
-      early_new[p] = early_valid[p] && early_qp[p][11:8] == 4'(BANK) && !ahead;
+      early_new[p] = early_here[p] && !ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_booked <= '0;
+    end else begin
+      early_booked <= early_new;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic merges;
+
+      merges = record_entry[p] && !access_clears(access_valid, access_row, access_kind, record_qp[p][7:0], record_becn[p]);
+      if (p == 1 && record_valid[0] && record_becn[0] == record_becn[1] && record_qp[0] == record_qp[1]) begin
+        merges = 1'b1;
+      end
+      record_new[p] = record_here[p] && !early_booked[p] && !merges;
+    end
+  end
+
+  // the slot of a withheld cycle is the G1 four cycles after its withhold
+  logic [1:0][3:0] withheld_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst || init_active) begin
+      booked_slot   <= '0;
+      withheld_slot <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        booked_slot[h]   <= {booked_slot[h][2:0], withhold_record[h]};
+        withheld_slot[h] <= {withheld_slot[h][2:0], h == 0 ? withhold_even : withhold_odd};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      slot_withheld[h] = withheld_slot[h][3];
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      slot_missed[h] = booked_slot[h][3] && drain_held[h] && !(op_issue[h] && op_kind[h] == KIND_DRAIN);
     end
   end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [1:0] arriving;
+      logic [1:0] passed;
 
-      arriving = '0;
       for (int p = 0; p < 2; p++) begin
         arriving[p] = early_new[p] && early_qp[p][0] == h[0];
+        passed[p]   = record_new[p] && record_qp[p][0] == h[0];
       end
-      slots_wanted[h]    = {1'b0, slots_booked[h]} + {4'd0, arriving[0]} + {4'd0, arriving[1]};
+      slots_wanted[h]    = {1'b0, slots_booked[h]} + {4'd0, arriving[0]} + {4'd0, arriving[1]} + {4'd0, passed[0]} + {4'd0, passed[1]}
+                           + {4'd0, slot_missed[h]};
       withhold_record[h] = slots_wanted[h] != 5'd0;
     end
   end
@@ -674,9 +777,9 @@ module bank #(
   // bank with ready QPs in both halves keeps one half to grant
   always_comb begin
     withhold_even = (withhold_phase == 4'd10 && !withhold_record[1]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT)
-                    || (table_high && drain_valid[0]) || withhold_record[0];
+                    || (table_high && drain_held[0]) || withhold_record[0];
     withhold_odd  = (withhold_phase == 4'd4 && !withhold_record[0]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT)
-                    || (table_high && drain_valid[1]) || withhold_record[1];
+                    || (table_high && drain_held[1]) || withhold_record[1];
   end
 
   // BECNs that find the QP's last grant past its table read

@@ -23,6 +23,9 @@ module bank_pick (
   input  logic [1:0][6:0]  refresh_row,
   input  logic [1:0][1:0]  refresh_level,
   input  logic [1:0]       refresh_zero_delay,
+  input  logic [1:0][6:0]  holder_row,
+  output logic [1:0]       refresh_runnable,
+  output logic [1:0]       holder_runnable,
 
   input  logic [1:0]       becn_valid,
   input  logic [1:0][7:0]  becn_qp,
@@ -153,6 +156,20 @@ module bank_pick (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
       class_ready[i] <= class_ok[qp_class[i]];
+    end
+  end
+
+  // QPs that can be granted in back-to-back cycles once they hold credit,
+  // for the extra credit rows; the refreshed QP is judged by its new flag
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [7:0] refreshed_qp;
+      logic [7:0] holder_qp;
+
+      refreshed_qp = {refresh_row[h], h[0]};
+      holder_qp    = {holder_row[h], h[0]};
+      refresh_runnable[h] = enable[refreshed_qp] && timer_zero[refreshed_qp] && class_ready[refreshed_qp] && refresh_zero_delay[h];
+      holder_runnable[h]  = enable[holder_qp] && timer_zero[holder_qp] && class_ready[holder_qp] && zero_delay[holder_qp];
     end
   end
 

@@ -37,14 +37,23 @@ module qp_state (
   output logic [1:0]       record_dropped,
 
   // records in the west input register, and whether each will merge into an entry
+  input  logic [1:0]       early_valid,
   input  logic [1:0]       early_becn,
   input  logic [1:0][7:0]  early_qp,
   output logic [1:0]       early_pending,
+
+  // records a cycle before the table, and whether each will find an entry of its kind
+  input  logic [1:0]       incoming_valid,
+  input  logic [1:0]       incoming_becn,
+  input  logic [1:0][7:0]  incoming_qp,
+  output logic [1:0]       incoming_entry,
   output logic             credit_clipped,
 
   // drain requests and table pressure
   output logic [1:0]       drain_valid,
   output logic [1:0][6:0]  drain_row,
+  output logic [1:0]       drain_held,
+  input  logic [1:0]       slot_withheld,
   output logic             table_high,
 
   input  logic [1:0]       zero_delay_clear,
@@ -667,12 +676,54 @@ module qp_state (
     end
   end
 
+  // an entry of the record's kind and QP in the next cycle, one held on or one written now
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      incoming_entry[p] = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (incoming_becn[p] ? (becn_keep[e] && becn_qp[e] == incoming_qp[p]) : (credit_keep[e] && credit_qp[e] == incoming_qp[p])) begin
+          incoming_entry[p] = 1'b1;
+        end
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (record_valid[q] && record_becn[q] == incoming_becn[p] && record_qp[q] == incoming_qp[p] && !credit_lost[q] && !becn_lost[q]) begin
+          incoming_entry[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Drain requests: the lowest pending entry of each half that no access
   // clears in this cycle, so the next entry drains in the cycle after a
-  // drain. The table that held more such entries in the cycle before goes
-  // first, credit on a tie, so that a burst of each kind drains both tables
-  // in turn and neither fills behind the other.
+  // drain. Outside the slot of a withheld cycle a drain also passes over a
+  // QP with a record in the two cycles before the table, since that record
+  // would renew the entry and book a withheld cycle of its own. The table
+  // that held more such entries in the cycle before goes first, credit on a
+  // tie, so that a burst of each kind drains both tables in turn and neither
+  // fills behind the other.
   logic becn_first;
+  logic [7:0] credit_ready;
+  logic [7:0] becn_ready;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic credit_coming;
+      logic becn_coming;
+
+      credit_coming = 1'b0;
+      becn_coming   = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if ((early_valid[p] && early_qp[p] == credit_qp[e]) || (incoming_valid[p] && incoming_qp[p] == credit_qp[e])) begin
+          credit_coming = 1'b1;
+        end
+        if ((early_valid[p] && early_qp[p] == becn_qp[e]) || (incoming_valid[p] && incoming_qp[p] == becn_qp[e])) begin
+          becn_coming = 1'b1;
+        end
+      end
+      credit_ready[e] = credit_keep[e] && !(credit_coming && !slot_withheld[credit_qp[e][0]]);
+      becn_ready[e]   = becn_keep[e] && !(becn_coming && !slot_withheld[becn_qp[e][0]]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     int credit_waiting;
@@ -693,6 +744,7 @@ module qp_state (
 
     drain_valid = '0;
     drain_row   = '0;
+    drain_held  = '0;
     for (int h = 0; h < 2; h++) begin
       logic       credit_found;
       logic       becn_found;
@@ -704,13 +756,16 @@ module qp_state (
       credit_row   = '0;
       becn_row     = '0;
       for (int e = 7; e >= 0; e--) begin
-        if (becn_keep[e] && becn_qp[e][0] == h[0]) begin
+        if (becn_ready[e] && becn_qp[e][0] == h[0]) begin
           becn_found = 1'b1;
           becn_row   = becn_qp[e][7:1];
         end
-        if (credit_keep[e] && credit_qp[e][0] == h[0]) begin
+        if (credit_ready[e] && credit_qp[e][0] == h[0]) begin
           credit_found = 1'b1;
           credit_row   = credit_qp[e][7:1];
+        end
+        if ((becn_keep[e] && becn_qp[e][0] == h[0]) || (credit_keep[e] && credit_qp[e][0] == h[0])) begin
+          drain_held[h] = 1'b1;
         end
       end
       drain_valid[h] = credit_found || becn_found;
