@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload+rich_refresh",
-      "+test=zero_delay+idle_drain",
+      "+test=zero_delay+idle_drain+rich_drain",
       "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
       "+test=becn+becn_table +ring_phase_ns=0.217",
       "+test=random_start+even_qp",
@@ -80,7 +80,7 @@
       "+test=resets +core_ns=0.75",
       "+test=ring+reset_read +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
-      "+test=overflow+drain_rate+ccti_tick",
+      "+test=overflow+drain_rate+ccti_tick+record_renew",
       "+test=saturate +ring_phase_ns=4.871",
       "+test=scan_mode+full_load+withhold +scan_clock +watchdog_ns=600000"
     ]
