@@ -45,3 +45,20 @@ $(RELATIONS_BUILD)/bad/%/obj/bench: $(RELATIONS_SOURCES) tests/cases/pick_bad/%.
 
 bench-relations-bad: $(foreach patch,$(RELATIONS_BAD_PATCHES),$(RELATIONS_BUILD)/bad/$(patch)/obj/bench) $(RELATIONS_BUILD)/runs.txt
 	scripts/bench_relations_bad.sh $(RELATIONS_BAD_LIST) $(RELATIONS_BUILD)/runs.txt $(RELATIONS_BUILD)/bad $(RELATIONS_JOBS)
+
+# The bench built at ten banks, the most that the RTL builds, for the runs of
+# tests/cases/bench_ten_banks.txt. The bench takes its bank count from ID, so
+# every run must also report the pick's bound monitor of bank 9
+RELATIONS_TEN_BUILD := build/relations_ten
+RELATIONS_TEN_LIST := tests/cases/bench_ten_banks.txt
+
+.PHONY: bench-ten-banks
+
+$(RELATIONS_TEN_BUILD)/obj/bench: $(RELATIONS_SOURCES)
+	$(call relations_build,$(RELATIONS_TEN_BUILD),-GNUM_BANKS=10 $^)
+
+bench-ten-banks: $(RELATIONS_TEN_BUILD)/obj/bench $(RELATIONS_TEN_LIST)
+	scripts/bench_relations.sh $< $(RELATIONS_TEN_LIST) $(RELATIONS_TEN_BUILD) $(RELATIONS_JOBS)
+	@for log in $(RELATIONS_TEN_BUILD)/runs/*.log; do \
+	    grep -q '^pick bound: bank 9,' $$log || { echo "bench-ten-banks: $$log reports no bank 9"; exit 1; }; \
+	done; echo "bench-ten-banks: every run reports ten banks"
