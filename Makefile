@@ -241,7 +241,7 @@ scan-check-final: $(FLOW_BUILD)/6_final.odb
 # The layout from the sources to GDS, its sign-off run, the project's own
 # checks and the hand-off views. The steps of an ECO (eco/eco.mk) join these
 # only while a change is open.
-SIGNOFF_STEPS := bench-relations bench-relations-bad pick-sweep pick-sweep-bad bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells check-shift-hold scan-check-final xcheck \
+SIGNOFF_STEPS := bench-relations bench-relations-bad bench-ten-banks pick-sweep pick-sweep-bad bench-bad gds check-bump-sources check-floorplan-final signoff-run check-clocks check-cells check-shift-hold scan-check-final xcheck \
 	equivalence equivalence-bad equivalence-synth equivalence-bad-synth handoff check-pin-table handoff-check handoff-check-bad \
 	handoff-check-bad-shift floorplan-image power-whole-run
 
