@@ -276,7 +276,8 @@ module bank #(
   // drains
   logic [1:0]       drain_valid;
   logic [1:0][6:0]  drain_row;
-  logic [1:0]       drain_held;
+  logic [1:0]       waiting_valid;
+  logic [1:0][6:0]  waiting_row;
   logic [1:0]       slot_withheld;
   logic             table_high;
 
@@ -415,7 +416,8 @@ module bank #(
     .credit_clipped         (credit_clipped),
     .drain_valid            (drain_valid),
     .drain_row              (drain_row),
-    .drain_held             (drain_held),
+    .waiting_valid          (waiting_valid),
+    .waiting_row            (waiting_row),
     .slot_withheld          (slot_withheld),
     .table_high             (table_high),
     .zero_delay_clear       (zero_delay_clear),
@@ -640,9 +642,29 @@ module bank #(
   logic [1:0][3:0] booked_slot;
   logic [1:0]      slot_missed;
 
-  function automatic logic access_clears(input logic [1:0] valid, input logic [1:0][6:0] row, input logic [1:0][2:0] kind,
-                                         input logic [7:0] qp, input logic becn);
-    return valid[qp[0]] && row[qp[0]] == qp[7:1] && !(becn && kind[qp[0]] == KIND_SWEEP);
+  // Accesses of this cycle that clear a QP's entries, from registers where
+  // the access mux would be too slow: a record's own QP is passed over by
+  // the drain outside a withheld slot, so only the drain of a withheld slot
+  // can clear it, and a running sweep is taken to step at its pointer.
+  logic [1:0] slot_granted;
+  logic [1:0] slot_ring;
+  logic [1:0] slot_free;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      slot_granted[h] = stage_valid[1] && stage_qp[1][0] == h[0];
+      slot_ring[h]    = ring_state_wanted && ring_qp_held[0] == h[0];
+      slot_free[h]    = !slot_granted[h] && !init_active;
+    end
+  end
+
+  function automatic logic access_clears(input logic [7:0] qp, input logic becn);
+    logic h;
+    h = qp[0];
+    return (slot_granted[h] && stage_qp[1][7:1] == qp[7:1])
+           || (slot_free[h] && slot_ring[h] && ring_qp_held[7:1] == qp[7:1])
+           || (slot_free[h] && !slot_ring[h] && slot_withheld[h] && waiting_valid[h] && waiting_row[h] == qp[7:1])
+           || (slot_free[h] && !slot_ring[h] && !becn && sweep_running[h] != 2'd0 && sweep_pointer[h] == qp[7:1]);
   endfunction
 
   always_comb begin
@@ -656,7 +678,7 @@ module bank #(
           held = 1'b1;
         end
       end
-      ahead = held && !access_clears(access_valid, access_row, access_kind, early_qp[p][7:0], early_becn[p]);
+      ahead = held && !access_clears(early_qp[p][7:0], early_becn[p]);
       for (int q = 0; q < 2; q++) begin
         if (record_valid[q] && record_becn[q] == early_becn[p] && record_qp[q] == early_qp[p]) begin
           ahead = 1'b1;
@@ -684,7 +706,7 @@ module bank #(
     for (int p = 0; p < 2; p++) begin
       logic merges;
 
-      merges = record_entry[p] && !access_clears(access_valid, access_row, access_kind, record_qp[p][7:0], record_becn[p]);
+      merges = record_entry[p] && !access_clears(record_qp[p][7:0], record_becn[p]);
       if (p == 1 && record_valid[0] && record_becn[0] == record_becn[1] && record_qp[0] == record_qp[1]) begin
         merges = 1'b1;
       end
@@ -715,7 +737,7 @@ module bank #(
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      slot_missed[h] = booked_slot[h][3] && drain_held[h] && !(op_issue[h] && op_kind[h] == KIND_DRAIN);
+      slot_missed[h] = booked_slot[h][3] && waiting_valid[h] && (!slot_free[h] || slot_ring[h]);
     end
   end
 
@@ -777,9 +799,9 @@ module bank #(
   // bank with ready QPs in both halves keeps one half to grant
   always_comb begin
     withhold_even = (withhold_phase == 4'd10 && !withhold_record[1]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[0] >= 3'(WAIT_LIMIT)
-                    || (table_high && drain_held[0]) || withhold_record[0];
+                    || (table_high && waiting_valid[0]) || withhold_record[0];
     withhold_odd  = (withhold_phase == 4'd4 && !withhold_record[0]) || shared_waited >= 3'(WAIT_LIMIT) || op_waited[1] >= 3'(WAIT_LIMIT)
-                    || (table_high && drain_held[1]) || withhold_record[1];
+                    || (table_high && waiting_valid[1]) || withhold_record[1];
   end
 
   // BECNs that find the QP's last grant past its table read

@@ -161,15 +161,17 @@ module bank_pick (
 
   // QPs that can be granted in back-to-back cycles once they hold credit,
   // for the extra credit rows; the refreshed QP is judged by its new flag
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      logic [7:0] refreshed_qp;
-      logic [7:0] holder_qp;
+  logic [255:0] runnable;
+  logic [255:0] runnable_now;
 
-      refreshed_qp = {refresh_row[h], h[0]};
-      holder_qp    = {holder_row[h], h[0]};
-      refresh_runnable[h] = enable[refreshed_qp] && timer_zero[refreshed_qp] && class_ready[refreshed_qp] && refresh_zero_delay[h];
-      holder_runnable[h]  = enable[holder_qp] && timer_zero[holder_qp] && class_ready[holder_qp] && zero_delay[holder_qp];
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      runnable[i]     = enable[i] && timer_zero[i] && class_ready[i];
+      runnable_now[i] = runnable[i] && zero_delay[i];
+    end
+    for (int h = 0; h < 2; h++) begin
+      refresh_runnable[h] = runnable[{refresh_row[h], h[0]}] && refresh_zero_delay[h];
+      holder_runnable[h]  = runnable_now[{holder_row[h], h[0]}];
     end
   end
 

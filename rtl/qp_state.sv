@@ -52,7 +52,8 @@ module qp_state (
   // drain requests and table pressure
   output logic [1:0]       drain_valid,
   output logic [1:0][6:0]  drain_row,
-  output logic [1:0]       drain_held,
+  output logic [1:0]       waiting_valid,
+  output logic [1:0][6:0]  waiting_row,
   input  logic [1:0]       slot_withheld,
   output logic             table_high,
 
@@ -742,19 +743,28 @@ module qp_state (
     int used_count;
     int becn_count_used;
 
-    drain_valid = '0;
-    drain_row   = '0;
-    drain_held  = '0;
+    drain_valid   = '0;
+    drain_row     = '0;
+    waiting_valid = '0;
+    waiting_row   = '0;
     for (int h = 0; h < 2; h++) begin
       logic       credit_found;
       logic       becn_found;
       logic [6:0] credit_row;
       logic [6:0] becn_row;
+      logic       credit_any;
+      logic       becn_any;
+      logic [6:0] credit_any_row;
+      logic [6:0] becn_any_row;
 
-      credit_found = 1'b0;
-      becn_found   = 1'b0;
-      credit_row   = '0;
-      becn_row     = '0;
+      credit_found   = 1'b0;
+      becn_found     = 1'b0;
+      credit_row     = '0;
+      becn_row       = '0;
+      credit_any     = 1'b0;
+      becn_any       = 1'b0;
+      credit_any_row = '0;
+      becn_any_row   = '0;
       for (int e = 7; e >= 0; e--) begin
         if (becn_ready[e] && becn_qp[e][0] == h[0]) begin
           becn_found = 1'b1;
@@ -764,8 +774,13 @@ module qp_state (
           credit_found = 1'b1;
           credit_row   = credit_qp[e][7:1];
         end
-        if ((becn_keep[e] && becn_qp[e][0] == h[0]) || (credit_keep[e] && credit_qp[e][0] == h[0])) begin
-          drain_held[h] = 1'b1;
+        if (becn_keep[e] && becn_qp[e][0] == h[0]) begin
+          becn_any     = 1'b1;
+          becn_any_row = becn_qp[e][7:1];
+        end
+        if (credit_keep[e] && credit_qp[e][0] == h[0]) begin
+          credit_any     = 1'b1;
+          credit_any_row = credit_qp[e][7:1];
         end
       end
       drain_valid[h] = credit_found || becn_found;
@@ -773,6 +788,14 @@ module qp_state (
         drain_row[h] = becn_row;
       end else begin
         drain_row[h] = credit_row;
+      end
+
+      // the drain of a withheld slot, which passes over no QP
+      waiting_valid[h] = credit_any || becn_any;
+      if (becn_any && (becn_first || !credit_any)) begin
+        waiting_row[h] = becn_any_row;
+      end else begin
+        waiting_row[h] = credit_any_row;
       end
     end
 
