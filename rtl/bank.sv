@@ -186,7 +186,7 @@ module bank #(
   logic [1:0][6:0]  refresh_row;
   logic [1:0][1:0]  refresh_level;
   logic [1:0]       refresh_zero_delay;
-  logic [1:0]       refresh_runnable;
+  logic [1:0]       refresh_enabled;
   logic [1:0]       holder_runnable;
   logic             control_write;
   logic [7:0]       control_qp;
@@ -215,7 +215,7 @@ module bank #(
     .refresh_level      (refresh_level),
     .refresh_zero_delay (refresh_zero_delay),
     .holder_row         (rich_row),
-    .refresh_runnable   (refresh_runnable),
+    .refresh_enabled    (refresh_enabled),
     .holder_runnable    (holder_runnable),
     .becn_valid         (local_valid & local_becn),
     .becn_in_flight     (becn_in_flight),
@@ -516,11 +516,11 @@ module bank #(
   // Credit beyond the level, kept for one QP of each half, so a missing
   // refresh does not drop a rich QP's level below three. A grant's refresh
   // takes the row. Any other access (drain, sweep step, ring access) takes it
-  // only for a QP that can be granted back to back (enabled, timer expired,
-  // zero delay, class ready), and only from a holder that has no credit left,
-  // cannot itself be granted back to back, has not been granted for 64
-  // cycles since it took the row, or had its timer loaded since. Such an
-  // access restarts the holder's 64 cycles, so a drain of another QP right
+  // only for an enabled QP that the access leaves at zero delay, and only from
+  // a holder that has no credit left, cannot be granted back to back now
+  // (enabled, timer expired, class ready, zero delay), has not been granted
+  // for 64 cycles since it took the row, or had its timer loaded since. Such
+  // an access restarts the holder's 64 cycles, so a drain of another QP right
   // after cannot take the credit of a QP just given it. An access of the
   // holder itself always replaces its count.
   localparam logic [6:0] RICH_IDLE = 7'd64;
@@ -540,13 +540,15 @@ module bank #(
       for (int h = 0; h < 2; h++) begin
         logic holder;
         logic free;
+        logic wanted;
         logic taken;
         logic renewed;
 
         holder  = refresh_row[h] == rich_row[h];
         free    = rich_count[h] == 3'd0 || rich_idle[h] == RICH_IDLE || !holder_runnable[h];
-        taken   = refresh_valid[h] && (refresh_grant[h] || holder || (refresh_runnable[h] && free));
-        renewed = taken && (refresh_grant[h] || refresh_runnable[h]);
+        wanted  = refresh_enabled[h] && refresh_zero_delay[h];
+        taken   = refresh_valid[h] && (refresh_grant[h] || holder || (wanted && free));
+        renewed = taken && (refresh_grant[h] || wanted);
         if (taken) begin
           rich_row[h]   <= refresh_row[h];
           rich_count[h] <= refresh_extra[h];
@@ -628,8 +630,9 @@ module bank #(
   // one a cycle are booked in the cycles that follow. A record books nothing
   // when its QP's entry of its kind is sure to be held when the record is
   // written: a table entry or the record two ahead that no access of this
-  // cycle clears, or the record one ahead, and no grant of the QP in grant_q.
-  // An access issued in the next cycle can still clear that entry, so the
+  // cycle clears, or the record one ahead, no grant of the QP in grant_q, and
+  // no withheld slot next cycle, whose drain passes over no QP. A sweep step
+  // or ring access issued next cycle can still clear that entry, so the
   // record is judged again one cycle later, from the tables as the record
   // will find them, and books then if it was passed over. A booked cycle
   // whose slot makes no drain while the half holds an entry is booked again.
@@ -640,6 +643,7 @@ module bank #(
   logic [1:0][4:0] slots_wanted;
   logic [1:0]      withhold_record;
   logic [1:0][3:0] booked_slot;
+  logic [1:0][3:0] withheld_slot;
   logic [1:0]      slot_missed;
 
   // Accesses of this cycle that clear a QP's entries, from registers where
@@ -684,7 +688,7 @@ module bank #(
           ahead = 1'b1;
         end
       end
-      if (g0_valid && grant_q_qp == early_qp[p][7:0]) begin
+      if ((g0_valid && grant_q_qp == early_qp[p][7:0]) || withheld_slot[early_qp[p][0]][2]) begin
         ahead = 1'b0;
       end
       if (p == 1 && early_valid[0] && early_becn[0] == early_becn[1] && early_qp[0] == early_qp[1]) begin
@@ -715,7 +719,6 @@ module bank #(
   end
 
   // the slot of a withheld cycle is the G1 four cycles after its withhold
-  logic [1:0][3:0] withheld_slot;
 
   always_ff @(posedge clk) begin
     if (rst || init_active) begin

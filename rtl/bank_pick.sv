@@ -24,7 +24,7 @@ module bank_pick (
   input  logic [1:0][1:0]  refresh_level,
   input  logic [1:0]       refresh_zero_delay,
   input  logic [1:0][6:0]  holder_row,
-  output logic [1:0]       refresh_runnable,
+  output logic [1:0]       refresh_enabled,
   output logic [1:0]       holder_runnable,
 
   input  logic [1:0]       becn_valid,
@@ -159,19 +159,17 @@ module bank_pick (
     end
   end
 
-  // QPs that can be granted in back-to-back cycles once they hold credit,
-  // for the extra credit rows; the refreshed QP is judged by its new flag
+  // for the extra credit rows: the refreshed QP's enable, and whether the
+  // holder can be granted in back-to-back cycles once it holds credit
   logic [255:0] runnable;
-  logic [255:0] runnable_now;
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      runnable[i]     = enable[i] && timer_zero[i] && class_ready[i];
-      runnable_now[i] = runnable[i] && zero_delay[i];
+      runnable[i] = enable[i] && timer_zero[i] && class_ready[i] && zero_delay[i];
     end
     for (int h = 0; h < 2; h++) begin
-      refresh_runnable[h] = runnable[{refresh_row[h], h[0]}] && refresh_zero_delay[h];
-      holder_runnable[h]  = runnable_now[{holder_row[h], h[0]}];
+      refresh_enabled[h] = enable[{refresh_row[h], h[0]}];
+      holder_runnable[h] = runnable[{holder_row[h], h[0]}];
     end
   end
 
