@@ -160,7 +160,7 @@ A QP is granted in the first cycle that both its credit and its timer allow and 
 
 A credit or BECN record at the pins in cycle t enters its bank's credit or BECN table at the end of cycle t + 3. It merges into the entry that its QP holds in that table, even one being cleared in that cycle, which then keeps only the new record. Otherwise it takes the lowest free entry, port 0's record before port 1's. An entry being cleared in that cycle is not free for another QP's record. An access of a QP's state in cycle d (a drain in cycle d, or a grant or reload in cycle d − 1) clears every entry of its QP at the end of cycle d + 1. Each half of a bank drains in every cycle in which it has an entry for one of its QPs that no access clears at the end of that cycle, unless a grant or reload of one of its QPs was made in the cycle before. In a cycle d whose grant cycle d − 1 the half did not withhold, an entry counts for this only if its QP has no credit or BECN record at the pins in cycle d − 2 or d − 1, so that a drain in a free slot never clears an entry that a record on its way would then renew. It drains the QP of its lowest such credit entry, or of its lowest such BECN entry when it has no such credit entry or when in the cycle before the bank's BECN table held more entries that no access was clearing than its credit table. So the half reaches its next entry in the cycle after a drain and drains one entry in every free slot. A record that enters an entry being cleared is drained at the next free slot.
 
-Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken, unless it will merge into an entry. It will merge when no grant or reload of its QP is made in cycle t + 1 and one of these holds: a record of that kind for the QP was at the pins in cycle t − 1, or in cycle t + 1 the QP has an entry of the record's kind that no access clears at the end of that cycle or a record of that kind was at the pins in cycle t − 2, and no access of the QP is made in cycle t + 1. A record on port 1 also merges when port 0 has a record of that kind for the same QP in cycle t. A record that was to merge but at the end of t + 3 takes a new entry or enters one being cleared, because an access of its QP in cycle t + 2 clears the entry, withholds a cycle all the same, the first from t + 5 on that no earlier record has taken. So two records for two QPs of one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle withheld for another reason counts as taken all the same. When the slot of a cycle g taken in this way makes no drain (a reload or a ring access takes it) while the half has an entry that no access clears at the end of cycle g + 1, the half takes one more cycle, the first from g + 4 on. A half's fixed withheld cycle gives way to a cycle taken in this way for the other half of the bank. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle (a drain held back for a record on its way does not count), and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
+Every credit or BECN record that the block takes for a QP of a half, at the pins in cycle t, withholds one grant cycle of that half, the first from t + 4 on that no earlier record has taken, unless it will merge into an entry. It will merge when no grant or reload of its QP is made in cycle t + 1, its half does not withhold grant cycle t + 1 (whose slot in t + 2 drains the lowest entry and may clear the QP's), and one of these holds: a record of that kind for the QP was at the pins in cycle t − 1, or in cycle t + 1 the QP has an entry of the record's kind that no access clears at the end of that cycle or a record of that kind was at the pins in cycle t − 2, and no access of the QP is made in cycle t + 1. A record on port 1 also merges when port 0 has a record of that kind for the same QP in cycle t. A record that was to merge but at the end of t + 3 takes a new entry or enters one being cleared, because a CCTI sweep step or ring access of its QP in cycle t + 2 clears the entry, withholds a cycle all the same, the first from t + 5 on that no earlier record has taken. So two records for two QPs of one half in one cycle withhold two cycles in a row, and the slot that each withheld cycle frees drains an entry. A cycle that the half withholds for another reason, such as its fixed cycle, is taken all the same, and the record then withholds no further cycle. When the slot of a cycle g taken in this way makes no drain (a reload or a ring access takes it) while the half has an entry that no access clears at the end of cycle g + 1, the half takes one more cycle, the first from g + 4 on. A half's fixed withheld cycle gives way to a cycle taken in this way for the other half of the bank. At most 16 such cycles of a half wait at once, and a record beyond them withholds none. A half also withholds grant cycle x when in cycle x − 3 its bank's credit or BECN table holds five entries or more with one for a QP of the half that no access clears at the end of that cycle. Drains, CCTI sweep steps and ring accesses of QP state share one wait count in each half. A cycle in which the half has such an operation and does not issue it is a waited cycle (a drain held back for a record on its way does not count), and an issue restarts the count. After four waited cycles in a row, the last of them in cycle y − 1, the half withholds grant cycles y + 3 to d + 3, where d is the cycle in which the operation is made. For example, a drain that waits in cycles t + 4 to t + 7 withholds t + 11 to t + 15 and is made in t + 12.
 
 A BECN at the pins in cycle t raises the index that every grant of the QP reads from cycle t + 2 on. It clears the zero-delay flag from cycle t + 4 until a read in cycle t + 3 or later takes effect. When the QP's latest grant or reload lies in cycles t − 4 to t + 1, and no reload of the QP is waiting, the reload takes grant cycle t + 5 and sets the expiry as a grant in that cycle would. A BECN in cycle t + 1 or t + 2 therefore adds its increase to the waiting reload and makes none of its own, while one in cycles t + 4 to t + 9 finds the reload within its window and reloads the QP a second time. Reloads go ahead of grants, the lower bank first, and one bank's reloads never take consecutive cycles.
 

@@ -45,7 +45,7 @@ class     4     Port and VL
 
 A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl``. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
 
-Each memory half also keeps the credit beyond the level, up to seven, for one QP, so that a QP with more than three credits keeps ``cl`` at 3 between refreshes. A grant of that QP is paid from the count while it lasts and leaves ``cl`` as it is. Every grant's refresh takes the count for its QP. Any other access of the half (reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) takes it only for a QP that can be granted in back-to-back cycles, one with ``en`` and ``tz`` set, its class ready and the zero-delay flag that the access leaves set. It takes it from a holder that has no credit beyond its level, that cannot itself be granted in back-to-back cycles, that has not been granted for 64 cycles since it took the count, or that has had its timer loaded with a nonzero delay or frozen for a BECN reload since. Such an access starts the holder's 64 cycles again, so the drain of another QP that follows cannot take the count of a QP that has just been given credit. An access of the holder itself always replaces the count, so a QP_STATE write that lowers the holder's credit lowers its level. A zero-delay QP with credit therefore stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing).
+Each memory half also keeps the credit beyond the level, up to seven, for one QP, so that a QP with more than three credits keeps ``cl`` at 3 between refreshes. A grant of that QP is paid from the count while it lasts and leaves ``cl`` as it is. Every grant's refresh takes the count for its QP. Any other access of the half (reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) takes it only for a QP with ``en`` set and the zero-delay flag that the access leaves set, whose timer may still be running. It takes it from a holder that has no credit beyond its level, that cannot be granted in back-to-back cycles now (``en``, ``tz``, ``zd`` and its class ready), that has not been granted for 64 cycles since it took the count, or that has had its timer loaded with a nonzero delay or frozen for a BECN reload since. Such an access starts the holder's 64 cycles again, so the drain of another QP that follows cannot take the count of a QP that has just been given credit. An access of the holder itself always replaces the count, so a QP_STATE write that lowers the holder's credit lowers its level. A zero-delay QP with credit therefore stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing).
 
 Pick and grant
 ~~~~~~~~~~~~~~
@@ -100,11 +100,11 @@ QP state and events
 
 The 64-bit state word holds PSN (24 bits), end-to-end credit (16), table index (9) and packet length (13). Even QPs are in one memory and odd QPs in the other. BECNs and credit records are written into pending tables in the bank, eight entries each, two cycles after the west input register. Every read of a QP's state adds and clears its pending entries, so a record needs a memory slot only to drain. Each half drains the QP of its lowest credit entry, or of its lowest BECN entry when it has no credit entry, and leaves out the entries that an access already in the pipeline clears at the end of that cycle (an access at G1 in cycle d clears them at the end of d + 1). In a slot that the half's withhold did not make, it also leaves out every QP with a record in the west input register or the decode register, since that record would reach the table as the drain clears the entry and need a withheld cycle of its own. So a half reaches its next entry in the cycle after a drain, and drains one entry in every slot that its grants, reloads and ring accesses leave free. A record that merges into an entry being cleared keeps the entry, and the next free slot drains it.
 
-A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Every credit or BECN record that will take a new entry also withholds one grant cycle of its QP's half. The event receiver passes each record's kind and QP from the west input register (t + 1), a cycle before the decoded record, and each bank counts the records of each half in a count of booked cycles. A record books nothing when the entry that it will merge into is sure to be held when it reaches the table: its QP has an entry of its kind, or a record of that kind two cycles ahead, that no access of this cycle clears, or a record of that kind one cycle ahead, and no grant of the QP is in ``grant_q``. A sweep step or ring access in the next cycle can still clear that entry, so the bank judges the record again a cycle later, at the decode register, from the tables as the record will find them, and books its cycle then if it now takes a new entry or one being cleared. A booked cycle whose slot makes no drain, because a reload or ring access takes it, while the half still has an entry, is booked again. A half with a booked cycle, or a record arriving, withholds the pick of that cycle, which frees its memory slot four cycles after the pins, when the record's entry has been written. A half's fixed cycle gives way to a booked cycle of the other half, so that a bank with ready QPs in both halves keeps one half to grant, and the workload's sustained window keeps one grant per cycle. The drain takes the BECN table first when, in the cycle before, it held more waiting entries than the credit table, so that bursts of both kinds drain in turn. A single ready QP is therefore granted in ten cycles out of eleven, less one for each record of its half, and a bank with ready QPs in both halves in every cycle.
+A memory half withholds its candidates in one cycle out of eleven (the even half at phase 0, the odd half at phase 5), and in further cycles while the bank's tables hold five or more entries and the half has one that no access clears at the end of that cycle, or while an operation (drain, CCTI sweep step, ring access) has waited four cycles. A template write or an enable that has waited four cycles withholds both halves, and a CCT ring access that has waited four cycles masks its port for one pick. Every credit or BECN record that will take a new entry also withholds one grant cycle of its QP's half. The event receiver passes each record's kind and QP from the west input register (t + 1), a cycle before the decoded record, and each bank counts the records of each half in a count of booked cycles. A record books nothing when the entry that it will merge into is sure to be held when it reaches the table: its QP has an entry of its kind, or a record of that kind two cycles ahead, that no access of this cycle clears, or a record of that kind one cycle ahead, no grant of the QP is in ``grant_q``, and the half's next slot is not that of a withheld cycle, whose drain passes over no QP. A sweep step or ring access in the next cycle can still clear that entry, so the bank judges the record again a cycle later, at the decode register, from the tables as the record will find them, and books its cycle then if it now takes a new entry or one being cleared. A booked cycle whose slot makes no drain, because a reload or ring access takes it, while the half still has an entry, is booked again. A half with a booked cycle, or a record arriving, withholds the pick of that cycle, which frees its memory slot four cycles after the pins, when the record's entry has been written. A half's fixed cycle gives way to a booked cycle of the other half, so that a bank with ready QPs in both halves keeps one half to grant, and the workload's sustained window keeps one grant per cycle. The drain takes the BECN table first when, in the cycle before, it held more waiting entries than the credit table, so that bursts of both kinds drain in turn. A single ready QP is therefore granted in ten cycles out of eleven, less one for each record of its half, and a bank with ready QPs in both halves in every cycle.
 
 Records are registered at the west edge in the cycle after the pins (t + 1), decoded (t + 2), registered in each bank (t + 3) and written into the tables at the end of t + 3. A bank takes up to two records per cycle, one from each port. Each table holds eight entries and merges records for a QP that it already holds. The expiry scan ignores a lane that was written in the cycle before, since the word that it reads was fetched before the write (the pick-pipeline model's stale-scan counterexample). The word that any access writes in G2, the charged word of a grant or of a drain among them, is forwarded to the next G2 of the same QP in place of the memory word (the model's lost-update counterexample).
 
-These rules give the rate that the interface manual allows a bank (Bawku-TG interface, West event ports). The slowest case has every record for QPs of one half, no ring access, and that half granted in every cycle, so that it drains only in withheld cycles. A record at the pins in cycle t books a withheld grant cycle from t + 4 on, whose slot at t + 5 or later drains one entry, and the half reaches a new entry in every slot. A burst of eight records at two per cycle from cycle t books eight cycles in a row from t + 4, so its first entry is cleared at the end of t + 6 and the eighth by the end of t + 13, while at most eight of its entries are held at once. Records that follow the burst at one every two cycles book cycles behind it, and each finds an entry free, since the table loses one entry per cycle until its bookings are served. Two records for one QP need one slot if the first one's entry is still held when the second arrives, and two slots if a drain clears it in between. A drain in a free slot passes over the QP, and one in a withheld slot that clears it is seen in t + 1 or t + 2 of the second record, which then books its own cycle, at most one cycle later than a record for a new QP would. A burst that follows at the next cycle therefore still finds the entries that the derivation above gives. A reload or ring access that takes a booked slot books the cycle again, and the table threshold and the four-cycle wait add slots beyond the bookings.
+These rules give the rate that the interface manual allows a bank (Bawku-TG interface, West event ports). The slowest case has every record for QPs of one half, no ring access, and that half granted in every cycle, so that it drains only in withheld cycles. A record at the pins in cycle t books a withheld grant cycle from t + 4 on, whose slot at t + 5 or later drains one entry, and the half reaches a new entry in every slot. A burst of eight records at two per cycle from cycle t books eight cycles in a row from t + 4, so its first entry is cleared at the end of t + 6 and the eighth by the end of t + 13, while at most eight of its entries are held at once. Records that follow the burst at one every two cycles book cycles behind it, and each finds an entry free, since the table loses one entry per cycle until its bookings are served. Two records for one QP need one slot if the first one's entry is still held when the second arrives, and two slots if a drain clears it in between. A drain in a free slot passes over the QP, and only the drain of a withheld slot can clear it. The second record books in t + 1 whenever the slot of t + 2 is a withheld one, so it books as early as a record for a new QP would, and a burst that follows at the next cycle still finds the entries that the derivation above gives. A burst of eight leaves no spare entry, so a booking one cycle later than that drops the burst's last record. A reload or ring access that takes a booked slot books the cycle again, and the table threshold and the four-cycle wait add slots beyond the bookings.
 
 Credit lost to the 65,535 ceiling is flagged in ERRORS bit 5 from version 2. Each pending credit entry has a flag, set at the end of t + 3 when a record merges into the entry, or two records share a new one, and the entry's sum passes 65,535. Each memory half registers the carry out of 16 bits of its G2 add of pending credit to the stored or forwarded credit, as it is, at the end of G2, and sets its flag at the end of G3 if the access was valid and was not a ring write of QP_STATE, which replaces the credit. Every other access of a half counts (grant, reload, drain, CCTI sweep step, ring read, port change). The reset sweep writes without a read, and a slot without pending credit has no carry. The flags of all banks are ORed into ERRORS in the next cycle, so a clip at a grant's slot is in ERRORS from g + 5, and a merge's from t + 5. The new registers sit on the plain core clock, with no clock gate and no scheduled offset.
 
