@@ -371,14 +371,15 @@ The runs at 0.75 ns check function only, since the block is timed at 0.8 ns. A c
 Scheduling bound
 ~~~~~~~~~~~~~~~~
 
-The bench checks the interface manual's scheduling bound (Bawku-TG interface, Scheduling, Bounds) for every QP of every bank in every run. The bound counts picks by the withhold flags, which the ports do not show, so a monitor is bound into each bank's pick and reads the pick's own signals. Sign-off's bench must not reach inside the design, so the monitor is left out of the bench that sign-off runs, and the project's own build of the bench (``make bench-relations``) binds it and runs every run of the list, as sign-off runs it, and every run at two more clock relations.
+The bench checks the interface manual's scheduling bound (Bawku-TG interface, Scheduling, Bounds) for every QP of every bank in every run. The bound counts picks by the withhold flags, which the ports do not show, so a monitor is bound into each bank's pick and reads the pick's own signals and the class flags of the grant arbiter. Sign-off's bench must not reach inside the design, so the monitor is left out of the bench that sign-off runs, and the project's own build of the bench (``make bench-relations``) binds it and runs every run of the list, as sign-off runs it, and every run at two more clock relations.
 
 =============================== ==========================================================================
 Signals                         Use
 =============================== ==========================================================================
 ``en``, ``tz``, ``cl``, the     The QP is ready apart from the withhold while ``en`` and ``tz`` are set,
-registered class flag, the      ``cl`` is above 0, its class flag is set and its ``tz`` is not being
-``tz`` clear                    cleared
+``tz`` clear, the QP's class,   ``cl`` is above 0, its ``tz`` is not being cleared, and its class is
+the grant arbiter's class       granted by the flags of the pick's P2, one cycle after the pick. The
+flags (``ok_now``)              QP's registered class flag lags those flags by a cycle
 ``withhold_even``,              Registered as the pick registers them, they give the picks in which each
 ``withhold_odd``                half offers candidates
 ``ready``, ``grant_q`` decode   The pick's own ready vector, against which the registered flags are
@@ -397,9 +398,9 @@ First rule                      A wait passes the manual's count of grants of it
 Second rule                     Four grants of the bank in a row within a wait go to the other half
 Alignment                       A granted QP was not ready, or its half was withheld, in the pick two
                                 cycles before
-Withhold copy                   A QP outside ``grant_q`` that is ready apart from the withhold is in the
-                                pick's ready vector while the registered flag of its half is set, or out
-                                of it while the flag is clear
+Withhold copy                   A QP outside ``grant_q`` that is ready apart from the withhold, by its
+                                registered class flag, is in the pick's ready vector while the registered
+                                flag of its half is set, or out of it while the flag is clear
 =============================== ==========================================================================
 
 A failure is an ``$error`` that names the cycle, the bank, the QP, the cycle from which it was ready and the count, and it stops the run. Every run ends with a line for each bank that gives its picks, the picks that withheld each half, the waits that a grant ended, the worst count with its QP, and the longest run of grants to the other half. Sign-off's bench runs, on the RTL and on netlists, and its mutant runs go without the monitor and report none, and ``make bench-relations`` fails a run that reports none. ``make bench-relations-bad`` builds the bench with the released pick and with a pick that holds its pointers at a hidden QP, and each of the cases of tests/cases/bench_relations_bad.txt must fail on the rule that it names. The released pick fails ``saturate`` at the relation of design review P9 and in the run list, ``full_load`` and ``withhold``, each on the second rule, and the other pick fails ``full_load`` on the second rule and ``withhold`` on the first.

@@ -5,6 +5,8 @@ module pick_bound_check (
   input logic [255:0]      timer_zero,
   input logic [255:0][1:0] level,
   input logic [255:0]      class_ready,
+  input logic [255:0][3:0] qp_class,
+  input logic [15:0]       class_ok_p2,
   input logic [255:0]      waited,
   input logic [255:0]      granted,
   input logic [255:0]      ready,
@@ -25,8 +27,17 @@ module pick_bound_check (
   // the pick's own ready vector, so a copy out of step fails
   logic [1:0] held_now = '0;
 
-  // the two picks before this cycle's, whose grants are in grant_q now and next
-  logic [1:0][255:0] ready_before;
+  // The pick's class flops lag the central flags by a cycle, and P2 checks
+  // the candidates against the central ones, with grant_q's reservation and
+  // the port hold. A pick's QPs are judged by the flags of its own P2, one
+  // cycle later, which the bind reaches in the grant arbiter, so a QP whose
+  // class P2 masks is not ready in that pick.
+  logic [255:0]      base_before;
+  logic [255:0][3:0] class_before;
+
+  // the pick two cycles back, whose grant is in grant_q now, and the
+  // withhold flags of the two picks before this cycle's
+  logic [255:0]      ready_judged;
   logic [1:0][1:0]   held_before;
   int                picks_seen;
 
@@ -55,7 +66,7 @@ module pick_bound_check (
 
   function automatic void clear();
     foreach (open[q]) open[q] = 0;
-    ready_before = '0;
+    ready_judged = '0;
     held_before = '0;
     picks_seen = 0;
     counted = '{0, 0};
@@ -132,13 +143,21 @@ module pick_bound_check (
   endfunction
 
   always @(posedge clk) begin
+    logic [255:0] base_now;
     logic [255:0] ready_now;
+    logic [255:0] judged;
     int q;
     int h;
 
-    // ready apart from the withhold
+    // ready apart from the withhold, by the pick's own flops
+    for (q = 0; q < 256; q++) begin
+      base_now[q] = enable[q] && timer_zero[q] && !waited[q] && level[q] != 2'd0;
+      ready_now[q] = base_now[q] && class_ready[q];
+    end
+
+    // the previous cycle's pick, by the class flags of its P2
     for (q = 0; q < 256; q++)
-      ready_now[q] = enable[q] && timer_zero[q] && !waited[q] && level[q] != 2'd0 && class_ready[q];
+      judged[q] = base_before[q] && class_ok_p2[class_before[q]];
 
     if (rst) begin
       armed = 1;
@@ -151,13 +170,15 @@ module pick_bound_check (
                  cycle, bank, 256 * bank + q, ready[q], half_name(q % 2), held_now[q % 2]);
         end
 
-      if (picks_seen >= 2) pick_step(cycle - 2, ready_before[1], held_before[1]);
+      if (picks_seen >= 2) pick_step(cycle - 2, ready_judged, held_before[1]);
       picks[bank]++;
       for (h = 0; h < 2; h++) if (held_now[h]) withheld[bank][h]++;
-      ready_before = {ready_before[0], ready_now};
+      ready_judged = judged;
       held_before = {held_before[0], held_now};
       picks_seen++;
     end
+    base_before = rst ? '0 : base_now;
+    class_before = qp_class;
 
     held_now = rst ? 2'b00 : {withhold_odd, withhold_even};
     cycle++;
@@ -172,6 +193,8 @@ bind bank_pick pick_bound_check bound_check (
   .timer_zero    (timer_zero),
   .level         (level),
   .class_ready   (class_ready),
+  .qp_class      (qp_class),
+  .class_ok_p2   (bawku_tg.u_grant_arbiter.ok_now),
   .waited        (waited),
   .granted       (granted),
   .ready         (ready),
