@@ -87,6 +87,17 @@ layout-check: $(BUILD)/6_final.odb
 # misses a descriptor only with both. The test-mode
 # cases tie either clock mux's scan clock input to 0.
 #
+# The cases of release 2.4's mend put back release 2.3's judgement of a
+# record that is to merge, which looks neither at the accesses of t + 1 nor at
+# grant_q and is never made again (records_judged_once), and leave out the
+# second judgement alone (record_second_judgement_off). Both drop records of
+# record_renew, the first with x's records four cycles apart and the second
+# with them three cycles apart. A drain that passes over no QP
+# (drain_pass_over_off) and a booked slot that a reload takes without a new
+# booking (slot_rebook_off) each give a QP of zero_delay a grant one cycle
+# early. Release 2.3's take of the extra credit row (rich_row_2_3) grants
+# rich_drain's QP some twenty cycles late.
+#
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
 # answer (reply_words_reset), and a sweep that keeps a single flag for the
@@ -164,6 +175,11 @@ $(eval $(call bench_bad_case,core_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,
 $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,,no answer to a STATUS read after reset))
 $(eval $(call bench_bad_case,reply_words_reset,rtl/ring_node.sv,reset_read,,answered done with 0x0000000000000000$(comma) the register held))
 $(eval $(call bench_bad_case,sweep_tick_flag,rtl/bank.sv,ccti_tick,,tick periods lowered the index of qp))
+$(eval $(call bench_bad_case,records_judged_once,rtl/bank.sv,record_renew,,4 cycles apart to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,record_renew,,3 cycles apart to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,descriptor for qp 0x08d$(comma) none expected))
+$(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
+$(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
