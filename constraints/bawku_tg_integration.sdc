@@ -11,12 +11,12 @@ if {$block_mode ni {func shift}} {
 
 # Mean clock arrival at the block's registers, in ps, from an ideal edge at
 # the clock pin, against which the port budgets count. The figures are those
-# of the views of the release 2.3 layout, and the view check fails once they
+# of the views of the release 2.4 layout, and the view check fails once they
 # lie more than 5 ps from a new layout's.
 set insertion [dict get {
-    SS {core_clk 278.3 ring_clk 272.9 scan_clk 255.4}
-    TT {core_clk 212.1 ring_clk 204.8 scan_clk 193.9}
-    FF {core_clk 176.8 ring_clk 166.0 scan_clk 160.9}
+    SS {core_clk 270.3 ring_clk 256.6 scan_clk 247.4}
+    TT {core_clk 207.6 ring_clk 192.5 scan_clk 189.3}
+    FF {core_clk 174.6 ring_clk 156.3 scan_clk 158.7}
 } $::block_corner]
 
 # on-chip variation
