@@ -96,7 +96,12 @@ layout-check: $(BUILD)/6_final.odb
 # (drain_pass_over_off) and a booked slot that a reload takes without a new
 # booking (slot_rebook_off) each give a QP of zero_delay a grant one cycle
 # early. Release 2.3's take of the extra credit row (rich_row_2_3) grants
-# rich_drain's QP some twenty cycles late.
+# rich_drain's QP some twenty cycles late. A record that merges whatever its
+# half withholds in t + 1 (next_slot_merge) drops the last record of
+# record_renew's burst behind two records for one QP. An extra credit row
+# that a drain gives only to a QP whose timer has expired (row_taker_expired)
+# costs rich_drain's QP, drained while its timer still runs, grant cycles
+# after its third grant.
 #
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
@@ -180,6 +185,8 @@ $(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,record_rene
 $(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,descriptor for qp 0x08d$(comma) none expected))
 $(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
 $(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13))
+$(eval $(call bench_bad_case,next_slot_merge,rtl/bank.sv,record_renew,,2 cycles apart before the burst to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,row_taker_expired,rtl/bank_pick.sv,rich_drain,,drained before its timer compare in t + 40))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
