@@ -90,9 +90,12 @@ layout-check: $(BUILD)/6_final.odb
 # The cases of release 2.4's mend put back release 2.3's judgement of a
 # record that is to merge, which looks neither at the accesses of t + 1 nor at
 # grant_q and is never made again (records_judged_once), and leave out the
-# second judgement alone (record_second_judgement_off). Both drop records of
-# record_renew, the first with x's records four cycles apart and the second
-# with them three cycles apart. A drain that passes over no QP
+# second judgement alone (record_second_judgement_off). The first drops
+# records of record_renew with x's records four cycles apart. Since a record
+# books in t + 1 whenever its half withholds that cycle, only a CCTI sweep
+# step or ring access of its QP in t + 2 reaches the second judgement, and no
+# run makes one there, so record_second_judgement_off passes the bench and
+# make bench-bad fails on it. A drain that passes over no QP
 # (drain_pass_over_off) and a booked slot that a reload takes without a new
 # booking (slot_rebook_off) each give a QP of zero_delay a grant one cycle
 # early. Release 2.3's take of the extra credit row (rich_row_2_3) grants
