@@ -54,8 +54,15 @@ RELATIONS_TEN_LIST := tests/cases/bench_ten_banks.txt
 
 .PHONY: bench-ten-banks
 
-$(RELATIONS_TEN_BUILD)/obj/bench: $(RELATIONS_SOURCES)
-	$(call relations_build,$(RELATIONS_TEN_BUILD),-GNUM_BANKS=10 $^)
+# the design's own default of NUM_BANKS is set to ten in a copy, since the
+# bench instantiates it as sign-off does, with no parameter of its own
+$(RELATIONS_TEN_BUILD)/bawku_tg.sv: rtl/bawku_tg.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int NUM_BANKS = \)2$$/\110/' $< > $@
+	@! cmp -s $< $@ || { echo "bench-ten-banks: NUM_BANKS default not found in $<"; exit 1; }
+
+$(RELATIONS_TEN_BUILD)/obj/bench: $(RELATIONS_SOURCES) $(RELATIONS_TEN_BUILD)/bawku_tg.sv
+	$(call relations_build,$(RELATIONS_TEN_BUILD),$(patsubst rtl/bawku_tg.sv,$(RELATIONS_TEN_BUILD)/bawku_tg.sv,$(RELATIONS_SOURCES)))
 
 bench-ten-banks: $(RELATIONS_TEN_BUILD)/obj/bench $(RELATIONS_TEN_LIST)
 	scripts/bench_relations.sh $< $(RELATIONS_TEN_LIST) $(RELATIONS_TEN_BUILD) $(RELATIONS_JOBS)
