@@ -80,7 +80,7 @@
       "+test=resets +core_ns=0.75",
       "+test=ring+reset_read +ring_ns=8.37 +ring_phase_ns=6.05",
       "+test=credit +ring_phase_ns=3.3",
-      "+test=overflow+drain_rate+ccti_tick+record_renew",
+      "+test=overflow+drain_rate+ccti_tick+record_renew+merge_cleared",
       "+test=saturate +ring_phase_ns=4.871",
       "+test=scan_mode+full_load+withhold +scan_clock +watchdog_ns=600000"
     ]
