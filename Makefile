@@ -93,9 +93,10 @@ layout-check: $(BUILD)/6_final.odb
 # second judgement alone (record_second_judgement_off). The first drops
 # records of record_renew with x's records four cycles apart. Since a record
 # books in t + 1 whenever its half withholds that cycle, only a CCTI sweep
-# step or ring access of its QP in t + 2 reaches the second judgement, and no
-# run makes one there, so record_second_judgement_off passes the bench and
-# make bench-bad fails on it. A drain that passes over no QP
+# step or ring access of its QP in t + 2 reaches the second judgement.
+# merge_cleared makes a ring read there, between two records of its QP, and
+# without the second judgement the zero-delay QP of the half keeps the grant
+# cycle that the later record withholds. A drain that passes over no QP
 # (drain_pass_over_off) and a booked slot that a reload takes without a new
 # booking (slot_rebook_off) each give a QP of zero_delay a grant one cycle
 # early. Release 2.3's take of the extra credit row (rich_row_2_3) grants
@@ -184,7 +185,7 @@ $(eval $(call bench_bad_case,ring_mux_scan_clock_tied,rtl/bawku_tg.sv,scan_mode,
 $(eval $(call bench_bad_case,reply_words_reset,rtl/ring_node.sv,reset_read,,answered done with 0x0000000000000000$(comma) the register held))
 $(eval $(call bench_bad_case,sweep_tick_flag,rtl/bank.sv,ccti_tick,,tick periods lowered the index of qp))
 $(eval $(call bench_bad_case,records_judged_once,rtl/bank.sv,record_renew,,4 cycles apart to half 0 of bank 0$(comma) records dropped))
-$(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,record_renew,,3 cycles apart to half 0 of bank 0$(comma) records dropped))
+$(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,merge_cleared,,merge_cleared: qp 0x050 granted in t + 5))
 $(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,descriptor for qp 0x08d$(comma) none expected))
 $(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
 $(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13))
