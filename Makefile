@@ -105,7 +105,15 @@ layout-check: $(BUILD)/6_final.odb
 # record_renew's burst behind two records for one QP. An extra credit row
 # that a drain gives only to a QP whose timer has expired (row_taker_expired)
 # costs rich_drain's QP, drained while its timer still runs, grant cycles
-# after its third grant.
+# after its third grant. A holder test of the row that takes a runnable QP for
+# one that cannot run (row_holder_runnable_inverted) hands rich_drain's QP's
+# row to the drain of an enabled QP without link credit, and a drain that
+# takes every credit entry for one with a record on its way
+# (credit_always_coming) waits for a withheld slot, so the same QP, dry, is
+# not granted in t + 9. A second judgement that always finds the entry ahead
+# has no case: it differs from the sources only when the record that the
+# first judgement merged behind was dropped, which no cycle-exact window
+# allows.
 #
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
@@ -188,9 +196,11 @@ $(eval $(call bench_bad_case,records_judged_once,rtl/bank.sv,record_renew,,4 cyc
 $(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,merge_cleared,,merge_cleared: qp 0x050 granted in t + 5))
 $(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,descriptor for qp 0x08d$(comma) none expected))
 $(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
-$(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13))
+$(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13$(comma)))
 $(eval $(call bench_bad_case,next_slot_merge,rtl/bank.sv,record_renew,,2 cycles apart before the burst to half 0 of bank 0$(comma) records dropped))
 $(eval $(call bench_bad_case,row_taker_expired,rtl/bank_pick.sv,rich_drain,,drained before its timer compare in t + 40))
+$(eval $(call bench_bad_case,row_holder_runnable_inverted,rtl/bank_pick.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13$(comma)))
+$(eval $(call bench_bad_case,credit_always_coming,rtl/qp_state.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 9$(comma)))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
