@@ -1,6 +1,7 @@
 # u_ring_node.ring_in_strobe_q loads the complement of its D input through a
-# new inverter, declared with its net in front of the register
-/^ SDFH[^ ]* \\u_ring_node\.ring_in_strobe_q\$_SDFF_PP0_ /{
+# new inverter, declared with its net in front of the register; the match
+# takes any suffix of the register's name, which synthesis gives by its kind
+/^ SDFH[^ ]* \\u_ring_node\.ring_in_strobe_q\$_[A-Z0-9_]*_ /{
 :statement
 /;$/!{
 N
