@@ -448,12 +448,12 @@ The mends of release 2.4 (the record whose entry an access clears before it arri
      - Credit records for QP X at t and t + 2 and a burst of eight records for eight other QPs of the half at t + 3 to t + 6, with grant cycle t + 3 the half's fixed one. X's second record merged in t + 1, the drain of the withheld slot in t + 4 cleared X's entry, and the second judgement booked from t + 7, one cycle after a record for a new QP would have. At the end of t + 9 the burst's last record found the table full and was dropped.
      - high
      - A record books in t + 1 whenever its half withholds grant cycle t + 1, since the drain of that slot passes over no QP. The second judgement is left to CCTI sweep steps and ring accesses.
-     - ``record_renew``, the case of the finding; bad case ``records_judged_once``
+     - ``record_renew``, the case of the finding at both halves, with the second record three cycles behind, with BECNs, and in rounds of 40 cycles; bad cases ``next_slot_merge`` and ``records_judged_once``
    * - T2
      - A QP enabled with zero delay and then given credit by a record drained before its first timer compare took no extra credit, since the row went only to a QP whose timer had expired. Its first three grants used its level of 3, and it lost grant cycles while it held seven credits.
      - high
      - A non-grant access takes the row for an enabled QP that the access leaves at zero delay, whose timer may still run. A holder keeps the row only while it can be granted in back-to-back cycles.
-     - ``rich_drain``, the case of the finding; bad case ``rich_row_2_3``
+     - ``rich_drain``, the case of the finding at both halves; bad cases ``row_taker_expired`` and ``rich_row_2_3``
    * - T3
      - "A cycle withheld for another reason counts as taken all the same" could mean that the booking is satisfied by that cycle or moved past it, and the two readings give different grant cycles.
      - low

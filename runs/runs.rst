@@ -39,6 +39,10 @@ release_2_3.rst, second trial       GDS, flow only  +14.9 fl  0           +11.3 
 release_2_3.rst, third trial        GDS, flow only  +5.1 fl   0           +9.5 fl   0          0 / -      18,322 fl
 release_2_3.rst, first 2.3 run      GDS, sign-off   +10.5     0           +8.5      0          0 / 0      18,322 fl
 release_2_3.rst, 2.3 run            GDS, sign-off   +7.7      0           +11.1     0          0 / 0      18,298 fl
+release_2_4.rst, first trial        placement       −9.1 pl   −42.6 pl    +19.1 pl  not routed not routed 18,484 fl
+release_2_4.rst, second trial       GDS, slack only +7.9      0           +9.6      0          0 / -      19,085 fl
+release_2_4.rst, third trial        GDS, flow only  +6.5 fl   0           +10.4 fl  0          0 / -      19,067 fl
+release_2_4.rst, 2.4 run            GDS, sign-off   +11.6     0           +8.6      0          0 / 0      19,067 fl
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
-"sh" marks a hold figure from the shift mode, and "fl" a figure from the flow's own report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.
+"sh" marks a hold figure from the shift mode, "fl" a figure from the flow's own report and "pl" one from its placement report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.
