@@ -207,7 +207,7 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - 336.6 / 212.4 ps (a ``cand`` register)
      - 27.6 / 25.0 ps over the core tree, 1.8 / 3.2 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (278.3 ps at SS, 176.8 ps at FF), and ring_clk earlier than to the ring's registers by 272.9 ps at SS and 166.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.3 views, which lie between 1.7 ps earlier and 8.9 ps later than release 2.2's (Release 2.3).
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (278.3 ps at SS, 176.8 ps at FF), and ring_clk earlier than to the ring's registers by 272.9 ps at SS and 166.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.4 views, which lie between 2.2 and 16.3 ps earlier than release 2.3's (Release 2.4).
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
@@ -328,7 +328,7 @@ The view check's largest difference between each view and the block's netlist ti
 
 The check passes on the release 2.4 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.53 ps in functional mode (the late clock to output of ``west1_blocks_sent`` at SS) and 1.01 ps in shift (the late clock to output of ``scan_out`` at SS), against 0.48 and 1.45 ps on the release 2.3 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.3 layout both fail as they must (``make signoff`` runs both).
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.4 layout both fail as they must (``make signoff`` runs both).
 
 Not checked
 -----------
