@@ -75,10 +75,8 @@ layout-check: $(BUILD)/6_final.odb
 # adding credit without setting the bit, a QP_STATE write setting it for the
 # credit that it discards, and the model counting one grant too few ahead of
 # a record. The drain cases put back release 2.2's drain of the used entries,
-# which drops records within the acceptance rate, and its rich row taken by
-# every refresh, which costs a zero-delay QP grant cycles after a drain of
-# another QP of its half. Neither applies to release 2.2's own sources. A
-# third leaves the records' bookings out of the withhold, so a half granted
+# which drops records within the acceptance rate and does not apply to
+# release 2.2's own sources. A second leaves the records' bookings out of the withhold, so a half granted
 # in every cycle drops records within the acceptance rate. A drain that
 # always takes the credit table first drops a BECN of drain_rate's pattern d.
 # A record that merges and still books a cycle, and a half's fixed cycle
@@ -99,18 +97,11 @@ layout-check: $(BUILD)/6_final.odb
 # cycle that the later record withholds. A drain that passes over no QP
 # (drain_pass_over_off) and a booked slot that a reload takes without a new
 # booking (slot_rebook_off) each give a QP of zero_delay a grant one cycle
-# early. Release 2.3's take of the extra credit row (rich_row_2_3) grants
-# rich_drain's QP some twenty cycles late. A record that merges whatever its
+# early. A record that merges whatever its
 # half withholds in t + 1 (next_slot_merge) drops the last record of
-# record_renew's burst behind two records for one QP. An extra credit row
-# that a drain gives only to a QP whose timer has expired (row_taker_expired)
-# costs rich_drain's QP, drained while its timer still runs, grant cycles
-# after its third grant. A holder test of the row that takes a runnable QP for
-# one that cannot run (row_holder_runnable_inverted) hands rich_drain's QP's
-# row to the drain of an enabled QP without link credit, and a drain that
-# takes every credit entry for one with a record on its way
-# (credit_always_coming) waits for a withheld slot, so the same QP, dry, is
-# not granted in t + 9. A second judgement that always finds the entry ahead
+# record_renew's burst behind two records for one QP. A drain that takes
+# every credit entry for one with a record on its way (credit_always_coming)
+# waits for a withheld slot, so rich_drain's QP, dry, is not granted in t + 9. A second judgement that always finds the entry ahead
 # has no case: it differs from the sources only when the record that the
 # first judgement merged behind was dropped, which no cycle-exact window
 # allows.
@@ -182,7 +173,6 @@ $(eval $(call bench_bad_case,port_slot_no_clip,rtl/qp_state.sv,stall+clip,,after
 $(eval $(call bench_bad_case,state_write_clips,rtl/qp_state.sv,stall+clip,,after a QP_STATE write over pending credit of 65$(comma)535$(comma) bit 5 expected 0))
 $(eval $(call bench_bad_case,model_grants_short,model/bawku_tg_model.sv,stall+clip,,read 0x000002 gave 0x0000000000000000$(comma) expected 0x0000000000000020))
 $(eval $(call bench_bad_case,drain_used_entries,rtl/qp_state.sv,drain_rate,,records dropped))
-$(eval $(call bench_bad_case,rich_row_any_refresh,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after a))
 $(eval $(call bench_bad_case,records_unbooked,rtl/bank.sv,drain_rate,,records dropped))
 $(eval $(call bench_bad_case,drain_credit_first,rtl/qp_state.sv,drain_rate,,after pattern d to half 0 of bank 0$(comma) records dropped))
 $(eval $(call bench_bad_case,records_all_booked,rtl/bank.sv,rich_refresh,,times in cycles t to t + 30 after two credit records for qp))
@@ -196,10 +186,7 @@ $(eval $(call bench_bad_case,records_judged_once,rtl/bank.sv,record_renew,,4 cyc
 $(eval $(call bench_bad_case,record_second_judgement_off,rtl/bank.sv,merge_cleared,,merge_cleared: qp 0x050 granted in t + 5))
 $(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,descriptor for qp 0x08d$(comma) none expected))
 $(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
-$(eval $(call bench_bad_case,rich_row_2_3,rtl/bank.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13$(comma)))
 $(eval $(call bench_bad_case,next_slot_merge,rtl/bank.sv,record_renew,,2 cycles apart before the burst to half 0 of bank 0$(comma) records dropped))
-$(eval $(call bench_bad_case,row_taker_expired,rtl/bank_pick.sv,rich_drain,,drained before its timer compare in t + 40))
-$(eval $(call bench_bad_case,row_holder_runnable_inverted,rtl/bank_pick.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 13$(comma)))
 $(eval $(call bench_bad_case,credit_always_coming,rtl/qp_state.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 9$(comma)))
 
 bench-bad:
@@ -233,10 +220,12 @@ pick-sweep:
 	@test "$$(cat $(PICK_BUILD)/sweep/status)" = 0 && grep -q '^PICK PASS' $(PICK_BUILD)/sweep/sweep.log
 
 # Bad cases of the pick, each a patch to rtl/bank_pick.sv: the pick of
-# release 2.1 (released), and a pick that holds its pointers at a QP that the
-# withhold hid (hold_hidden). Each must fail the sweep, and the target names
+# release 2.1 (released), a pick that holds its pointers at a QP that the
+# withhold hid (hold_hidden), and a credit level that a refresh sets to five
+# at most (level_five), one short of a lone QP's grants in every cycle. Each
+# must fail the sweep, and the target names
 # the checks that caught it. A missing patch fails the target.
-PICK_BAD_CASES := released hold_hidden
+PICK_BAD_CASES := released hold_hidden level_five
 PICK_BAD_JOBS ?= 2
 
 pick-sweep-bad-%:

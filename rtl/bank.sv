@@ -168,12 +168,7 @@ module bank #(
   logic        ring_settled;
 
   // pick unit wiring
-  logic             grant_hold;
   logic [1:0]       becn_in_flight;
-  logic [1:0][6:0]  rich_row;
-  logic [1:0][2:0]  rich_count;
-  logic [1:0][2:0]  refresh_extra;
-  logic [1:0]       refresh_grant;
   logic             withhold_even;
   logic             withhold_odd;
   logic             expire_valid;
@@ -184,10 +179,8 @@ module bank #(
   logic [15:0]      clear_low;
   logic [1:0]       refresh_valid;
   logic [1:0][6:0]  refresh_row;
-  logic [1:0][1:0]  refresh_level;
+  logic [1:0][2:0]  refresh_level;
   logic [1:0]       refresh_zero_delay;
-  logic [1:0]       refresh_enabled;
-  logic [1:0]       holder_runnable;
   logic             control_write;
   logic [7:0]       control_qp;
   logic             control_enable;
@@ -202,7 +195,6 @@ module bank #(
     .grant_qp           (grant_q_qp),
     .grant_high         (grant_q_high),
     .grant_low          (grant_q_low),
-    .grant_hold         (grant_hold),
     .withhold_even      (withhold_even),
     .withhold_odd       (withhold_odd),
     .expire_valid       (expire_valid),
@@ -214,9 +206,6 @@ module bank #(
     .refresh_row        (refresh_row),
     .refresh_level      (refresh_level),
     .refresh_zero_delay (refresh_zero_delay),
-    .holder_row         (rich_row),
-    .refresh_enabled    (refresh_enabled),
-    .holder_runnable    (holder_runnable),
     .becn_valid         (local_valid & local_becn),
     .becn_in_flight     (becn_in_flight),
     .becn_qp            (local_qp),
@@ -425,8 +414,6 @@ module bank #(
     .result_row             (refresh_row),
     .result_level           (refresh_level),
     .result_zero_delay      (refresh_zero_delay),
-    .result_extra           (refresh_extra),
-    .result_grant           (refresh_grant),
     .grant_result_oversize  (grant_result_oversize),
     .grant_result_psn       (grant_result_psn),
     .grant_result_length    (grant_result_length),
@@ -512,62 +499,6 @@ module bank #(
     .expire_word   (expire_word),
     .expire_lanes  (expire_lanes)
   );
-
-  // Credit beyond the level, kept for one QP of each half, so a missing
-  // refresh does not drop a rich QP's level below three. A grant's refresh
-  // takes the row. Any other access (drain, sweep step, ring access) takes it
-  // only for an enabled QP that the access leaves at zero delay, and only from
-  // a holder that has no credit left, cannot be granted back to back now
-  // (enabled, timer expired, class ready, zero delay), has not been granted
-  // for 64 cycles since it took the row, or had its timer loaded since. Such
-  // an access restarts the holder's 64 cycles, so a drain of another QP right
-  // after cannot take the credit of a QP just given it. An access of the
-  // holder itself always replaces its count.
-  localparam logic [6:0] RICH_IDLE = 7'd64;
-
-  logic [1:0][6:0] rich_idle;
-  logic            cleared_valid;
-  logic [7:0]      cleared_qp;
-
-  assign grant_hold = g0_grant && rich_row[grant_q_qp[0]] == grant_q_qp[7:1] && rich_count[grant_q_qp[0]] != 3'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rich_row   <= '0;
-      rich_count <= '0;
-      rich_idle  <= {2{RICH_IDLE}};
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        logic holder;
-        logic free;
-        logic wanted;
-        logic taken;
-        logic renewed;
-
-        holder  = refresh_row[h] == rich_row[h];
-        free    = rich_count[h] == 3'd0 || rich_idle[h] == RICH_IDLE || !holder_runnable[h];
-        wanted  = refresh_enabled[h] && refresh_zero_delay[h];
-        taken   = refresh_valid[h] && (refresh_grant[h] || holder || (wanted && free));
-        renewed = taken && (refresh_grant[h] || wanted);
-        if (taken) begin
-          rich_row[h]   <= refresh_row[h];
-          rich_count[h] <= refresh_extra[h];
-        end else if (grant_hold && grant_q_qp[0] == h[0]) begin
-          rich_count[h] <= rich_count[h] - 3'd1;
-        end
-
-        if (renewed) begin
-          rich_idle[h] <= '0;
-        end else if (cleared_valid && cleared_qp == {rich_row[h], h[0]}) begin
-          rich_idle[h] <= RICH_IDLE;
-        end else if (g0_grant && grant_q_qp == {rich_row[h], h[0]}) begin
-          rich_idle[h] <= '0;
-        end else if (rich_idle[h] != RICH_IDLE) begin
-          rich_idle[h] <= rich_idle[h] + 7'd1;
-        end
-      end
-    end
-  end
 
   // G4 delay registered at G5, then written with expiry = visit + delay
   // the nonzero test is registered with the delay, since the clear of tz
@@ -929,8 +860,6 @@ module bank #(
       clear_high[k] <= (clear_valid && clear_qp[7:4] == 4'(k)) || rst;
       clear_low[k]  <= clear_qp[3:0] == 4'(k) || rst;
     end
-    cleared_valid <= clear_valid && !rst;
-    cleared_qp    <= clear_qp;
   end
 
   always_comb begin

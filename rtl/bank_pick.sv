@@ -7,7 +7,6 @@ module bank_pick (
   input  logic [7:0]       grant_qp,
   input  logic [15:0]      grant_high,
   input  logic [15:0]      grant_low,
-  input  logic             grant_hold,
 
   input  logic             withhold_even,
   input  logic             withhold_odd,
@@ -21,11 +20,8 @@ module bank_pick (
 
   input  logic [1:0]       refresh_valid,
   input  logic [1:0][6:0]  refresh_row,
-  input  logic [1:0][1:0]  refresh_level,
+  input  logic [1:0][2:0]  refresh_level,
   input  logic [1:0]       refresh_zero_delay,
-  input  logic [1:0][6:0]  holder_row,
-  output logic [1:0]       refresh_enabled,
-  output logic [1:0]       holder_runnable,
 
   input  logic [1:0]       becn_valid,
   input  logic [1:0][7:0]  becn_qp,
@@ -52,7 +48,10 @@ module bank_pick (
 
   logic [255:0]      enable;
   logic [255:0]      timer_zero;
-  logic [255:0][1:0] level;
+  // The credit level counts to seven, since a QP granted in every cycle is
+  // granted five more times before the refresh of its first grant reaches
+  // the pick.
+  logic [255:0][2:0] level;
   logic [255:0]      zero_delay;
   logic [255:0][3:0] qp_class;
 
@@ -78,7 +77,7 @@ module bank_pick (
   logic [255:0] becn_hit;
   logic [255:0] becn_hold;
   logic [255:0] control_hit;
-  logic [1:0][1:0] level_in;
+  logic [1:0][2:0] level_in;
   logic [1:0]      zero_delay_in;
 
   always_comb begin
@@ -109,7 +108,7 @@ module bank_pick (
       refreshed[2*r + 1] = odd_hit[r];
     end
     for (int h = 0; h < 2; h++) begin
-      level_in[h]      = rst ? 2'd0 : refresh_level[h];
+      level_in[h]      = rst ? 3'd0 : refresh_level[h];
       zero_delay_in[h] = refresh_zero_delay[h] && !rst;
     end
   end
@@ -124,11 +123,10 @@ module bank_pick (
       timer_zero[i] <= ((timer_zero[i] && !(granted[i] && !zero_delay[i])) || expired[i])
                        && !waited[i] && !becn_hold[i];
 
-      // grant_hold: the grant is paid from the credit beyond the level
       if (refreshed[i]) begin
         level[i] <= level_in[i % 2];
-      end else if (granted[i] && !grant_hold && level[i] != 2'd0) begin
-        level[i] <= level[i] - 2'd1;
+      end else if (granted[i] && level[i] != 3'd0) begin
+        level[i] <= level[i] - 3'd1;
       end
 
       // a pending BECN or a new class hides the zero-delay path until the next state read
@@ -159,20 +157,6 @@ module bank_pick (
     end
   end
 
-  // for the extra credit rows: the refreshed QP's enable, and whether the
-  // holder can be granted in back-to-back cycles once it holds credit
-  logic [255:0] runnable;
-
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      runnable[i] = enable[i] && timer_zero[i] && class_ready[i] && zero_delay[i];
-    end
-    for (int h = 0; h < 2; h++) begin
-      refresh_enabled[h] = enable[{refresh_row[h], h[0]}];
-      holder_runnable[h] = runnable[{holder_row[h], h[0]}];
-    end
-  end
-
   // a copy of each half's withhold flag for each of its groups
   logic [1:0][7:0] group_withhold;
 
@@ -192,10 +176,14 @@ module bank_pick (
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       logic base;
-      base     = enable[i] && timer_zero[i] && !waited[i] && level[i] != 2'd0 && class_ready[i]
+      logic two;
+      logic three;
+      two      = level[i][2] || level[i][1];
+      three    = level[i][2] || (level[i][1] && level[i][0]);
+      base     = enable[i] && timer_zero[i] && !waited[i] && level[i] != 3'd0 && class_ready[i]
                  && !group_withhold[i % 2][i / 32];
-      ready[i] = base && (!granted[i] || (zero_delay[i] && level[i][1]));
-      stays[i] = zero_delay[i] && level[i][1] && (!granted[i] || level[i][0]);
+      ready[i] = base && (!granted[i] || (zero_delay[i] && two));
+      stays[i] = zero_delay[i] && two && (!granted[i] || three);
     end
   end
 
@@ -370,7 +358,10 @@ module bank_pick (
     cand_second_stays <= pick.second.stays;
   end
 
-  // register reads
-  assign read_control = {zero_delay[read_qp], level[read_qp], timer_zero[read_qp], 3'b000, qp_class[read_qp][2:0], qp_class[read_qp][3], enable[read_qp]};
+  // register reads; the level field reads 3 for three and more
+  logic [1:0] read_level;
+
+  assign read_level   = level[read_qp][2] ? 2'd3 : level[read_qp][1:0];
+  assign read_control = {zero_delay[read_qp], read_level, timer_zero[read_qp], 3'b000, qp_class[read_qp][2:0], qp_class[read_qp][3], enable[read_qp]};
 
 endmodule

@@ -62,10 +62,8 @@ module qp_state (
   // G3 results per half, from registers
   output logic [1:0]       result_valid,
   output logic [1:0][6:0]  result_row,
-  output logic [1:0][1:0]  result_level,
+  output logic [1:0][2:0]  result_level,
   output logic [1:0]       result_zero_delay,
-  output logic [1:0][2:0]  result_extra,
-  output logic [1:0]       result_grant,
 
   // G3 result of the grant or reload, from registers
   output logic             grant_result_oversize,
@@ -301,7 +299,6 @@ module qp_state (
   logic [1:0]       g3_valid;
   logic [1:0][6:0]  g3_row;
   logic [1:0][3:0]  g3_credit_small;
-  logic [1:0]       g3_grant;
   logic [1:0]       g3_no_late_becn;
   logic [1:0][8:0]  g3_index;
   logic [1:0]       g3_port;
@@ -318,7 +315,6 @@ module qp_state (
     g3_row             <= g2_row;
     g3_credit_small    <= g2_credit_small;
     for (int h = 0; h < 2; h++) begin
-      g3_grant[h]        <= g2_kind[h] == KIND_GRANT;
       g3_no_late_becn[h] <= !g2_late_becn[h];
       g3_index[h]      <= word_out[h][48:40];
       g3_port[h]       <= g2_port[h];
@@ -363,9 +359,7 @@ module qp_state (
 
       result_valid[h]      = g3_valid[h];
       result_row[h]        = g3_row[h];
-      result_level[h]      = (net > 4'd3) ? 2'd3 : net[1:0];
-      result_extra[h]      = (net > 4'd10) ? 3'd7 : ((net > 4'd3) ? 3'(net - 4'd3) : 3'd0);
-      result_grant[h]      = g3_grant[h];
+      result_level[h]      = (net > 4'd7) ? 3'd7 : net[2:0];
       // the zero-delay test runs on the written index at G3, off the read path
       result_zero_delay[h] = g3_no_late_becn[h] && {1'b0, g3_index[h]} < first_nonzero[g3_port[h]]
                              && !zero_delay_clear[g3_port[h]];

@@ -3,7 +3,7 @@ module pick_bound_check (
   input logic              rst,
   input logic [255:0]      enable,
   input logic [255:0]      timer_zero,
-  input logic [255:0][1:0] level,
+  input logic [255:0][2:0] level,
   input logic [255:0]      class_ready,
   input logic [255:0][3:0] qp_class,
   input logic [15:0]       class_ok_p2,
@@ -151,7 +151,7 @@ module pick_bound_check (
 
     // ready apart from the withhold, by the pick's own flops
     for (q = 0; q < 256; q++) begin
-      base_now[q] = enable[q] && timer_zero[q] && !waited[q] && level[q] != 2'd0;
+      base_now[q] = enable[q] && timer_zero[q] && !waited[q] && level[q] != 3'd0;
       ready_now[q] = base_now[q] && class_ready[q];
     end
 

@@ -36,7 +36,6 @@ module pick_tb;
   logic [15:0]                class_ok_next;
   logic [1:0]                 port_hold;
   logic [BANKS-1:0]           grant_hit;
-  logic [BANKS-1:0]           grant_hold;
   logic [BANKS-1:0]           withhold_even;
   logic [BANKS-1:0]           withhold_odd;
   logic [BANKS-1:0]           expire_valid;
@@ -46,7 +45,7 @@ module pick_tb;
   logic [BANKS-1:0][15:0]     clear_low;
   logic [BANKS-1:0][1:0]      refresh_valid;
   logic [BANKS-1:0][1:0][6:0] refresh_row;
-  logic [BANKS-1:0][1:0][1:0] refresh_level;
+  logic [BANKS-1:0][1:0][2:0] refresh_level;
   logic [BANKS-1:0][1:0]      refresh_zero_delay;
   logic [BANKS-1:0]           control_write;
   logic [BANKS-1:0][7:0]      control_qp;
@@ -73,14 +72,13 @@ module pick_tb;
   logic [7:0]                 grant_q_qp;
   logic [3:0]                 grant_q_class;
 
-  // QPs whose grants are paid from credit beyond the level
+  // QPs whose refresh always gives the top level
   logic [BANKS-1:0][QPS-1:0]  rich;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic [11:0] read_control;
 
     assign grant_hit[b]  = grant_q_hit[b] && !grant_q_reload;
-    assign grant_hold[b] = grant_hit[b] && rich[b][grant_q_qp];
 
     bank_pick u_pick (
       .clk                (clk),
@@ -90,7 +88,6 @@ module pick_tb;
       .grant_qp           (grant_q_qp),
       .grant_high         (grant_q_high[b]),
       .grant_low          (grant_q_low[b]),
-      .grant_hold         (grant_hold[b]),
       .withhold_even      (withhold_even[b]),
       .withhold_odd       (withhold_odd[b]),
       .expire_valid       (expire_valid[b]),
@@ -460,7 +457,7 @@ module pick_tb;
       end
 
       // the grant's own effect, seen by the pick in this cycle
-      if (!rich[b][k % QPS] && level[k] > 0) begin
+      if (level[k] > 0) begin
         level[k]--;
       end
       if (!zero_delay[k]) begin
@@ -533,9 +530,9 @@ module pick_tb;
         refresh_valid[b][h] = k >= 0;
         if (k >= 0) begin
           refresh_row[b][h]        = 7'((k % QPS) / 2);
-          level[k]      = rich[b][k % QPS] ? 3 : current.credit_level;
+          level[k]      = rich[b][k % QPS] ? 7 : current.credit_level;
           zero_delay[k] = keeps_zero_delay[k];
-          refresh_level[b][h]      = 2'(level[k]);
+          refresh_level[b][h]      = 3'(level[k]);
           refresh_zero_delay[b][h] = keeps_zero_delay[k];
           touch(k);
         end
