@@ -38,14 +38,14 @@ Flop      Bits  Meaning
 ========= ===== ===================================================================================
 ``en``    1     QP enabled
 ``tz``    1     Timer expired
-``cl``    2     Credit level: 0, 1, 2, or 3 for three and more
+``cl``    3     Credit level: 0 to 6, or 7 for seven and more
 ``zd``    1     Next delay is zero: the table index lies below the port's first nonzero CCT entry
 class     4     Port and VL
 ========= ===== ===================================================================================
 
 A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl``. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
 
-Each memory half also keeps the credit beyond the level, up to seven, for one QP, so that a QP with more than three credits keeps ``cl`` at 3 between refreshes. A grant of that QP is paid from the count while it lasts and leaves ``cl`` as it is. Every grant's refresh takes the count for its QP. Any other access of the half (reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) takes it only for a QP with ``en`` set and the zero-delay flag that the access leaves set, whose timer may still be running. It takes it from a holder that has no credit beyond its level, that cannot be granted in back-to-back cycles now (``en``, ``tz``, ``zd`` and its class ready), that has not been granted for 64 cycles since it took the count, or that has had its timer loaded with a nonzero delay or frozen for a BECN reload since. Such an access starts the holder's 64 cycles again, so the drain of another QP that follows cannot take the count of a QP that has just been given credit. An access of the holder itself always replaces the count, so a QP_STATE write that lowers the holder's credit lowers its level. A zero-delay QP with credit therefore stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing).
+``cl`` counts to 7 because the refresh comes late against a QP granted in every cycle. The refresh of a grant in cycle g sets ``cl`` at the end of cycle g + 3, and the first pick that it reaches makes the grant of cycle g + 6, so the QP's level must carry the grants of cycles g to g + 5 alone. A QP with six credits or more beyond the grants in flight therefore has level for every grant until its next refresh, and one with fewer has a level equal to its credit. The level belongs to the QP alone, so a zero-delay QP with credit stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing). Every access of the QP's state (grant, reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) refreshes ``cl`` in the same way, so a QP_STATE write that lowers the credit lowers the level, and no grant goes beyond the credit. QP_CONTROL reads the level as 0 to 3, 3 for three and more.
 
 Pick and grant
 ~~~~~~~~~~~~~~
