@@ -276,9 +276,9 @@ SIGNOFF_STEPS := bench-relations bench-relations-bad bench-ten-banks pick-sweep 
 # generated). OLD_HANDOFF holds that release's views after their check, as
 # make handoff handoff-check writes them in a checkout of its release commit
 # (build/bawku_tg/handoff there); every port's figures go to the build.
-OLD_HANDOFF ?= build/release_2_1/handoff
-OLD_RELEASE ?= 2.1
-NEW_RELEASE ?= 2.2
+OLD_HANDOFF ?= build/release_2_4/handoff
+OLD_RELEASE ?= 2.4
+NEW_RELEASE ?= 2.5
 VIEW_CHANGES := doc/integration_changes.rst
 
 .PHONY: view-changes

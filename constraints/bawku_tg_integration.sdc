@@ -11,12 +11,12 @@ if {$block_mode ni {func shift}} {
 
 # Mean clock arrival at the block's registers, in ps, from an ideal edge at
 # the clock pin, against which the port budgets count. The figures are those
-# of the views of the release 2.4 layout, and the view check fails once they
+# of the views of the release 2.5 layout, and the view check fails once they
 # lie more than 5 ps from a new layout's.
 set insertion [dict get {
-    SS {core_clk 270.3 ring_clk 256.6 scan_clk 247.4}
-    TT {core_clk 207.6 ring_clk 192.5 scan_clk 189.3}
-    FF {core_clk 174.6 ring_clk 156.3 scan_clk 158.7}
+    SS {core_clk 274.3 ring_clk 272.2 scan_clk 251.5}
+    TT {core_clk 209.5 ring_clk 206.4 scan_clk 191.4}
+    FF {core_clk 174.6 ring_clk 169.0 scan_clk 158.8}
 } $::block_corner]
 
 # on-chip variation
