@@ -43,9 +43,9 @@ Flop      Bits  Meaning
 class     4     Port and VL
 ========= ===== ===================================================================================
 
-A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl``. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
+A QP is ready when ``en`` and ``tz`` are set, ``cl`` is above 0, and its class and port are not masked. A grant lowers ``cl`` by one and clears ``tz`` unless ``zd`` is set, both from ``grant_q`` itself, so that the next cycle's pick sees them. When the charged credit returns from the state memory, ``cl`` is refreshed from it less the later grants of the QP still in flight. A credit record raises ``cl`` at the access that drains or merges it. ``zd`` is refreshed with every write of the table index, and reads as 0 while the QP has a pending BECN. Writing a nonzero delay to the QP's timer lane clears ``tz``.
 
-``cl`` counts to 7 because the refresh comes late against a QP granted in every cycle. The refresh of a grant in cycle g sets ``cl`` at the end of cycle g + 3, and the first pick that it reaches makes the grant of cycle g + 6, so the QP's level must carry the grants of cycles g to g + 5 alone. A QP with six credits or more beyond the grants in flight therefore has level for every grant until its next refresh, and one with fewer has a level equal to its credit. The level belongs to the QP alone, so a zero-delay QP with credit stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing). Every access of the QP's state (grant, reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) refreshes ``cl`` in the same way, so a QP_STATE write that lowers the credit lowers the level, and no grant goes beyond the credit. QP_CONTROL reads the level as 0 to 3, 3 for three and more.
+``cl`` counts to 7 because the refresh comes late against a QP granted in every cycle. The refresh of a grant in cycle g sets ``cl`` at the end of cycle g + 3, and the first pick that it reaches makes the grant of cycle g + 6, so the QP's level must carry the grants of cycles g to g + 5 alone. A QP with six credits or more beyond the grants in flight therefore has level for every grant until its next refresh, and one with fewer has a level equal to its credit less those grants. The level belongs to the QP alone, so a zero-delay QP with credit stays ready for the next cycle whatever accesses of other QPs of its half come before or after its own (Bawku-TG interface, Cycle timing). Every access of the QP's state (grant, reload, drain, CCTI sweep step, ring read or write of QP_STATE, port change) refreshes ``cl`` in the same way, so a QP_STATE write that lowers the credit lowers the level from its refresh on. Up to five grants picked before that refresh reaches the pick are charged after the write, against the written credit, which saturates at 0 (Bawku-TG interface, Rules where requests meet). QP_CONTROL reads the level as 0 to 3, 3 for three and more.
 
 Pick and grant
 ~~~~~~~~~~~~~~
@@ -74,8 +74,8 @@ Stage Work
 ===== ======================================================================================================
 G0    ``grant_q`` holds the grant. The bank updates ``tz`` and ``cl``. The link-credit tracker reserves ``max_blocks``
 G1    The bank registers the QP-state and template read addresses at the memories
-G2    State word and template arrive. Pending BECN and credit entries, and the charged word of an earlier grant of the same QP, are merged in. The word is charged (PSN + 1, credit − 1) and written back in the same cycle. ``cl`` is refreshed. The tracker commits the packet's blocks and releases the reservation
-G3    The port's CCT is read at the table index
+G2    State word and template arrive. Pending BECN and credit entries, and the charged word of an earlier grant of the same QP, are merged in. The word is charged (PSN + 1, credit − 1) and written back in the same cycle. The tracker commits the packet's blocks and releases the reservation
+G3    The port's CCT is read at the table index. ``cl`` and ``zd`` are refreshed
 G4    The delay returns. A timer write stores expiry = visit + delay in the QP's lane. The descriptor fields go to the descriptor builder
 ===== ======================================================================================================
 
