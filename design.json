@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload+rich_refresh",
-      "+test=zero_delay+idle_drain+rich_drain",
+      "+test=zero_delay+idle_drain+rich_drain+handover",
       "+test=paced +core_ns=0.75 +ring_phase_ns=2.63",
       "+test=becn+becn_table +ring_phase_ns=0.217",
       "+test=random_start+even_qp",
