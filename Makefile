@@ -106,6 +106,13 @@ layout-check: $(BUILD)/6_final.odb
 # first judgement merged behind was dropped, which no cycle-exact window
 # allows.
 #
+# Two cases cap the three-bit credit level that a refresh sets, at three
+# (level_three, release 2.4's level without its extra credit row) and at four
+# (level_four). In handover's exact case the first QP, granted alone from
+# t + 9, has no level left for its fourth or fifth grant before the refresh
+# of its first reaches the pick, and loses t + 12 to t + 14 or t + 13 and
+# t + 14.
+#
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
 # answer (reply_words_reset), and a sweep that keeps a single flag for the
@@ -188,6 +195,8 @@ $(eval $(call bench_bad_case,drain_pass_over_off,rtl/qp_state.sv,zero_delay,,des
 $(eval $(call bench_bad_case,slot_rebook_off,rtl/bank.sv,zero_delay,,descriptor for qp 0x15e$(comma) none expected))
 $(eval $(call bench_bad_case,next_slot_merge,rtl/bank.sv,record_renew,,2 cycles apart before the burst to half 0 of bank 0$(comma) records dropped))
 $(eval $(call bench_bad_case,credit_always_coming,rtl/qp_state.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 9$(comma)))
+$(eval $(call bench_bad_case,level_three,rtl/qp_state.sv,handover,,handover: qp 0x070 not granted in t + 12$(comma) t + 13$(comma) t + 14$(comma) t + 19$(comma) t + 20$(comma)))
+$(eval $(call bench_bad_case,level_four,rtl/qp_state.sv,handover,,handover: qp 0x070 not granted in t + 13$(comma) t + 14$(comma) t + 20$(comma)))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
