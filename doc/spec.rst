@@ -437,7 +437,10 @@ Version   Release   Change
 2         2.2       A round robin of its own in each memory half; registers and ID unchanged
 2         2.3       A QP record that takes a new entry books a withheld grant cycle of its half, and a drain reaches the next pending entry in the cycle after it, a CCTI sweep applies every tick counted before it began, the ring reply words keep their value through a core reset, and only a grant's refresh takes a half's extra credit from a QP still being granted; registers and ID unchanged
 2         2.4       A record whose entry an access clears before it arrives books a withheld cycle, a drain in a free slot passes over a QP with a record on its way, and a half's extra credit goes only to a QP that can be granted in back-to-back cycles; registers and ID unchanged
+2         2.5       Each QP's credit level counts to seven, and no memory half keeps extra credit for one QP, so a zero-delay QP with credit stays ready whichever QP of its half was granted before; registers and ID unchanged
 ========= ========= ==============================================================================
+
+Release 2.5 widens ``cl`` to three bits and removes each half's extra credit row (Per-QP pick state). It is laid out as a new base with the outline, pins, supply straps and bumps of release 2.4, and no register or field changes.
 
 Release 2.4 changes the booking and drain rules and the extra credit of a half again (Bawku-TG interface, Cycle timing). It is laid out as a new base with the outline, pins, supply straps and bumps of release 2.3, and no register or field changes.
 
