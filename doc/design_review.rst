@@ -453,9 +453,41 @@ The mends of release 2.4 (the record whose entry an access clears before it arri
      - A QP enabled with zero delay and then given credit by a record drained before its first timer compare took no extra credit, since the row went only to a QP whose timer had expired. Its first three grants used its level of 3, and it lost grant cycles while it held seven credits.
      - high
      - A non-grant access takes the row for an enabled QP that the access leaves at zero delay, whose timer may still run. A holder keeps the row only while it can be granted in back-to-back cycles.
-     - ``rich_drain``, the case of the finding at both halves; bad cases ``row_taker_expired`` and ``rich_row_2_3``
+     - ``rich_drain``, the case of the finding at both halves. Its bad cases ``row_taker_expired`` and ``rich_row_2_3`` edited the row, which release 2.5 removes (Release 2.5 change)
    * - T3
      - "A cycle withheld for another reason counts as taken all the same" could mean that the booking is satisfied by that cycle or moved past it, and the two readings give different grant cycles.
      - low
      - The manual says that such a cycle is taken and the record withholds no further cycle, as the count of booked cycles does.
      - The exact grant model in ``rich_refresh``, ``drain_rate`` and ``record_renew``
+
+Release 2.5 change
+------------------
+
+The mend of release 2.5 (a credit level of three bits for every QP in place of each memory half's extra credit row) was reviewed on the requirements and on the specification and interface manual as first written for release 2.5, with release 2.4's RTL beside them. The reviewer worked the cases by hand and ran probe tests in a copy of the bench, which are not part of the project. Of 880 directed cases of a zero-delay QP restarted by a record, alone or just after another QP of its half, none lost a grant cycle on the new RTL, and 366 did on release 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - A zero-delay QP with 60,000 credits, granted in every cycle that its half does not withhold, gets a QP_STATE write of credit 0. The write takes the half's fixed withheld cycle 3001 and reads the state in 3002, and its refresh reaches the pick of grant 3007. The grants of 3002 to 3006 were picked from the old level and are charged at credit 0. The specification said that no grant goes beyond the credit.
+     - medium
+     - No change of the RTL. The interface manual already counts every grant charged after such a write in the written credit, which saturates at 0, and release 2.4 gives the same grants. The specification now says that up to five grants picked before the write's refresh are charged against the written credit.
+     - ``rich_refresh`` counts the grants after a write of credit 2 from the ring's answer alone. No run counts them from the write's slot (README, Known weaknesses)
+   * - U2
+     - The specification's pipeline table refreshed ``cl`` at G2, where its text and the RTL refresh it at G3, and it said that a credit record raises ``cl`` and that a QP with few credits has a level equal to its credit.
+     - low
+     - The table refreshes ``cl`` and ``zd`` at G3, a record raises ``cl`` at the access that takes it, and the level is the credit less the grants in flight.
+     - Document only
+   * - U3
+     - The README, the integration notes and comments of the bench still described the extra credit row as current.
+     - low
+     - Updated for release 2.5.
+     - Document only
+
+The review also worked these cases, which held: the refresh of a grant in cycle g reaches the pick of the grant in g + 6, so the level carries six grants alone, and a QP with credit 6 ends exactly at g + 5; at the worst alignment the level at a pick is at least the refresh's level less three, above the three that the ``stays`` bit needs; the count of grants in flight at G2, G1 and G0 leaves reloads out; credit saturated at 15 only counts low; the ``ready`` and ``stays`` terms at two and three; a BECN meeting a run; reset; and QP_CONTROL reading 3 for levels 3 to 7. Drains, CCTI sweep steps and port changes that meet a run were worked by hand only. The review did not look at synthesis, timing, equivalence or the protocol models. The model of the pick pipeline (Bawku-TG protocol models) keeps the plan's two-bit level refreshed at G2 and was not run for release 2.5.
