@@ -111,7 +111,12 @@ layout-check: $(BUILD)/6_final.odb
 # (level_four). In handover's exact case the first QP, granted alone from
 # t + 9, has no level left for its fourth or fifth grant before the refresh
 # of its first reaches the pick, and loses t + 12 to t + 14 or t + 13 and
-# t + 14.
+# t + 14. Two more are whole-vector copies of mutants that survived the 2.5
+# run's mutant check on one QP or entry: a stays bit that is never set for a
+# QP granted in the pick's cycle (stays_three_off) costs handover's first QP
+# t + 11 and t + 14, and credit entry 6 taken as an even QP's by both halves'
+# drain searches (entry_six_even) drops records of drain_rate's pattern c
+# to the odd half of bank 1.
 #
 # Two cases put back faults of release 2.2: the ring node's reply words
 # cleared by a core reset, which the ring side can still take as a done
@@ -197,6 +202,8 @@ $(eval $(call bench_bad_case,next_slot_merge,rtl/bank.sv,record_renew,,2 cycles 
 $(eval $(call bench_bad_case,credit_always_coming,rtl/qp_state.sv,rich_drain,,rich_drain: qp 0x016 not granted in t + 9$(comma)))
 $(eval $(call bench_bad_case,level_three,rtl/qp_state.sv,handover,,handover: qp 0x070 not granted in t + 12$(comma) t + 13$(comma) t + 14$(comma) t + 19$(comma) t + 20$(comma)))
 $(eval $(call bench_bad_case,level_four,rtl/qp_state.sv,handover,,handover: qp 0x070 not granted in t + 13$(comma) t + 14$(comma) t + 20$(comma)))
+$(eval $(call bench_bad_case,stays_three_off,rtl/bank_pick.sv,handover,,handover: qp 0x070 not granted in t + 11$(comma) t + 14$(comma)))
+$(eval $(call bench_bad_case,entry_six_even,rtl/qp_state.sv,drain_rate,,drain_rate: ERRORS 0x02 after pattern c to half 1 of bank 1$(comma) records dropped))
 
 bench-bad:
 	@$(MAKE) --no-print-directory -j $(BENCH_BAD_JOBS) $(addprefix bench-bad-,$(BENCH_BAD_CASES))
