@@ -3,7 +3,25 @@ Bawku-TG integration
 
 Bawku-TG is delivered to the generator ASIC as a hard block, and the ASIC carries four copies of it. Each copy is one flat ASAP7 layout with its own clock trees, supply straps up to M9 and 14 SRAM macros inside. The chip connects its clocks, resets, test pins, the two east descriptor ports to the packet builder, the two west ports to the receive MAC and the register ring. This manual gives what the chip needs to place, supply, clock, constrain and reset each copy, and what the delivered views do and do not hold.
 
-Figures are from the release 2.4 layout, which ``make signoff`` builds from the sources of release 2.4 (run record Release 2.4), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+Figures are from the release 2.5 layout, which ``make signoff`` builds from the sources of release 2.5 (run record Release 2.5), and from the views made of it. They are to be refreshed with every new layout. ``make handoff`` writes each figure file anew, and ``make handoff-check`` compares them.
+
+Release 2.5
+-----------
+
+Release 2.5 mends one fault of release 2.4 (erratum below) and changes no register, field or ID (version 2). Its outline, pins and their table, supply straps and bumps are those of release 2.4. No rule of the interface manual changes. The block now meets the rule that a zero-delay QP with credit stays ready for the next cycle (Bawku-TG interface, Cycle timing) also when another QP of its half was granted or given credit before it, since each QP keeps its own credit level up to seven and no half keeps extra credit for one QP.
+
+The RTL change reaches every QP of every bank, so the block is a new layout, as releases 2.0, 2.2, 2.3 and 2.4 were:
+
+* Clock arrival. The mean arrival at the registers moved against release 2.4 by +4.0 ps for core_clk at SS (+1.9 ps at TT, 0.0 ps at FF), +15.6 ps for ring_clk at SS (+13.9 and +12.7 ps), and +4.1 ps for scan_clk in shift at SS (+0.1 ps at FF). The chip's tree must deliver each clock that much earlier than before, and the integration constraints carry the new figures (Clocks).
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by up to 106.8 ps at the late clock to output of ``west0_blocks_sent`` at SS and up to 61.7 ps at the ring outputs, whose budgets they still meet. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.49 ps in functional mode and 1.22 ps in shift.
+* Power and static drop. In the sustained phase of the workload run the block draws 104.70 mW at TT, against 105.14 mW for release 2.4, and 80.06 mW over the whole run against 80.16 mW. These figures rest on the kit's typical-only macro views and are estimates. The static drop is 0.74% on VDD and 0.69% on VSS, as before (Supply).
+
+.. include:: integration_changes.rst
+
+Erratum of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A zero-delay QP that is granted alone after another QP of its half loses one to three grant cycles: at the handover when the two were granted in turn, or after its own first three grants when it starts only after the other has run dry or stopped. Release 2.4 keeps the credit beyond a level of 3 for one QP of each half, and the refresh of the other QP's grants takes it away. In a half with two or more zero-delay QPs that take turns, expect up to three lost grant cycles at each handover.
 
 Release 2.4
 -----------
@@ -11,15 +29,15 @@ Release 2.4
 Release 2.4 mends two faults of release 2.3 (errata below) and changes no register, field or ID (version 2). Its outline, pins and their table, supply straps and bumps are those of release 2.3. Two rules seen at the pins change (Bawku-TG interface, Cycle timing):
 
 * A credit or BECN record books a withheld grant cycle of its QP's half whenever the entry that it would merge into can be cleared before it arrives: when a grant or reload of the QP is made in the cycle after the pins, when an access of the QP in that cycle clears the entry, or when the half withholds that cycle's grant, whose slot drains the lowest entry. A drain in a slot that the half did not withhold passes over a QP with a record at the pins in the two cycles before. Records for one QP that meet its drains therefore cost a zero-delay QP of the half a few more grant cycles than in release 2.3, and records within the acceptance rate are no longer dropped.
-* A zero-delay QP that has just been given credit keeps ready while it has credit, whatever accesses of other QPs of its half come before or after its own, and also when the credit arrives before the QP's first timer compare.
+* A zero-delay QP that has just been given credit keeps ready while it has credit, whatever accesses of other QPs of its half come before or after its own, and also when the credit arrives before the QP's first timer compare. It still loses grant cycles when it goes on alone after another QP of its half (Erratum of release 2.4).
 
 The RTL change reaches every bank, so the block is a new layout, as releases 2.0, 2.2 and 2.3 were:
 
 * Clock arrival. The mean arrival at the registers moved against release 2.3 by −8.0 ps for core_clk at SS (−4.5 ps at TT, −2.2 ps at FF), −16.3 ps for ring_clk at SS (−12.3 and −9.7 ps), and −8.0 ps for scan_clk in shift at SS (−2.2 ps at FF). The chip's tree must deliver each clock that much later than before, and the integration constraints carry the new figures (Clocks).
-* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by up to 74.4 ps at ``scan_in``'s setup slack in functional mode, where it has hundreds of picoseconds to spare, and by up to 37.5 ps at the blocks-sent outputs. The table below gives each port group's range, and ``make view-changes`` writes every port's figures on both sides into the hand-off folder (``view_changes.txt``). Every port meets its budget in sign-off, and the views match the block within 0.53 ps in functional mode and 1.01 ps in shift.
+* Port figures. Every port's setup and hold slack and clock to output under the integration constraints moved, by up to 74.4 ps at ``scan_in``'s setup slack in functional mode, where it has hundreds of picoseconds to spare, and by up to 37.5 ps at the blocks-sent outputs. Every port meets its budget in sign-off, and the views match the block within 0.53 ps in functional mode and 1.01 ps in shift.
 * Power and static drop. In the sustained phase of the workload run the block draws 105.14 mW at TT, against 103.44 mW for release 2.3, and 80.16 mW over the whole run against 79.15 mW. These figures rest on the kit's typical-only macro views and are estimates. The static drop is 0.74% on VDD and 0.69% on VSS (Supply).
 
-.. include:: integration_changes.rst
+Release 2.4's view changes against release 2.3 are given in release 2.4's own integration notes.
 
 Errata of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +193,7 @@ The block is fed by the chip's bumps over it, at the pitch of 25.92 um in both d
 
 The supply pins are the block's M9 straps, 2.0 um wide and as tall as the outline, every 6.48 um for each net: VSS centred at 1.0 + 6.48 k um and VDD at 4.24 + 6.48 k um from the west edge. The lower layers of the grid are inside the abstract's obstruction and have no pins. No chip wire may land on the block's M9 between its straps, and the chip's own grid must not cross the block on M9.
 
-Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.74% (5.15 mV) on VDD and 0.69% (4.82 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 105.14 mW there, 150 mA a rail, of which the 14 macros take 71.9 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 80.16 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
+Sign-off reads the static drop from these bump pads to the cells' pins, with the sustained phase's power at TT: 0.74% (5.15 mV) on VDD and 0.69% (4.82 mV) on VSS against the specification's 2%. The drop in the package and in the bumps is the chip's and comes on top. The block draws 104.70 mW there, 150 mA a rail, of which the 14 macros take 71.9 mW as sign-off counts them (the kit's macro views give each running clock pin 3.36 mW, and the specification's figures add 20.8 mW), and 80.16 mW over the whole workload run. Where the chip sizes its grid for a block that runs every macro clock on every cycle, it should take release 1.2's 133.65 mW (191 mA a rail).
 
 Clocks
 ------
@@ -193,30 +211,30 @@ Both functional clocks enter on the south edge and pass a clock mux that selects
      - Skew without offset SS / FF
    * - ``core_clk``
      - 800 ps
-     - 270.3 / 207.6 / 174.6 ps
-     - 360.1 / 228.7 ps (a ``cand`` register)
-     - 27.6 / 25.0 ps
+     - 274.3 / 209.5 / 174.6 ps
+     - 368.4 / 227.5 ps (a ``cand`` register)
+     - 29.3 / 24.8 ps
    * - ``ring_clk``
      - 8 ns
-     - 256.6 / 192.5 / 156.3 ps
-     - 282.4 / 171.1 ps
-     - 1.8 / 3.2 ps
+     - 272.2 / 206.4 / 169.0 ps
+     - 298.9 / 184.2 ps
+     - 1.9 / 1.7 ps
    * - ``scan_clk`` (shift)
      - 10 ns
-     - 247.4 / 189.3 / 158.7 ps
-     - 336.6 / 212.4 ps (a ``cand`` register)
-     - 27.6 / 25.0 ps over the core tree, 1.8 / 3.2 ps over the ring tree
+     - 251.5 / 191.4 / 158.8 ps
+     - 345.0 / 211.2 ps (a ``cand`` register)
+     - 29.3 / 24.8 ps over the core tree, 1.9 / 1.7 ps over the ring tree
 
-The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (278.3 ps at SS, 176.8 ps at FF), and ring_clk earlier than to the ring's registers by 272.9 ps at SS and 166.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.4 views, which lie between 2.2 and 16.3 ps earlier than release 2.3's (Release 2.4).
+The port budgets count from the clock edge at the block's port registers, which stand at the nominal latency with no scheduled offset. The packet builder, the receive MAC and the ring's registers must be clocked at that same time. So the chip's tree must deliver core_clk to each copy's pin earlier than to the partner registers by the mean arrival (274.3 ps at SS, 174.6 ps at FF), and ring_clk earlier than to the ring's registers by 272.2 ps at SS and 169.0 ps at FF. The integration constraints state this as virtual clocks at those latencies, the figures of the release 2.5 views, which lie up to 15.6 ps later than release 2.4's (Release 2.5).
 
 Three groups of sinks inside the block run at a scheduled offset from the nominal latency. They are not seen at the pins except through the views, and the chip has nothing to do for them. The table is the skew table of ``make check-clocks``.
 
 ============== ============================== ======== =========== ======== ===========
 Group          Path served                    Plan SS  Achieved SS Plan FF  Achieved FF
 ============== ============================== ======== =========== ======== ===========
-``cand``       P1, bank pick (L2)             +60.0 ps +58.6 ps    +33.0 ps +36.2 ps
-``timer_read`` timer read, expiry test, tz    −60.0 ps −56.0 ps    −33.0 ps −36.1 ps
-``state_read`` state read, charge, write-back −60.0 ps −57.7 ps    −33.0 ps −37.3 ps
+``cand``       P1, bank pick (L2)             +60.0 ps +59.9 ps    +33.0 ps +34.7 ps
+``timer_read`` timer read, expiry test, tz    −60.0 ps −52.9 ps    −33.0 ps −32.5 ps
+``state_read`` state read, charge, write-back −60.0 ps −59.5 ps    −33.0 ps −34.7 ps
 ============== ============================== ======== =========== ======== ===========
 
 Port budgets
@@ -259,7 +277,7 @@ A budget is the share of the period left outside the block, counted from the mea
      - 4,000 ps (40%)
      - The tester or the chip's scan routing takes 40% of the 10 ns period each way
 
-The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.4 layout:
+The view check's largest difference between each view and the block's netlist timing under these budgets, in ps (view less netlist), on the release 2.5 layout:
 
 .. list-table::
    :header-rows: 1
@@ -272,63 +290,63 @@ The view check's largest difference between each view and the block's netlist ti
      - FF
    * - East inputs
      - setup / hold slack
-     - −0.19 / +0.23
-     - −0.10 / +0.18
-     - −0.08 / +0.18
+     - −0.04 / +0.21
+     - −0.08 / +0.22
+     - −0.03 / +0.14
    * - East outputs
      - clock to output, late / early
-     - +0.41 / +0.17
-     - +0.19 / −0.16
-     - +0.15 / −0.12
+     - +0.11 / −0.17
+     - −0.06 / −0.17
+     - +0.10 / −0.12
    * - West inputs
      - setup / hold slack
-     - −0.33 / +0.36
-     - −0.28 / +0.30
-     - −0.22 / +0.24
+     - −0.32 / +0.49
+     - −0.25 / +0.35
+     - −0.18 / +0.32
    * - West outputs
      - clock to output, late / early
-     - +0.53 / −0.14
-     - +0.29 / −0.23
-     - +0.26 / −0.21
+     - +0.15 / −0.25
+     - +0.18 / −0.19
+     - +0.15 / −0.18
    * - Ring inputs
      - setup / hold slack
-     - +0.12 / +0.22
-     - +0.09 / +0.16
-     - +0.05 / +0.10
+     - +0.18 / +0.11
+     - +0.09 / +0.13
+     - +0.09 / +0.09
    * - Ring outputs
      - clock to output, late / early
-     - +0.10 / +0.17
-     - +0.19 / +0.12
-     - +0.04 / +0.08
+     - +0.20 / +0.16
+     - +0.07 / −0.11
+     - +0.03 / −0.07
    * - Resets
      - setup slack
-     - +0.07
-     - +0.04
+     - +0.11
      - +0.02
+     - +0.04
    * - ``scan_in`` (functional, static)
      - setup slack
-     - −0.19
-     - −0.13
-     - +0.08
+     - +0.18
+     - −0.21
+     - −0.16
    * - ``scan_in``, shift
      - setup / hold slack
-     - −0.13 / +0.07
+     - −0.25 / +0.20
      - not written
-     - −0.09 / +0.06
+     - −0.16 / +0.13
    * - ``scan_out``, shift
      - clock to output, late / early
-     - +1.01 / −0.67
+     - +1.22 / −0.65
      - not written
-     - +0.61 / −0.31
+     - +0.77 / −0.36
    * - Resets, shift
      - setup slack
-     - −0.12
+     - −0.03
      - not written
-     - −0.08
+     - −0.02
 
-The check passes on the release 2.4 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.53 ps in functional mode (the late clock to output of ``west1_blocks_sent`` at SS) and 1.01 ps in shift (the late clock to output of ``scan_out`` at SS), against 0.48 and 1.45 ps on the release 2.3 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
+The check passes on the release 2.5 layout in every mode and corner, with 1,102 figures on 560 ports at each functional corner and 66 figures on 34 ports at each shift corner. The largest difference is 0.49 ps in functional mode (the hold slack of ``west1_event`` at SS) and 1.22 ps in shift (the late clock to output of ``scan_out`` at SS), against 0.53 and 1.01 ps on the release 2.4 layout, and the mean arrivals written in the integration constraints are those measured with the views. A view gives the wire from a pin to its input buffer as the pin's capacitance alone, without its resistance, so a buffer placed far from its pin makes the view pessimistic. An earlier layout, whose scan pins stood over the pin channels of the south macros with their buffers up to 17 fF of wire away, failed the check there by 7 ps, and the scan input buffers now stand at their pins.
 
-``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.4 layout both fail as they must (``make signoff`` runs both).
+``make handoff-check-bad`` times the FF view as if it were the SS view and must fail by the check's own verdict at the east descriptor outputs, and ``make handoff-check-bad-shift`` does the same with the shift views and must fail at the scan inputs. On the release 2.5 layout both fail as they must (``make signoff`` runs both).
 
 Not checked
 -----------

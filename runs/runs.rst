@@ -43,6 +43,8 @@ release_2_4.rst, first trial        placement       −9.1 pl   −42.6 pl    +1
 release_2_4.rst, second trial       GDS, slack only +7.9      0           +9.6      0          0 / -      19,085 fl
 release_2_4.rst, third trial        GDS, flow only  +6.5 fl   0           +10.4 fl  0          0 / -      19,067 fl
 release_2_4.rst, 2.4 run            GDS, sign-off   +11.6     0           +8.6      0          0 / 0      19,067 fl
+release_2_5.rst, first trial        GDS, slack only +10.5     0           +10.6     0          0 / -      19,586 fl
+release_2_5.rst, 2.5 run            GDS, sign-off   +10.5     0           +10.6     0          0 / 0      19,586 fl
 =================================== =============== ========= =========== ========= ========== ========== ===========
 
 "sh" marks a hold figure from the shift mode, "fl" a figure from the flow's own report and "pl" one from its placement report, which the trial run did not have timed by sign-off. A run timed by sign-off's slack check alone has no kit DRC count ("-"). The second run's functional setup passed at every corner; its report was lost when the run was stopped, so its figure is not given. The layouts of runs/power_recovery.rst are timed in the functional mode; their power is in that record.

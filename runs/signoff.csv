@@ -1,19 +1,19 @@
 name,figure,value
 bawku_tg,bench_cycles,46324
 bawku_tg,bench_grants_per_kcycle,1000
-bawku_tg,cell_area_um2,14317.6
+bawku_tg,cell_area_um2,14836.4
 bawku_tg,core_area_um2,25985.5
 bawku_tg,die_area_um2,25985.5
-bawku_tg,excepted_endpoints,2694
+bawku_tg,excepted_endpoints,2764
 bawku_tg,exceptions,22
-bawku_tg,hold_slack_ns,0.008587
+bawku_tg,hold_slack_ns,0.010586
 bawku_tg,max_delays_ns,10.8
 bawku_tg,period_ns,0.8
-bawku_tg,power_mw,105.14
-bawku_tg,setup_slack_ns,0.011645
-bawku_tg,synth_cells,93136
-bawku_tg,timed_endpoints,53993
-bawku_tg,wire_length_um,801382
+bawku_tg,power_mw,104.701
+bawku_tg,setup_slack_ns,0.010482
+bawku_tg,synth_cells,96586
+bawku_tg,timed_endpoints,55716
+bawku_tg,wire_length_um,813675
 bawku_tg_eco,bench_cycles,23133
 bawku_tg_eco,bench_grants_per_kcycle,1000
 bawku_tg_eco,cell_area_um2,13290.1
